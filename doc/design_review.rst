@@ -1,0 +1,193 @@
+Gerenuk-PPS design review
+=========================
+
+The plan of Gerenuk-PPS was reviewed by reading it against the requirements,
+working concrete cases through it step by step and recomputing its budgets.
+Only faults that could be shown with a failing case were kept. Each was fixed
+in the plan before design work began, and the fixes stand as rules in
+Gerenuk-PPS specification. A second reading of the fixed plan found DR-14 to
+DR-18. The table keeps the findings.
+
+In the last column, ``+test=NAME`` is a run of the top-level testbench, and the
+other entries are sign-off runs or project scripts. Timing and area figures in
+the failing cases are estimates worked out from the plan, not measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After reset, slots 0 to 3 are offered, a pair's four misses take them,
+       and the victim logic, still seeing them free, offers them again to the
+       next pair. A slot hit in cycle t can also be evicted by a miss in t+1,
+       because its count rises only at t+2.
+     - high
+     - One candidate a cycle into a ready list of four. A slot in the list or
+       in the registered hit and allocation vectors of the last two cycles is
+       not eligible, and an entry hit in the current cycle is skipped and
+       dropped. DR-14 and DR-18 complete this fix.
+     - ``+test=directory``
+   * - DR-2
+     - The clock-gate enable flops reset to idle at the first edge, so the
+       directory, release queue and fetch queue behind closed gates never see
+       a reset edge and keep their power-up state.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable, and the
+       minimum reset length of 16 ``clk`` cycles is derived from the
+       synchronizer, fan-out, enable flop and clearing edges.
+     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``,
+       four-state reset simulation
+   * - DR-3
+     - A tile of 600 draws that share one vertex program and are credited at
+       tile end wraps a 9-bit count, and the slot is evicted under running
+       draws. A credit for a slot at zero wraps its count and leaks the slot.
+       A draw with equal handles is counted once on lookup and twice on
+       credit.
+     - high
+     - Counts change by lookup and credit positions (0 to 4 each) in one
+       update. Release stops at 256 uncredited draws, counts are 10 bits,
+       and a surplus credit is dropped with CREDIT_ERROR and ``irq``.
+     - ``+test=refs``
+   * - DR-4
+     - START written during a core reset, or in the first ``cfg_clk`` cycle
+       after it, is answered OKAY and lost. A one-cycle core event between
+       ``cfg_clk`` edges is never seen, and a one-cycle command is seen on two
+       ``clk`` edges.
+     - high
+     - Commands are levels that the core acknowledges, events are sticky
+       levels in the ``clk`` domain until cleared, counters count in the
+       ``clk`` domain, and writes wait while the core is in reset.
+     - ``+test=regs``, ``+test=reset_core``
+   * - DR-5
+     - A DECERR on a program load either makes the slot resident with bad
+       data or stalls release with no status. A SLVERR on a draw-list read
+       lands 32 bad draws.
+     - medium
+     - Any error response sets READ_ERROR and ``irq``, stops new reads and
+       drops the beats still due. The failed slot never becomes resident, and
+       a core reset restarts the block.
+     - ``+test=errors``
+   * - DR-6
+     - With one request register and a registered ``req_ready``, a port that
+       sends A to bank 2 and then B, while a fill holds bank 2, must drop a
+       request or halve its rate to 2000 reads per thousand cycles.
+     - high
+     - A two-entry request queue per port, with ``req_ready`` registered as
+       the second entry being free in the next cycle.
+     - ``+test=fetch``, ``+test=workload``
+   * - DR-7
+     - The kit's store model ORs each write into the old word, so a slot
+       reloaded with a new program reads back a mix of old and new data.
+     - medium
+     - The project's own plain models of both macros are used in every
+       simulation.
+     - ``+test=fetch``
+   * - DR-8
+     - Counted gate by gate with the tag write and its broadcast inside, the
+       directory loop needs about 1,547 ps in RVT, 1,199 ps in LVT and
+       1,000 ps in SLVT against 1,141 ps. An SLVT cone of 15,000 cells would
+       use most of the 35% share.
+     - high
+     - Tags are written a cycle after allocation from the result register,
+       with a four-entry bypass and masking of the slots it names, so the
+       broadcast and tag mux leave the loop.
+     - placed timing at SS, SLVT share script
+   * - DR-9
+     - Picking the four oldest of 64 slots every cycle takes six tournament
+       rounds of about 240 ps in SLVT for one pick, and ranking all slots at
+       once costs about 24,000 cells.
+     - high
+     - One pick a cycle from a comparator tree pipelined over two cycles,
+       into the ready list.
+     - ``+test=directory``, placed timing at SS
+   * - DR-10
+     - With 8 banks, the east region holds about 4,700 um2. Directory,
+       release queue, counts and a minimal victim pick fill about 65% of it in
+       the base revision and 76% in the final, or 82 to 94% after repair
+       growth.
+     - high
+     - Region densities are checked at the final revision's size before the
+       base outline is fixed, and the bank pairs abut back to back.
+     - floorplan region report
+   * - DR-11
+     - At 96 entries, 12 banks with 8 um channels make a 249 um row in a core
+       of 250 to 260 um, and 7, 9 or 11 banks cannot form mirrored pairs.
+     - medium
+     - ``DIR_ENTRIES`` steps by 16. With 10 or 12 banks the channels narrow
+       to about 5 um and the directory moves into the north band, with the
+       row and the south band unchanged.
+     - floorplan region report
+   * - DR-12
+     - With at most 128 draw-list beats in flight, an L2 round trip of 150
+       cycles gives about 1.5 draws a cycle instead of 2.
+     - medium
+     - Gerenuk-PPS interface states the assumed L2 round trip of 110
+       cycles, and the testbench's L2 model uses 40.
+     - ``+test=workload``
+   * - DR-13
+     - The west budget of 1.2 ns exceeds the 1,176 ps ``clk`` period, so
+       ``scan_out``, timed in ``func`` from the last chain flop, cannot meet
+       it.
+     - medium
+     - In ``func``, ``scan_out`` has a false path with its reason, ``scan_in``
+       is cut by case analysis on ``scan_en``, and the resets are
+       asynchronous inputs bounded by a maximum delay.
+     - ``signoff --early`` in both modes
+   * - DR-14
+     - An unreferenced resident slot is hit in the cycle in which the victim
+       tree samples it, or while it is in the tree. The two-cycle mask does
+       not cover that hit, so the pick enters the list, and a later miss
+       reloads the slot under the draw that hit it. A slot in the tree's first
+       stage is still eligible, so the same slot can be picked twice.
+     - high
+     - A slot in the tree is not eligible. A pick whose slot is hit or
+       allocated at any time up to and including the cycle in which it would
+       enter the list is cancelled.
+     - ``+test=directory``
+   * - DR-15
+     - A frame with a new PROG_BASE looks up a handle that an earlier frame
+       loaded from the old base, hits, and runs the old program. The same
+       happens after the driver rewrites a program at the current base.
+     - high
+     - CTRL.INVALIDATE, and an automatic invalidation when START is taken
+       with a PROG_BASE that differs from the previous frame's. It waits until
+       every count is zero and no load is in flight, then empties the
+       directory. The driver writes INVALIDATE before changing a program at
+       the current base.
+     - ``+test=regs``
+   * - DR-16
+     - The plan balances the two clock trees inside the block, but nothing
+       bounds the skew between the ``clk`` and ``cfg_clk`` pins. A short path
+       between the clocks is checked with only the 8 ps hold uncertainty, so
+       a pin skew beyond its slack fails hold in silicon although sign-off
+       passes.
+     - high
+     - Integration keeps the pin skew within 20 ps, and the constraints add
+       20 ps to the uncertainty of paths between the clocks (55 ps setup,
+       28 ps hold).
+     - sign-off timing with the inter-clock uncertainty
+   * - DR-17
+     - Each reset is asserted asynchronously, and the plan does not say how
+       the other domain learns of it. If the register block holds its writes
+       straight from ``rst_n``, a fall just before a ``cfg_clk`` edge reaches
+       some of its flops and not others, so a write can be accepted and never
+       completed.
+     - high
+     - Assertion and release both pass through two flops of the receiving
+       clock before any use. The other domain takes a reset's state from the
+       synchronized register of that reset's domain, over a timed path.
+     - ``+test=reset_core``, ``+test=reset_cfg``, crossings check
+   * - DR-18
+     - The ready list takes a candidate only into a free entry. A slot whose
+       count returns to zero after the list has filled, and which is older
+       than every held entry, is not chosen until misses have used up the
+       four, so old victim choices can stay in the list indefinitely.
+     - medium
+     - The tree's pick, the oldest eligible slot outside the list, displaces
+       the youngest held entry when it is older, so the list stays current.
+     - ``+test=directory``

@@ -1,0 +1,872 @@
+Gerenuk-PPS specification
+=========================
+
+Gerenuk-PPS is the program prefetch scheduler of the GPU command processor. It
+reads the binned draw list ahead of the renderer, loads the vertex and fragment
+programs that the draws need into an on-chip program store, and passes the
+draws to the renderer in order once their programs are resident, each with the
+store slots of its two programs. Four shader clusters read their instructions
+out of the store. The block is built flat in ASAP7 as one level,
+``gerenuk_pps``, at 850 MHz, in two revisions (``base`` and ``final``) that
+differ only in how a victim slot is chosen.
+
+The ports, registers and their timing are given in Gerenuk-PPS interface. This
+page describes the design behind them, and you will need both to verify or
+integrate the block.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Target
+     - Value
+     - Checked by
+   * - Draws released on hits, sustained
+     - 2 a cycle (``hit_draws_per_kcycle`` at least 2000)
+     - workload run
+   * - Fetch-port reads to different banks
+     - 4 a cycle (``fetch_reads_per_kcycle`` at least 4000)
+     - workload run
+   * - Fetch-port read latency without conflict
+     - 5 cycles, limit 6 (``fetch_latency_cycles``)
+     - workload run
+   * - Setup
+     - 1176 ps at SS, 0.63 V, 100 C, 5% OCV
+     - ``signoff``
+   * - Hold
+     - SS and FF
+     - ``signoff``
+   * - Idle power
+     - at most 15% of sustained full load, standard cells only
+     - project script
+   * - SLVT share
+     - at most 35% of cells
+     - project script
+   * - Static IR drop
+     - 3% per rail
+     - ``signoff``
+
+The workload run of the testbench prints the three figures. It has a warm-up,
+a window of hits at two draws a cycle with all four ports reading different
+banks, a window with misses, and an idle window with the clocks running.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - AXI4 arbiter
+     - ``pps_axi_master``
+     - ``clk``
+     - Shares the AR channel between the scanner and the fetch sequencer, with
+       the fetch sequencer first. Registers the R inputs at the pins and passes
+       each beat on to both.
+   * - Draw-list scanner
+     - ``pps_scanner``
+     - ``clk``
+     - Issues draw-list bursts, writes the beats into the lookahead buffer and
+       reads two entries a cycle out of it.
+   * - Lookahead buffer
+     - ``pps_lookahead``
+     - ``clk``
+     - 256 draw entries in two 128x64 two-port SRAMs, even entries in one and
+       odd entries in the other.
+   * - Residency directory
+     - ``pps_directory``
+     - ``clk``
+     - ``DIR_ENTRIES`` entries in flops. Looks up four handles a cycle,
+       allocates on a miss and keeps the reference counts.
+   * - Victim select
+     - ``pps_victim``
+     - ``clk``
+     - Keeps the ages and a ready list of four allocation candidates.
+   * - Release unit
+     - ``pps_release``
+     - ``clk``
+     - Holds looked-up draws until their programs are resident, passes them
+       to the renderer and takes the completion credits.
+   * - Fetch sequencer
+     - ``pps_fetch``
+     - ``clk``
+     - Queues new slots in order of first use, issues program loads and writes
+       the returned beats into the store.
+   * - Program store
+     - ``pps_store``
+     - ``clk``
+     - ``DIR_ENTRIES / 8`` banks of 256x128 single-port SRAM with per-bank
+       arbitration between fill writes and the four fetch ports.
+   * - Fetch crossbar
+     - ``pps_xbar``
+     - ``clk``
+     - Routes each bank's read data to the port that asked, ending in an
+       output register at each port.
+   * - Frame control
+     - ``pps_frame``
+     - ``clk``
+     - Takes commands, captures the frame's addresses and count, runs
+       invalidation, and keeps the events and performance counters.
+   * - Control registers
+     - ``pps_regs``
+     - ``cfg_clk``
+     - AXI4-Lite slave with the registers of Gerenuk-PPS interface,
+       Registers.
+   * - Wrappers
+     - ``pps_sram_lookahead``, ``pps_sram_store``, ``pps_clock_gate``,
+       ``pps_reset_sync``
+     - both
+     - The only modules that instantiate kit cells or SRAM macros.
+
+Slot numbers are 7 bits at all ports and between units, whatever the size.
+
+Data flow and pipeline
+----------------------
+
+Draws and programs share one AXI4 read port. The scanner reads the draw list
+in bursts of 16 beats on ID 1 and issues a burst only when the lookahead
+buffer has room for all of its beats, so at most 128 draw-list beats are in
+flight. That sustains a beat a cycle for an L2 round trip of up to 110 cycles,
+which Gerenuk-PPS interface, L2 read master, states as an assumption. The
+scanner reads two entries a cycle out of the buffer into the directory. The
+directory looks up the four handles of the pair, allocates a
+slot for each new handle, and passes the pair on to the release queue with
+its slot numbers. New slots go to the fetch sequencer in order of first use.
+The fetch sequencer loads each program as one 32-beat burst on ID 0 from
+``PROG_BASE + handle * 512``, because the handle carries no length, and
+writes each beat into the store in the cycle in which it arrives. When the
+last beat is written, the slot becomes resident. The release unit sends a
+draw to the renderer once both of its programs are resident, and the
+renderer's completion credit for the draw drops its two references.
+
+.. list-table:: Path of a draw
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Stage
+     - Unit
+     - Work
+   * - R register
+     - ``pps_axi_master``
+     - The R inputs are registered next to their pins.
+   * - R broadcast
+     - ``pps_axi_master``
+     - The beat goes to the scanner and the fetch sequencer, and its ID
+       selects the one that takes it.
+   * - Buffer write
+     - ``pps_scanner``
+     - The lower entry of the beat is written into the even SRAM and the upper
+       entry into the odd SRAM, at the same row.
+   * - Buffer read
+     - ``pps_scanner``
+     - Two entries are read out and held on a valid/ready pair to the
+       directory.
+   * - Lookup
+     - ``pps_directory``
+     - Match, merge and candidate pick in one cycle. The result register
+       updates the counts, the allocation stream and the release queue.
+   * - Tag write
+     - ``pps_directory``
+     - The tags of new slots are written from the result register.
+   * - Release queue
+     - ``pps_release``
+     - The head pair waits for its resident bits.
+   * - Skid register
+     - ``pps_release``
+     - One or two draws are offered on ``ren_valid``.
+
+Two draws a cycle are sustained on hits. A miss costs a 32-beat program load
+on the one R channel, so misses are limited by the L2 bandwidth and not by
+the directory.
+
+Residency directory
+-------------------
+
+The directory is held in flops, because all four handles of a cycle compare
+against all entries at once.
+
+.. list-table:: Directory entry
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - tag
+     - 24
+     - Program handle held in the slot.
+   * - valid
+     - 1
+     - The slot holds a handle.
+   * - resident
+     - 1
+     - The program's last beat has been written into the store.
+   * - count
+     - 10
+     - References held by looked-up draws that are not yet credited.
+   * - age
+     - 8
+     - Victim order, kept by ``pps_victim``.
+
+The directory takes one pair a cycle from the scanner when the release unit
+has room for it. Its four handle positions are taken in this order: entry 0
+vertex, entry 0 fragment, entry 1 vertex, entry 1 fragment. Each position is
+compared against all valid tags and against the earlier positions of the
+pair. A position whose handle is found hits. The first position of a new
+handle takes a candidate from the ready list, and later positions of the same
+handle resolve to the same slot. A hit on a slot that is not yet resident is
+an ordinary hit, and release waits for the load.
+
+The result is registered. From that register, the counts are updated, the
+pair is written into the release queue with its slots, and the new slots are
+sent to the fetch sequencer, one position per new slot in first-use order. An
+allocated slot is marked valid and not resident, and its age clears. Its tag
+is written from the same register one cycle later. Until then, a four-entry
+bypass holds the last cycle's allocations and takes part in the match, and
+the old tags of the slots that it names are masked out. The next pair
+therefore sees this cycle's allocations, while the tag write and its
+broadcast to all entries stay out of the loop.
+
+The loop that remains is the match, the merge, the candidate pick and the
+bypass register. It cannot be pipelined, because the next pair must see this
+cycle's allocations. It must close in LVT, with SLVT only on the cells that
+need it.
+
+Victim select
+-------------
+
+``pps_victim`` keeps an 8-bit saturating age per slot and a ready list of four
+allocation candidates. A slot is eligible when it is free, or resident with a
+count of zero. Free slots count as older than any valid slot, and ties go to
+the lower slot number.
+
+The oldest eligible slot is found by a comparator tree that is pipelined over
+two cycles, and the tree delivers at most one pick a cycle. The ready list
+follows these rules:
+
+1. A slot that is held in the list, or that is in either stage of the tree,
+   is not eligible, so the tree never picks a slot twice.
+2. A pick is cancelled if its slot is hit or allocated in any cycle up to and
+   including the cycle in which it would enter the list, counted from the
+   oldest cycle that the tree's inputs may not yet show. A cancelled pick
+   does not enter, and the list takes no candidate in that cycle.
+3. The list stays current. The pick, which is the oldest eligible slot
+   outside the list, fills a free entry. When the list is full, it displaces
+   the youngest held entry if the pick is older, and is dropped otherwise.
+4. The directory takes entries oldest first.
+5. An entry whose slot is hit in the current cycle is skipped by the
+   directory and dropped from the list at the same edge.
+
+A pair whose misses outnumber the usable entries waits. One candidate a cycle
+is enough, because a miss is followed by a 32-beat load. After a reset, the
+tree fills the list with slots 0 to 3, one a cycle.
+
+In the base revision, the victim is the slot with the oldest allocation. Every
+valid slot ages by one in each cycle with at least one allocation, and an
+allocated slot's age clears. In the final revision, slots age in the same
+way and a hit also clears the slot's age, so the victim is the least recently
+used slot. The ages are written
+from the registered hit and allocation vectors, so they lag the directory by
+at most one cycle, and rules 2 and 5 keep a slot that is hit or allocated in
+the current cycle from being taken.
+
+Reference counts
+----------------
+
+A slot's count rises by the number of the four lookup positions that resolve
+to it (0 to 4) and falls by the number of the four credit fields that name it
+(0 to 4), in one update a cycle. A draw whose two handles are equal therefore
+adds two references and returns two. The exact rule, including the error for
+a credit beyond the count, is given in Gerenuk-PPS interface, Renderer.
+
+Counts are 10 bits. A draw holds at most two references to one slot, and the
+draws that can hold references are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Draws holding references
+     - Most
+   * - Taken by the renderer and not yet credited
+     - 256
+   * - In the release queue (16 pairs)
+     - 32
+   * - In the skid register
+     - 2
+   * - Total
+     - 290
+
+A count therefore never passes 2 x (256 + 34) = 580. That is more than 9 bits
+hold (511), and it fits in 10 bits (1023). The directory also keeps a registered
+flag that says all counts are zero, for invalidation.
+
+Release
+-------
+
+The release queue holds 16 pairs of looked-up draws (draw index, tile end,
+vertex slot and fragment slot) in flops. The release unit checks the resident
+bits of the head pair and offers one or two draws a cycle, in draw-list order,
+through a skid register, so that ``ren_ready`` drives only a mux. When the
+programs of the first draw are resident and those of the second are not, the
+first draw goes alone.
+
+The unit counts the draws that the renderer has taken and not yet credited.
+It offers draws only while that count plus the lanes offered stays at or below
+256. Credits are registered at the pins and then go both to the directory and
+to this count, which is held at zero against surplus credits. The frame ends
+when the renderer has taken the frame's draw count (at once for a count of
+zero).
+
+Fetch sequencer
+---------------
+
+The fetch sequencer queues the directory's new slots with their handles, up to
+four a cycle, and issues one program load at a time from the queue head, with
+up to 16 loads outstanding. The queue holds ``DIR_ENTRIES`` entries and cannot
+overflow, because a slot is queued once per allocation and cannot be
+allocated again before its load completes. Beats of ID 0 return in order, so
+the sequencer knows the slot and line of each beat. A fill write always wins
+its bank, so each beat is written into the store in the cycle in which it
+arrives. After the 32nd beat the slot is marked resident.
+
+``m_axi_rready`` is high whenever the core is out of reset. This rule keeps
+the block free of deadlock. If a draw-list beat could wait for a directory
+slot, the program beats that would free that slot could queue behind it on the
+one R channel. A draw-list burst is issued only with room for all of its
+beats, and fill writes win their banks, so no beat on the R channel ever
+waits.
+
+Program store and fetch ports
+-----------------------------
+
+Slot ``s`` holds 32 lines of 16 bytes. Line ``L = s * 32 + line`` lives in bank
+``L mod BANKS`` at row ``L div BANKS``, so consecutive lines fall in
+consecutive banks for any bank count, and a program's 32 lines spread evenly
+over the banks. The store has ``DIR_ENTRIES * 32`` lines over
+``DIR_ENTRIES / 8`` banks, which is 256 rows at each size, the depth of one
+macro.
+
+In each bank, a fill write wins. Among the fetch ports, the bank goes
+round-robin, and the loser keeps its request and tries again in the next
+cycle. Each port has a two-entry request queue, and ``req_ready`` is
+registered as "the second entry will be free in the next cycle", so a request
+that loses its bank is never dropped and a port that moves each cycle keeps
+``req_ready`` high. Each port returns data in request order.
+
+A read without a conflict takes 5 cycles from the request handshake to
+``rsp_valid``, one stage a cycle.
+
+.. list-table:: Fetch read pipeline
+   :header-rows: 1
+   :widths: 12 35 53
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - Handshake, request enters the queue
+     - Port registers in the south band
+   * - 1
+     - Bank arbitration, address register
+     - Bank pair's channel
+   * - 2
+     - SRAM access
+     - Bank
+   * - 3
+     - First crossbar stage
+     - Bank pair's channel
+   * - 4
+     - Crossbar tail, output register
+     - South band
+   * - 5
+     - ``rsp_valid`` and data at the port
+     - Pins
+
+The clusters' fetch pipeline allows 6 cycles, so one cycle is left for a
+retiming stage on the 128-bit path from the channels to the south band.
+
+Frames and invalidation
+-----------------------
+
+The core takes START when it is idle, with no frame or invalidation running.
+It captures DRAW_BASE, DRAW_COUNT and PROG_BASE, clears the performance
+counters and runs the frame with the captured values. The directory keeps
+its programs from one frame to the next, and a handle that hits is never
+loaded again.
+
+An invalidation empties the directory. It is started in two ways:
+
+* by the INVALIDATE command (CTRL.INVALIDATE), and
+* on its own when START is taken with a PROG_BASE that differs from the one
+  that the previous frame captured.
+
+Like START, INVALIDATE is taken only when no frame is running. An
+invalidation waits until all counts are zero and no program load is in
+flight, then clears all valid and resident bits in one cycle. A frame posted
+together with it starts after it. The driver must write INVALIDATE before it
+changes any program at the current PROG_BASE, because the block cannot see
+such a change.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 18 32
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Lookahead
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - One write and one read a cycle each
+   * - Program store
+     - ``fakeram_256x128``
+     - 8 (6 to 12)
+     - 16.72 x 84.0
+     - One access a cycle each
+
+Both macros have typical views only, so all SRAM timing arcs are derated by
+10%, and any figure that rests on these views is an estimate. The kit's model
+of ``fakeregfile_128x64`` has the wrong ports, and its model of
+``fakeram_256x128`` ORs each write into the old word. The project therefore
+uses its own plain model of each macro in all simulations. Neither macro has
+a GDS, so both are black boxes in LVS. The SRAM clock pins take the register
+clock of their unit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Clock
+     - Source
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - port ``clk``
+     - 1.176 ns (850.3 MHz)
+     - 10 ns
+   * - ``cfg_clk``
+     - port ``cfg_clk``
+     - 2.352 ns, rising with every other rising edge of ``clk``
+     - 10 ns, in phase with ``clk``
+
+Both clocks come from the SoC clock generator and are synchronous, so the
+paths between them are timed as ordinary paths at one ``clk`` period, without
+synchronizers. The two trees are balanced to each other at the crossing
+registers. Integration must keep the skew between the rising edges at the
+``clk`` and ``cfg_clk`` pins within 20 ps. The constraints add that 20 ps to the
+uncertainty of all paths between the two clocks.
+
+.. list-table:: Uncertainty
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Setup
+     - Hold
+   * - Within one clock
+     - 35 ps
+     - 8 ps
+   * - Between ``clk`` and ``cfg_clk``
+     - 55 ps
+     - 28 ps
+
+Because ``clk`` runs at twice the rate, nothing crosses as a one-cycle pulse.
+A command from the registers is a level that the core acknowledges when it
+takes it, and the register side then drops it. An event from the core is a
+sticky level in the ``clk`` domain until the register side clears it. The
+performance counters count in the ``clk`` domain and are read from there.
+
+Resets
+------
+
+Each clock domain has its own active-low reset (``rst_n`` for ``clk`` and
+``cfg_rst_n`` for ``cfg_clk``), asynchronous at the pin. ``pps_reset_sync``
+passes both assertion and release through two flops of the receiving clock
+before any logic uses them, so no register sees a reset edge that is not
+aligned to its clock. The top registers the synchronized reset once more per
+unit as a fan-out stage. All other flops reset synchronously, because the
+ASAP7 scan flop has no asynchronous clear, and the reset is ORed into every
+clock-gate enable so that gated registers see their reset edges.
+
+A reset's state that the other domain needs is taken from a register of the
+reset's own domain, as a timed path between the synchronous clocks, and never
+from the pin. The register side learns that the core is in reset from a
+``clk`` register, and the core learns that the registers are in reset from a
+``cfg_clk`` register that holds all event clears high.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ``clk`` cycles
+     - ``cfg_clk`` cycles
+   * - Two-flop synchronizer
+     - 2
+     - 2
+   * - Fan-out stage
+     - 1
+     - 1
+   * - Clock-gate enable flop
+     - 1
+     - 1
+   * - Clearing edges, with margin
+     - 12
+     - 4
+   * - Minimum length
+     - 16
+     - 8
+
+Hold each reset low for at least 16 ``clk`` cycles (8 ``cfg_clk`` cycles),
+with both clocks running. Each control register has a reset, so one clearing
+edge clears all pipelines, and the rest is margin. The core's reset state
+stays high for at least 15 ``clk`` cycles after synchronization, so the
+register side, which samples every other ``clk`` edge, always sees it.
+
+.. list-table:: Each reset alone and together
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Core (``clk``)
+     - Registers (``cfg_clk``)
+   * - ``rst_n`` alone
+     - All units clear. The directory is empty, and reads in flight are
+       forgotten, so the L2 port, the renderer and the clusters must be reset
+       with the core. No core port accepts a transfer.
+     - Reads are answered and STATUS.CORE_RESET reads 1. Writes wait until the
+       core is out of reset. A command posted in CTRL stays posted and is
+       taken after the reset. A command that the core took just before the
+       reset, before the register side saw it taken, is taken again.
+   * - ``cfg_rst_n`` alone
+     - The running frame goes on with the values captured at its start.
+       Events raised during the reset are cleared, and no new command
+       arrives.
+     - All registers return to their reset values. The AXI4-Lite port accepts
+       nothing and ``irq`` is low.
+   * - Both
+     - As ``rst_n`` alone.
+     - As ``cfg_rst_n`` alone.
+
+The port timing at each reset edge is given in Gerenuk-PPS interface, Clocks
+and resets. In the first cycle after a reset ends, the readies of that
+domain's ports are still low. A transfer offered then waits with its valid
+held and is taken when ready rises, within 8 cycles of the domain's clock. A
+write to CTRL in the first ``cfg_clk`` cycle after a core reset waits in the
+same way until the core is out of reset, and is then taken. A credit on
+``ren_done`` before the core is out of reset is ignored, which is harmless
+because no draw can be outstanding after the renderer's reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Clock gates
+   * - ``func``
+     - 850 MHz and 425 MHz
+     - low (case analysis)
+     - Open only for units with work
+   * - ``shift``
+     - both 100 MHz, in phase
+     - high
+     - All gates open
+
+The design has full scan with 16 chains. Chain 0 holds the ``cfg_clk``
+registers and chains 1 to 15 the ``clk`` registers. The chains do not mix
+clock domains, so no lockup latch is needed. The flow replaces each flop by a
+scan flop and stitches the chains by placement. The two flops of each reset
+synchronizer are the only flops outside the chains.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Error
+     - What the block does
+     - Status
+   * - AXI4 read response other than OKAY, on either ID
+     - Issues no new reads, and takes and drops the beats still due. A
+       program whose load saw the error never becomes resident, so release
+       stops at the first draw that needs it. A failed draw-list beat and all
+       later ones are dropped.
+     - IRQ_STATUS.READ_ERROR, STATUS.STOPPED
+   * - Credit beyond a slot's count, or for a slot at or beyond
+       ``DIR_ENTRIES``
+     - Drops the surplus credits.
+     - IRQ_STATUS.CREDIT_ERROR
+   * - AXI4-Lite access outside the register map
+     - Answers SLVERR, reads 0 and writes nothing.
+     - none
+
+READ_ERROR and CREDIT_ERROR are sticky and raise ``irq`` when enabled. After a
+read error, the frame never completes, and you recover with a core reset. A
+fetch-port read of a slot that no held draw names returns undefined data but
+completes in order, so it is not an error.
+
+Clock gating and idle power
+---------------------------
+
+The clock enters on the west edge and is buffered to a root near the core
+center. Each unit's registers sit behind one or a few clock gates placed near
+the root. A gate's enable comes straight from a flop on the free-running
+clock that knows a cycle ahead whether the unit may have work, ORed with the
+unit's reset. An enable computed in the same cycle would lie on the directory
+loop or on the port paths. The flops that watch a unit's inputs stay on the
+free-running clock, and an enable may stay high a few cycles longer than
+needed, but never drops while work remains.
+
+The block is idle when no frame runs, no draws are held and no fetch-port
+reads arrive, with both clocks running. Then all gates are closed, and only
+the trunk of the tree, the gates and the watching flops are clocked. The
+standard-cell power in that state must be at most 15% of the power at
+sustained full load, because the GPU keeps the command processor clocked
+between frames.
+
+Timing budgets
+--------------
+
+Each input is registered next to its pin and each output comes from a
+register, with no path from an input to an output. The port budgets count from
+the mean clock arrival at the registers. What a budget leaves inside the block
+is the period less the budget and the 35 ps uncertainty, and the port
+register's setup or clock-to-output still comes off it.
+
+.. list-table:: Port budgets in func mode
+   :header-rows: 1
+   :widths: 14 36 14 16 20
+
+   * - Edge
+     - Ports
+     - Budget
+     - Clock
+     - Left inside
+   * - North
+     - ``m_axi_``
+     - 600 ps
+     - ``clk``
+     - 541 ps
+   * - South
+     - ``fp0_`` to ``fp3_``
+     - 470 ps
+     - ``clk``
+     - 671 ps
+   * - East
+     - ``ren_``
+     - 530 ps
+     - ``clk``
+     - 611 ps
+   * - West
+     - ``s_axil_``, ``irq``
+     - 1.2 ns
+     - ``cfg_clk``
+     - 1117 ps
+   * - West
+     - resets and scan
+     - 1.2 ns
+     - both
+     - by mode, below
+
+The 1.2 ns west budget is longer than the ``clk`` period, so the reset and
+scan ports are constrained by mode. In ``func``, ``scan_in`` is cut by the case
+analysis on ``scan_en``, and ``scan_out`` has a false path from the last chain
+flop because nothing samples it in that mode. The two resets are asynchronous
+at their pins and are bounded by a maximum delay to the first synchronizer
+flop, without a hold check. In ``shift``, the 10 ns period leaves at least
+8765 ps inside at each edge.
+
+.. list-table:: Register-to-register budget at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1176
+   * - Setup uncertainty
+     - 35
+   * - Flop clock-to-output and setup (estimate)
+     - about 80
+   * - 5% OCV on the path (estimate)
+     - about 55
+   * - Logic left
+     - about 1000
+
+About 1000 ps is roughly 20 to 25 levels of simple gates. A 64-entry 24-bit
+compare with a 64-way reduction already takes most of it, which is why the
+directory loop keeps only the match, merge, pick and bypass.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, with taps, ties and buffers and
+without fill and decap, over the core area less the macro footprints. It
+starts at 51% on the base netlist and reaches about 55% with the final
+revision. The outline is a rectangle of about 2:1 with the long edges north
+and south.
+
+.. code-block:: text
+
+                     north: m_axi_ (AR, R)
+    +-------------------------------------------------------------+
+    |cfg | scanner, fetch sequencer, fill bus          | LA0 LA1  |
+    |    +---------------------------------------------+          |
+    |    | B0 |ch| B1 B2 |ch| B3 B4 |ch| B5 B6 |ch| B7 | directory|
+    |    | MY     R0 MY     R0 MY     R0 MY     R0    | victim   |
+    |    |                                             | release  |  east: ren_
+    |    +---------------------------------------------+          |
+    |    | crossbar tail, port registers               |          |
+    +-------------------------------------------------------------+
+           south: fp0_   fp1_   fp2_   fp3_
+
+The store banks stand in one row just above the south band, in mirrored pairs
+(MY and R0) whose pin edges face a shared channel and whose back edges abut.
+With 8 banks and 8 um channels the row is about 166 um wide. Each channel
+holds its pair's address and data registers, the first crossbar stage and
+room for the hold buffers that the SRAM pins need. The crossbar tail and the
+512 output registers sit in the south band, with each port's pins under one
+bank pair. Wide buses cross the banks on M5 to M7, above the macros' M1 to M4
+obstructions. The bank row is 84 um tall, so the north and south bands share
+what is left of the core height, about 29 um at the estimated outline.
+
+The directory, victim select and release unit fill the east region next to
+the renderer pins, with the lookahead SRAMs in its north-east corner near the
+scanner. The scanner and fetch sequencer sit in the north band under the AXI4
+pins, and the fill bus runs along it with a drop into each channel. The
+registers sit in a narrow west strip by their pins. With 10 or 12 banks the
+row takes nearly the whole width, so the channels narrow to about 5 um, keep
+only the pin escape and hold buffers, and the directory moves to the east end
+of the north band next to the lookahead SRAMs. The macros stay in one row,
+placed R0 or MY only, so the south band and the pin plan do not change.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``m_axi_`` AR and R channels
+     - 185
+   * - South
+     - ``fp0_`` to ``fp3_``, each port under one bank pair
+     - 572
+   * - East
+     - ``ren_``
+     - 93
+   * - West
+     - ``s_axil_``, ``irq``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 144
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps that also feed the SRAM supply pins on M4, and M7 to M9 straps with
+the block's supply pins on the top straps. The static IR drop limit is 3% per
+rail, with 4 mW for each store bank and 2 mW for each lookahead bank.
+
+The outline is fixed from the measured area of the base netlist after scan
+insertion, and the final revision reuses it. Until then, the figures below are
+estimates from the architecture, at 50,000 cells of about 0.14 um2 each and 8
+banks. Before you fix the outline, check each region's density at the final
+revision's size, because its extra logic lands in the directory and victim
+select.
+
+.. list-table:: Floorplan estimate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity (estimate)
+     - Base
+     - Final
+   * - Cells
+     - 50,000
+     - 54,000
+   * - Standard-cell area
+     - 7,000 um2
+     - 7,560 um2
+   * - Macro area, from the macro sizes
+     - 11,798 um2
+     - 11,798 um2
+   * - Core area
+     - 25,500 um2
+     - 25,500 um2
+   * - Core outline
+     - 226 x 113 um
+     - 226 x 113 um
+   * - Utilization
+     - 51%
+     - 55%
+
+Revisions
+---------
+
+The two revisions differ only in the victim choice. The base revision picks
+the oldest allocation, and the final revision picks the least recently used
+slot, as described in Victim select.
+The final revision adds about 8% logic (estimate), all on the allocation path.
+It keeps the base revision's outline, pin placement and macro placement
+exactly, because the SoC floorplan and the neighbors' pin orders are frozen on
+the base. Both revisions are delivered and signed off.
+
+Sizing
+------
+
+``DIR_ENTRIES`` sets the size. It is 64 as planned and may be 48, 64, 80 or
+96, in steps of 16, so that the store's ``BANKS = DIR_ENTRIES / 8`` banks
+(6, 8, 10 or 12) always form mirrored pairs. The setting is chosen after trial
+synthesis. Macro area and row width follow from the macro sizes, with 8 um
+channels at 6 and 8 banks and 5 um channels at 10 and 12. The cell counts
+will be entered from the trial runs.
+
+.. list-table:: Cells at each setting
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - DIR_ENTRIES
+     - Banks
+     - Macro area (um2)
+     - Bank row (um)
+     - Cells
+   * - 48
+     - 6
+     - 8,989
+     - 124
+     - to be measured
+   * - 64
+     - 8
+     - 11,798
+     - 166
+     - to be measured
+   * - 80
+     - 10
+     - 14,607
+     - 192
+     - to be measured
+   * - 96
+     - 12
+     - 17,416
+     - 231
+     - to be measured
