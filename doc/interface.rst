@@ -323,6 +323,7 @@ not written. A read issued after a write's response sees that write. A write
 and a read that are in flight together may be served in either order.
 
 An address outside the map answers SLVERR (2), reads 0 and writes nothing.
+A write to a read-only register is ignored and answered OKAY.
 
 ``irq`` is a register output on ``cfg_clk``, high while any bit of
 IRQ_STATUS is set together with its IRQ_ENABLE bit.
@@ -414,8 +415,9 @@ Registers
      - [7:0] DIR_ENTRIES, [15:8] store banks.
 
 The performance counters are 32 bits wide and wrap. They count in the
-``clk`` domain, clear when a frame starts and at a core reset, and keep their
-values after the frame ends. A lookup is a handle position of a draw. When
+``clk`` domain and clear when a frame starts and at a core reset. Between
+frames they hold, except PERF_READS, which goes on counting the fetch-port
+reads that complete after the frame ends. A lookup is a handle position of a draw. When
 one handle appears twice in a pair of draws, the first position counts as a
 miss or a hit as found, and the later positions count as hits.
 

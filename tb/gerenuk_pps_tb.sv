@@ -1,0 +1,1928 @@
+// Gerenuk-PPS testbench
+`timescale 1ns / 1ps
+
+module gerenuk_pps_tb;
+  import pps_bench_pkg::*;
+
+  localparam int MODE_OFF       = 0;
+  localparam int MODE_RANDOM    = 1;
+  localparam int MODE_BANKS     = 2;
+  localparam int MODE_SAME_BANK = 3;
+  localparam int MODE_PROBE     = 4;
+
+  localparam logic [39:0] PROGRAMS_A = 40'h10_0000_0000;
+  localparam logic [39:0] PROGRAMS_B = 40'h5A_4000_0200;
+  localparam logic [39:0] LIST_A     = 40'h00_0100_0000;
+  localparam logic [39:0] LIST_B     = 40'hC3_8765_4300;
+
+  // Clocks and resets
+  real  period_ns;
+  logic clk = '0;
+  logic cfg_clk = '0;
+  logic rst_n = '0;
+  logic cfg_rst_n = '0;
+
+  // Top-level pins
+  logic                scan_en = '0;
+  logic [15:0]         scan_in = '0;
+  logic [15:0]         scan_out;
+  logic                m_axi_arvalid;
+  logic                m_axi_arready;
+  logic [39:0]         m_axi_araddr;
+  logic [7:0]          m_axi_arlen;
+  logic                m_axi_arid;
+  logic                m_axi_rvalid;
+  logic                m_axi_rready;
+  logic [127:0]        m_axi_rdata;
+  logic                m_axi_rid;
+  logic [1:0]          m_axi_rresp;
+  logic                m_axi_rlast;
+  logic [1:0]          ren_valid;
+  logic                ren_ready;
+  logic [31:0]         ren_draw;
+  logic [13:0]         ren_vslot;
+  logic [13:0]         ren_fslot;
+  logic [1:0]          ren_done;
+  logic [13:0]         ren_done_vslot;
+  logic [13:0]         ren_done_fslot;
+  logic [3:0]          fp_req_valid;
+  logic [3:0]          fp_req_ready;
+  logic [3:0][6:0]     fp_req_slot;
+  logic [3:0][4:0]     fp_req_line;
+  logic [3:0]          fp_rsp_valid;
+  logic [3:0][127:0]   fp_rsp_data;
+  logic                s_axil_awvalid = '0;
+  logic                s_axil_awready;
+  logic [11:0]         s_axil_awaddr = '0;
+  logic                s_axil_wvalid = '0;
+  logic                s_axil_wready;
+  logic [31:0]         s_axil_wdata = '0;
+  logic [3:0]          s_axil_wstrb = '0;
+  logic                s_axil_bvalid;
+  logic                s_axil_bready = '0;
+  logic [1:0]          s_axil_bresp;
+  logic                s_axil_arvalid = '0;
+  logic                s_axil_arready;
+  logic [11:0]         s_axil_araddr = '0;
+  logic                s_axil_rvalid;
+  logic                s_axil_rready = '0;
+  logic [31:0]         s_axil_rdata;
+  logic [1:0]          s_axil_rresp;
+  logic                irq;
+  logic [127:0]        slot_held;
+
+  // Run settings
+  string           test_name;
+  int unsigned     seed = 0;
+  longint unsigned cycle = 0;
+  longint unsigned watchdog_cycles = 0;
+  logic [63:0]     random_state;
+  longint unsigned list_beat_cycle = 0;
+  longint unsigned write_data_cycle = 0;
+  int unsigned     next_index = 0;
+
+  // Configuration transfer handed to the driver
+  bit              access_start = 0;
+  bit              access_done = 0;
+  bit              access_write = 0;
+  logic [11:0]     access_address = '0;
+  logic [31:0]     access_data = '0;
+  logic [3:0]      access_strobe = '0;
+  logic [31:0]     access_result = '0;
+  logic [1:0]      access_response = '0;
+
+  // Design under test
+  gerenuk_pps dut (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .ren_valid      (ren_valid),
+    .ren_ready      (ren_ready),
+    .ren_draw       (ren_draw),
+    .ren_vslot      (ren_vslot),
+    .ren_fslot      (ren_fslot),
+    .ren_done       (ren_done),
+    .ren_done_vslot (ren_done_vslot),
+    .ren_done_fslot (ren_done_fslot),
+    .fp0_req_valid  (fp_req_valid[0]),
+    .fp0_req_ready  (fp_req_ready[0]),
+    .fp0_req_slot   (fp_req_slot[0]),
+    .fp0_req_line   (fp_req_line[0]),
+    .fp0_rsp_valid  (fp_rsp_valid[0]),
+    .fp0_rsp_data   (fp_rsp_data[0]),
+    .fp1_req_valid  (fp_req_valid[1]),
+    .fp1_req_ready  (fp_req_ready[1]),
+    .fp1_req_slot   (fp_req_slot[1]),
+    .fp1_req_line   (fp_req_line[1]),
+    .fp1_rsp_valid  (fp_rsp_valid[1]),
+    .fp1_rsp_data   (fp_rsp_data[1]),
+    .fp2_req_valid  (fp_req_valid[2]),
+    .fp2_req_ready  (fp_req_ready[2]),
+    .fp2_req_slot   (fp_req_slot[2]),
+    .fp2_req_line   (fp_req_line[2]),
+    .fp2_rsp_valid  (fp_rsp_valid[2]),
+    .fp2_rsp_data   (fp_rsp_data[2]),
+    .fp3_req_valid  (fp_req_valid[3]),
+    .fp3_req_ready  (fp_req_ready[3]),
+    .fp3_req_slot   (fp_req_slot[3]),
+    .fp3_req_line   (fp_req_line[3]),
+    .fp3_rsp_valid  (fp_rsp_valid[3]),
+    .fp3_rsp_data   (fp_rsp_data[3]),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq)
+  );
+
+  // Check every port against the reference model
+  pps_model u_model (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .ren_valid      (ren_valid),
+    .ren_ready      (ren_ready),
+    .ren_draw       (ren_draw),
+    .ren_vslot      (ren_vslot),
+    .ren_fslot      (ren_fslot),
+    .ren_done       (ren_done),
+    .ren_done_vslot (ren_done_vslot),
+    .ren_done_fslot (ren_done_fslot),
+    .fp_req_valid   (fp_req_valid),
+    .fp_req_ready   (fp_req_ready),
+    .fp_req_slot    (fp_req_slot),
+    .fp_req_line    (fp_req_line),
+    .fp_rsp_valid   (fp_rsp_valid),
+    .fp_rsp_data    (fp_rsp_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq),
+    .slot_held      (slot_held)
+  );
+
+  // Answer the read master
+  pps_l2_model u_l2 (
+    .clk     (clk),
+    .rst     (!rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arid    (m_axi_arid),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rid     (m_axi_rid),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  // Take draws and return credits
+  pps_renderer_model u_renderer (
+    .clk            (clk),
+    .rst            (!rst_n),
+    .ren_valid      (ren_valid),
+    .ren_ready      (ren_ready),
+    .ren_draw       (ren_draw),
+    .ren_vslot      (ren_vslot),
+    .ren_fslot      (ren_fslot),
+    .ren_done       (ren_done),
+    .ren_done_vslot (ren_done_vslot),
+    .ren_done_fslot (ren_done_fslot)
+  );
+
+  // Read from the four fetch ports
+  pps_cluster_model #(.PORT(0)) u_cluster0 (
+    .clk       (clk),
+    .rst       (!rst_n),
+    .slot_held (slot_held),
+    .req_valid (fp_req_valid[0]),
+    .req_ready (fp_req_ready[0]),
+    .req_slot  (fp_req_slot[0]),
+    .req_line  (fp_req_line[0])
+  );
+
+  pps_cluster_model #(.PORT(1)) u_cluster1 (
+    .clk       (clk),
+    .rst       (!rst_n),
+    .slot_held (slot_held),
+    .req_valid (fp_req_valid[1]),
+    .req_ready (fp_req_ready[1]),
+    .req_slot  (fp_req_slot[1]),
+    .req_line  (fp_req_line[1])
+  );
+
+  pps_cluster_model #(.PORT(2)) u_cluster2 (
+    .clk       (clk),
+    .rst       (!rst_n),
+    .slot_held (slot_held),
+    .req_valid (fp_req_valid[2]),
+    .req_ready (fp_req_ready[2]),
+    .req_slot  (fp_req_slot[2]),
+    .req_line  (fp_req_line[2])
+  );
+
+  pps_cluster_model #(.PORT(3)) u_cluster3 (
+    .clk       (clk),
+    .rst       (!rst_n),
+    .slot_held (slot_held),
+    .req_valid (fp_req_valid[3]),
+    .req_ready (fp_req_ready[3]),
+    .req_slot  (fp_req_slot[3]),
+    .req_line  (fp_req_line[3])
+  );
+
+  // Run clk from the period argument, with cfg_clk rising on every other clk edge
+  initial begin
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Count core cycles and watch the bus for test timing
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid) begin
+      list_beat_cycle <= cycle;
+    end
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Note the cycle of each accepted configuration write
+  always @(posedge cfg_clk) begin
+    if (s_axil_wvalid && s_axil_wready) begin
+      write_data_cycle <= cycle;
+    end
+  end
+
+  // Draw a bounded random value
+  function automatic int unsigned pick(int unsigned bound);
+    random_state = random_step(random_state);
+    return random_value(random_state, bound);
+  endfunction
+
+  // Wait core cycles
+  task automatic cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait for a clk edge on which cfg_clk rises (phase 0) or does not (phase 1)
+  task automatic wait_phase(bit phase);
+    @(posedge clk);
+    while (cfg_clk != !phase) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Write one draw entry
+  function automatic void put_draw(logic [39:0] base, int unsigned position, logic [23:0] vertex,
+                                   logic [23:0] fragment, bit tile_end = 1'b0);
+    draw_memory[base + 40'(position * 8)] = make_entry(vertex, fragment, tile_end, next_index);
+    next_index = (next_index + 1) % 32768;
+  endfunction
+
+  // Index that the next written draw will carry
+  function automatic int unsigned index_ahead(int unsigned offset);
+    return (next_index + offset) % 32768;
+  endfunction
+
+  // Set every cluster to one mode
+  task automatic clusters(int mode, int unsigned valid_percent = 50, int unsigned unheld_percent = 0);
+    u_cluster0.mode = mode;
+    u_cluster1.mode = mode;
+    u_cluster2.mode = mode;
+    u_cluster3.mode = mode;
+    u_cluster0.valid_percent = valid_percent;
+    u_cluster1.valid_percent = valid_percent;
+    u_cluster2.valid_percent = valid_percent;
+    u_cluster3.valid_percent = valid_percent;
+    u_cluster0.unheld_percent = unheld_percent;
+    u_cluster1.unheld_percent = unheld_percent;
+    u_cluster2.unheld_percent = unheld_percent;
+    u_cluster3.unheld_percent = unheld_percent;
+  endtask
+
+  // Set the renderer's pace
+  task automatic renderer(int unsigned ready_percent, int unsigned delay_min, int unsigned delay_max);
+    u_renderer.ready_percent = ready_percent;
+    u_renderer.delay_min = delay_min;
+    u_renderer.delay_max = delay_max;
+  endtask
+
+  // Ask the driver for one transfer, where response 3 means that a configuration reset lost it
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            output logic [31:0] result, output logic [1:0] response);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_strobe = strobe;
+    access_done = 1'b0;
+    access_start = 1'b1;
+    wait (access_done);
+    result = access_result;
+    response = access_response;
+  endtask
+
+  // Write a register, returning the response
+  task automatic reg_write_response(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                    output logic [1:0] response);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, strobe, unused, response);
+  endtask
+
+  // Read a register, returning the response
+  task automatic reg_read_response(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    reg_access(1'b0, address, '0, '0, data, response);
+  endtask
+
+  // Drive one write on the configuration port, changing the pins a quarter period after each edge
+  task automatic drive_write();
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    bit in_reset;
+    int unsigned waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    access_response = 2'd3;
+    #(period_ns / 4.0);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = access_address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = access_data;
+    s_axil_wstrb = access_strobe;
+    s_axil_bready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      response_taken = s_axil_bvalid && s_axil_bready;
+      in_reset = !cfg_rst_n;
+      #(period_ns / 4.0);
+      if (address_taken) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (response_taken && address_done && data_done && !in_reset) begin
+        access_response = s_axil_bresp;
+        break;
+      end
+
+      // A configuration reset loses a transfer that has started. One not yet taken waits for the port.
+      if (in_reset) begin
+        if (address_done || data_done) begin
+          break;
+        end
+        continue;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("write of %03h not answered", access_address));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Drive one read on the configuration port, changing the pins a quarter period after each edge
+  task automatic drive_read();
+    bit address_done;
+    bit address_taken;
+    bit data_taken;
+    bit in_reset;
+    logic [31:0] data;
+    logic [1:0] response;
+    int unsigned waited;
+    address_done = 1'b0;
+    waited = 0;
+    access_response = 2'd3;
+    access_result = '0;
+    #(period_ns / 4.0);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = access_address;
+    s_axil_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      address_taken = s_axil_arvalid && s_axil_arready;
+      data_taken = s_axil_rvalid && s_axil_rready;
+      data = s_axil_rdata;
+      response = s_axil_rresp;
+      in_reset = !cfg_rst_n;
+      #(period_ns / 4.0);
+      if (address_taken) begin
+        address_done = 1'b1;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_taken && address_done && !in_reset) begin
+        access_result = data;
+        access_response = response;
+        break;
+      end
+
+      // A configuration reset loses a read that has started. One not yet taken waits for the port.
+      if (in_reset) begin
+        if (address_done) begin
+          break;
+        end
+        continue;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("read of %03h not answered", access_address));
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // Serve transfers one at a time
+  initial begin
+    forever begin
+      @(posedge cfg_clk);
+      if (access_start) begin
+        access_start = 1'b0;
+        if (access_write) begin
+          drive_write();
+        end else begin
+          drive_read();
+        end
+        access_done = 1'b1;
+      end
+    end
+  end
+
+  // Write a register and expect OKAY
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    reg_write_response(address, data, strobe, response);
+    if (response != 2'd0) begin
+      fail($sformatf("write of %08h to %03h answered %0d", data, address, response));
+    end
+  endtask
+
+  // Read a register and expect OKAY
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    reg_read_response(address, data, response);
+    if (response != 2'd0) begin
+      fail($sformatf("read of %03h answered %0d", address, response));
+    end
+  endtask
+
+  // Read a register and check some of its bits
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // Hold the core reset for a number of cycles, asserted and released on chosen clk phases
+  task automatic core_reset(int unsigned length, bit assert_phase, bit release_phase);
+    wait_phase(assert_phase);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    cycles(length - 1);
+    wait_phase(release_phase);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Hold the configuration reset for a number of core cycles
+  task automatic cfg_reset(int unsigned length, bit assert_phase, bit release_phase);
+    wait_phase(assert_phase);
+    #(period_ns / 4.0);
+    cfg_rst_n = 1'b0;
+    cycles(length - 1);
+    wait_phase(release_phase);
+    #(period_ns / 4.0);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Hold both resets together
+  task automatic both_reset(int unsigned length, bit assert_phase, bit release_phase);
+    wait_phase(assert_phase);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycles(length - 1);
+    wait_phase(release_phase);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Wait until START is no longer pending
+  task automatic wait_start_free();
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      reg_read(REG_CTRL, data);
+      if (!data[0]) begin
+        return;
+      end
+    end
+    fail("START never taken");
+  endtask
+
+  // Write the frame registers and post START
+  task automatic start_frame(logic [39:0] draw_base, int unsigned count, logic [39:0] prog_base,
+                             bit invalidate = 1'b0);
+    wait_start_free();
+    reg_write(REG_DRAW_BASE_LO, draw_base[31:0]);
+    reg_write(REG_DRAW_BASE_HI, {24'd0, draw_base[39:32]});
+    reg_write(REG_DRAW_COUNT, count);
+    reg_write(REG_PROG_BASE_LO, prog_base[31:0]);
+    reg_write(REG_PROG_BASE_HI, {24'd0, prog_base[39:32]});
+    reg_write(REG_CTRL, {30'd0, invalidate, 1'b1});
+  endtask
+
+  // Wait until the model has seen every frame finish
+  task automatic wait_frames(int unsigned limit, string what);
+    longint unsigned start;
+    start = cycle;
+    while (!u_model.idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: frame not done after %0d cycles (%0d draws taken)", what, limit,
+                       u_model.head_taken()));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every taken draw is credited
+  task automatic wait_credits(int unsigned limit, string what);
+    longint unsigned start;
+    start = cycle;
+    while (u_renderer.outstanding() != 0 || u_model.uncredited != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d draws still not credited", what, u_renderer.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  // Read the status and counters once the frame has settled, and clear DONE
+  task automatic check_frame(string what);
+    logic [31:0] data;
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h3, 32'h0, {what, ": STATUS after the frame"});
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS.DONE after the frame"});
+    reg_read(REG_PERF_DRAWS, data);
+    reg_read(REG_PERF_HITS, data);
+    reg_read(REG_PERF_MISSES, data);
+    reg_read(REG_PERF_READS, data);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Run a frame to completion with every credit returned
+  task automatic run_frame(logic [39:0] draw_base, int unsigned count, logic [39:0] prog_base, string what,
+                           bit invalidate = 1'b0);
+    start_frame(draw_base, count, prog_base, invalidate);
+    wait_frames(40000, what);
+    wait_credits(4000, what);
+    check_frame(what);
+  endtask
+
+  // Wait for the fetch ports to drain
+  task automatic drain_reads();
+    clusters(MODE_OFF);
+    cycles(4);
+    for (int attempt = 0; attempt < 100 && u_model.reads_outstanding() != 0; attempt++) begin
+      @(posedge clk);
+    end
+    if (u_model.reads_outstanding() != 0) begin
+      fail($sformatf("%0d fetch-port reads never answered", u_model.reads_outstanding()));
+    end
+  endtask
+
+  // Read the counters after a write INVALIDATE, and wait for BUSY to clear
+  task automatic invalidate_and_wait(string what);
+    logic [31:0] data;
+    reg_write(REG_CTRL, 32'h2);
+    for (int attempt = 0; attempt < 500; attempt++) begin
+      reg_read(REG_STATUS, data);
+      if (!data[STATUS_BUSY]) begin
+        return;
+      end
+    end
+    fail({what, ": invalidation never finished"});
+  endtask
+
+  // Bring the block out of reset and set it up
+  task automatic power_up(bit enable_irq);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycles(20);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles(16);
+    reg_expect(REG_CONFIG, 32'hFFFF, {16'd0, 8'd8, 8'd64}, "CONFIG");
+    if (enable_irq) begin
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    end
+  endtask
+
+  // Draws cycling over a set of vertex and fragment programs
+  function automatic void list_cycle(logic [39:0] base, int unsigned count, logic [23:0] vertex_first,
+                                     int unsigned vertex_count, logic [23:0] fragment_first,
+                                     int unsigned fragment_count);
+    for (int unsigned position = 0; position < count; position++) begin
+      put_draw(base, position, vertex_first + 24'(position % vertex_count),
+               fragment_first + 24'((position / vertex_count) % fragment_count), (position % 16) == 15);
+    end
+  endfunction
+
+  // Draws with random programs out of a pool
+  function automatic void list_random(logic [39:0] base, int unsigned count, logic [23:0] first,
+                                      int unsigned pool, int unsigned equal_percent);
+    for (int unsigned position = 0; position < count; position++) begin
+      logic [23:0] vertex;
+      logic [23:0] fragment;
+      vertex = first + 24'(pick(pool));
+      fragment = (pick(100) < equal_percent) ? vertex : first + 24'(pick(pool));
+      put_draw(base, position, vertex, fragment, pick(8) == 0);
+    end
+  endfunction
+
+  // Run the sustained workload
+  task automatic test_workload();
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+    longint unsigned window_cycles;
+    longint unsigned draws_per_kcycle;
+    longint unsigned reads_per_kcycle;
+
+    // Warm up sixteen programs
+    $display("[bench] warm-up");
+    renderer(100, 20, 60);
+    clusters(MODE_RANDOM, 50);
+    list_cycle(LIST_A, 512, 24'h000100, 8, 24'h000200, 8);
+    run_frame(LIST_A, 512, PROGRAMS_A, "warm-up");
+
+    // Sustain hits at two draws a cycle with every port on its own bank
+    $display("[bench] hit window");
+    renderer(100, 30, 50);
+    list_cycle(LIST_B, 8000, 24'h000100, 8, 24'h000200, 8);
+    start_frame(LIST_B, 8000, PROGRAMS_A);
+    clusters(MODE_BANKS);
+    while (u_model.head_taken() < 1200) begin
+      @(posedge clk);
+    end
+    u_model.full_rate = 1'b1;
+    u_model.exact_latency = 1'b1;
+    u_model.open_window();
+    full_start = $realtime;
+    cycles(2500);
+    u_model.close_window();
+    full_end = $realtime;
+    u_model.full_rate = 1'b0;
+    u_model.exact_latency = 1'b0;
+    window_cycles = u_model.window_end - u_model.window_start;
+    draws_per_kcycle = (u_model.window_takes * 1000) / window_cycles;
+    reads_per_kcycle = (u_model.window_responses * 1000) / window_cycles;
+    if (u_model.window_fill_beats != 0) begin
+      fail($sformatf("hit window saw %0d program beats", u_model.window_fill_beats));
+    end
+    $display("[bench] hit window: %0d cycles, %0d draws, %0d reads, latency %0d", window_cycles,
+             u_model.window_takes, u_model.window_responses, u_model.window_latency_max);
+    clusters(MODE_RANDOM, 70);
+    wait_frames(20000, "hit window");
+    wait_credits(4000, "hit window");
+    check_frame("hit window");
+
+    // Force misses and evictions with a pool wider than the directory
+    $display("[bench] miss window");
+    renderer(80, 10, 100);
+    clusters(MODE_RANDOM, 60);
+    list_random(LIST_A, 500, 24'h004000, 150, 20);
+    run_frame(LIST_A, 500, PROGRAMS_A, "miss window");
+
+    // Idle with clocks running
+    $display("[bench] idle window");
+    drain_reads();
+    cycles(100);
+    idle_start = $realtime;
+    cycles(1000);
+    idle_end = $realtime;
+
+    $display("FIGURE hit_draws_per_kcycle %0d", draws_per_kcycle);
+    $display("FIGURE fetch_reads_per_kcycle %0d", reads_per_kcycle);
+    $display("FIGURE fetch_latency_cycles %0d", u_model.window_latency_max);
+    $display("FIGURE full_start_ns %0d", longint'(full_start));
+    $display("FIGURE full_end_ns %0d", longint'(full_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    if (draws_per_kcycle < 2000) begin
+      fail($sformatf("hit window released %0d draws per 1000 cycles", draws_per_kcycle));
+    end
+    if (reads_per_kcycle < 4000) begin
+      fail($sformatf("fetch ports returned %0d reads per 1000 cycles", reads_per_kcycle));
+    end
+    if (u_model.window_latency_max > 6) begin
+      fail($sformatf("fetch latency %0d cycles", u_model.window_latency_max));
+    end
+  endtask
+
+  // Run the directory cases
+  task automatic test_directory();
+    logic [31:0] data;
+    logic [23:0] keep_first;
+    logic [23:0] victim_first;
+    int unsigned x_index;
+
+    renderer(100, 10, 40);
+    clusters(MODE_RANDOM, 80);
+
+    // Four new programs in every pair from reset, all held together
+    $display("[bench] back-to-back miss pairs");
+    u_renderer.hold_all = 1'b1;
+    for (int unsigned position = 0; position < 16; position++) begin
+      put_draw(LIST_A, position, 24'h010000 + 24'(2 * position), 24'h010001 + 24'(2 * position));
+    end
+    start_frame(LIST_A, 16, PROGRAMS_A);
+    wait_frames(6000, "miss pairs");
+    cycles(200);
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_credits(2000, "miss pairs");
+    check_frame("miss pairs");
+
+    // Merges within a pair, equal handles and mixes with hits
+    $display("[bench] same-cycle merges");
+    u_renderer.hold_all = 1'b1;
+    put_draw(LIST_A, 0, 24'h020000, 24'h020000);
+    put_draw(LIST_A, 1, 24'h020000, 24'h020000);
+    put_draw(LIST_A, 2, 24'h020001, 24'h020002);
+    put_draw(LIST_A, 3, 24'h020002, 24'h020001);
+    put_draw(LIST_A, 4, 24'h020003, 24'h020004);
+    put_draw(LIST_A, 5, 24'h020003, 24'h020005);
+    put_draw(LIST_A, 6, 24'h020006, 24'h020007);
+    put_draw(LIST_A, 7, 24'h020007, 24'h020007);
+    put_draw(LIST_A, 8, 24'h010000, 24'h020008);
+    put_draw(LIST_A, 9, 24'h020008, 24'h010000);
+    put_draw(LIST_A, 10, 24'h020009, 24'h020009);
+    put_draw(LIST_A, 11, 24'h020009, 24'h01000A);
+    put_draw(LIST_A, 12, 24'h02000A, 24'h02000B);
+    put_draw(LIST_A, 13, 24'h02000B, 24'h02000A);
+    put_draw(LIST_A, 14, 24'h02000C, 24'h02000C);
+    start_frame(LIST_A, 15, PROGRAMS_A);
+    wait_frames(6000, "merges");
+    cycles(150);
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_credits(2000, "merges");
+    check_frame("merges");
+
+    // Fill the directory: slot of program X unreferenced and oldest, one spare slot, 62 held
+    $display("[bench] hit followed by misses on the victim");
+    invalidate_and_wait("directory");
+    keep_first = 24'h030000;
+    for (int unsigned position = 0; position < 64; position++) begin
+      if (position >= 2) begin
+        u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      end
+      put_draw(LIST_B, position, keep_first + 24'(position), keep_first + 24'(position));
+    end
+    start_frame(LIST_B, 64, PROGRAMS_A);
+    wait_frames(10000, "directory fill");
+    wait_credits_except(62);
+    check_frame("directory fill");
+
+    // Hit X at t, miss at t+1 and t+2, with the credit of X's last holder swept around the lookup
+    x_index = 0;
+    victim_first = 24'h031000;
+    for (int offset = 0; offset < 8; offset++) begin
+      int unsigned first;
+      first = index_ahead(0);
+      for (int unsigned position = 0; position < 6; position++) begin
+        u_renderer.hold_index[index_ahead(0)] = 1'b1;
+        if (position < 2) begin
+          put_draw(LIST_A, position, keep_first, keep_first);
+        end else if (position < 4) begin
+          put_draw(LIST_A, position, victim_first + 24'(2 * offset), victim_first + 24'(2 * offset));
+        end else begin
+          put_draw(LIST_A, position, victim_first + 24'(2 * offset + 1), victim_first + 24'(2 * offset + 1));
+        end
+      end
+      start_frame(LIST_A, 6, PROGRAMS_A);
+      list_beat_cycle = 0;
+      while (list_beat_cycle == 0) begin
+        @(posedge clk);
+      end
+      cycles(offset);
+      if (offset != 0) begin
+        renderer(100, 0, 0);
+        u_renderer.release_index(x_index);
+        u_renderer.release_index(x_index + 1);
+        renderer(100, 10, 40);
+      end
+      while (u_model.head_taken() < 4) begin
+        @(posedge clk);
+        if (u_model.idle()) begin
+          break;
+        end
+      end
+      cycles(60);
+      u_renderer.release_index(first + 2);
+      u_renderer.release_index(first + 3);
+      wait_frames(4000, "hit then misses");
+      cycles(60);
+      u_renderer.release_index(first + 4);
+      u_renderer.release_index(first + 5);
+      x_index = first;
+      wait_credits_except(64);
+      check_frame("hit then misses");
+    end
+
+    // Free everything and start the victim order case from an empty directory
+    $display("[bench] victim order");
+    u_renderer.release_all();
+    wait_credits(4000, "victim order");
+    invalidate_and_wait("victim order");
+    victim_first = 24'h040000;
+    u_renderer.hold_all = 1'b1;
+    put_draw(LIST_B, 0, victim_first, victim_first);
+    for (int unsigned position = 1; position < 60; position++) begin
+      put_draw(LIST_B, position, victim_first + 24'(position + 4), victim_first + 24'(position + 4));
+    end
+    for (int unsigned position = 60; position < 64; position++) begin
+      put_draw(LIST_B, position, victim_first + 24'(position - 59), victim_first + 24'(position - 59));
+    end
+    x_index = index_ahead(32768 - 64);
+    start_frame(LIST_B, 64, PROGRAMS_A);
+    wait_frames(10000, "victim order fill");
+    u_renderer.hold_all = 1'b0;
+    check_frame("victim order fill");
+
+    // Free the four youngest first, then the oldest
+    renderer(100, 0, 0);
+    for (int unsigned position = 60; position < 64; position++) begin
+      u_renderer.release_index((x_index + position) % 32768);
+    end
+    cycles(400);
+    u_renderer.release_index(x_index);
+    cycles(400);
+    renderer(100, 10, 40);
+
+    // One miss must take the oldest unreferenced slot, with 59 slots still held
+    put_draw(LIST_A, 0, 24'h04F000, 24'h04F000);
+    start_frame(LIST_A, 1, PROGRAMS_A);
+    wait_frames(4000, "victim order miss");
+    wait_credits_except(59);
+    check_frame("victim order miss");
+
+    // The four freed first must still hit
+    for (int unsigned position = 0; position < 4; position++) begin
+      put_draw(LIST_A, position, victim_first + 24'(position + 1), victim_first + 24'(position + 1));
+    end
+    start_frame(LIST_A, 4, PROGRAMS_A);
+    wait_frames(4000, "victim order hits");
+    wait_credits_except(59);
+    cycles(40);
+    reg_read(REG_PERF_MISSES, data);
+    if (data != 0) begin
+      fail($sformatf("victim order: %0d of the slots freed first were evicted before the oldest", data));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    u_renderer.release_all();
+    wait_credits(4000, "directory end");
+  endtask
+
+  // Wait for the credits of all draws but a known number that stay held
+  task automatic wait_credits_except(int unsigned held);
+    longint unsigned start;
+    start = cycle;
+    while (u_model.uncredited > held) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%0d draws still not credited", u_model.uncredited));
+        return;
+      end
+    end
+  endtask
+
+  // Run the reference count cases
+  task automatic test_refs();
+    logic [31:0] data;
+    logic [39:0] vertex_program;
+    int vertex_slot;
+    int equal_slot;
+
+    renderer(100, 10, 40);
+    clusters(MODE_RANDOM, 60);
+
+    // A tile of 600 draws on one vertex program, held until release stops at 256
+    $display("[bench] 600-draw tile on one vertex program");
+    for (int unsigned position = 0; position < 600; position++) begin
+      put_draw(LIST_A, position, 24'h050000, 24'h050100 + 24'(position % 4), position == 599);
+    end
+    vertex_program = PROGRAMS_A + {7'd0, 24'h050000, 9'd0};
+    u_renderer.hold_all = 1'b1;
+    start_frame(LIST_A, 600, PROGRAMS_A);
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned start;
+      start = cycle;
+      while (u_model.uncredited > UNCREDITED_MAX / 2 && round != 0 && cycle - start < 2000) begin
+        @(posedge clk);
+      end
+      while (u_model.uncredited < UNCREDITED_MAX && cycle - start < 6000) begin
+        @(posedge clk);
+      end
+      if (u_model.uncredited != UNCREDITED_MAX) begin
+        fail($sformatf("release stopped at %0d uncredited draws, not 256", u_model.uncredited));
+      end
+      cycles(300);
+      if (u_model.uncredited != UNCREDITED_MAX) begin
+        fail($sformatf("release went on to %0d uncredited draws", u_model.uncredited));
+      end
+      reg_read(REG_PERF_DRAWS, data);
+      u_renderer.release_all();
+    end
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_frames(8000, "600-draw tile");
+    wait_credits(4000, "600-draw tile");
+    check_frame("600-draw tile");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no credit error after the tile");
+
+    // A credit for the vertex slot, now at zero, is an error
+    $display("[bench] credit errors");
+    vertex_slot = u_model.slot_of(vertex_program);
+    if (vertex_slot < 0) begin
+      fail("vertex slot of the tile unknown");
+      vertex_slot = 0;
+    end
+    u_renderer.force_credit(7'(vertex_slot), 7'(vertex_slot));
+    cycles(40);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "CREDIT_ERROR after a credit to a zero count");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    cycles(40);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "CREDIT_ERROR cleared");
+
+    // Slots at or beyond DIR_ENTRIES
+    for (int round = 0; round < 3; round++) begin
+      logic [6:0] slot;
+      slot = (round == 0) ? 7'd64 : (round == 1) ? 7'd100 : 7'd127;
+      u_renderer.force_credit(slot, slot);
+      cycles(40);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, $sformatf("CREDIT_ERROR after a credit to slot %0d", slot));
+      reg_write(REG_IRQ_STATUS, 32'h4);
+    end
+
+    // Every slot must still be free: 64 new programs held together
+    $display("[bench] every slot free after the errors");
+    u_renderer.hold_all = 1'b1;
+    for (int unsigned position = 0; position < 64; position++) begin
+      put_draw(LIST_B, position, 24'h051000 + 24'(position), 24'h051000 + 24'(position));
+    end
+    start_frame(LIST_B, 64, PROGRAMS_A);
+    wait_frames(12000, "64 programs held after credit errors");
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_credits(4000, "64 programs held");
+    check_frame("64 programs held");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no credit error after 64 held programs");
+
+    // A draw with equal handles is credited twice correctly, then once too often
+    $display("[bench] equal handles credited twice");
+    put_draw(LIST_A, 0, 24'h052000, 24'h052000);
+    run_frame(LIST_A, 1, PROGRAMS_A, "equal handles");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no credit error after an equal-handle draw");
+    equal_slot = u_model.slot_of(PROGRAMS_A + {7'd0, 24'h052000, 9'd0});
+    if (equal_slot < 0) begin
+      fail("slot of the equal-handle draw unknown");
+      equal_slot = 0;
+    end
+    u_renderer.force_credit(7'(equal_slot), 7'(equal_slot));
+    cycles(40);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "CREDIT_ERROR after a second credit of an equal-handle draw");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+
+    // One frame more to show that the block still runs
+    list_random(LIST_B, 300, 24'h053000, 40, 30);
+    run_frame(LIST_B, 300, PROGRAMS_A, "after credit errors");
+  endtask
+
+  // Run the fetch port cases
+  task automatic test_fetch();
+    longint unsigned earlier [4];
+    longint unsigned low;
+    longint unsigned high;
+
+    // Hold sixteen programs for the ports
+    renderer(100, 10, 40);
+    u_renderer.hold_all = 1'b1;
+    for (int unsigned position = 0; position < 16; position++) begin
+      put_draw(LIST_A, position, 24'h060000 + 24'(position), 24'h060000 + 24'(position));
+    end
+    start_frame(LIST_A, 16, PROGRAMS_A);
+    wait_frames(6000, "fetch setup");
+    cycles(100);
+
+    // One port alone answers in exactly five cycles
+    $display("[bench] one port, no conflict");
+    u_model.exact_latency = 1'b1;
+    u_cluster0.mode = MODE_RANDOM;
+    u_cluster0.valid_percent = 100;
+    cycles(300);
+    u_cluster0.valid_percent = 40;
+    cycles(300);
+    drain_reads();
+
+    // Four ports on four banks every cycle
+    $display("[bench] four ports, four banks");
+    clusters(MODE_BANKS);
+    cycles(20);
+    u_model.full_rate = 1'b1;
+    u_model.open_window();
+    cycles(500);
+    u_model.close_window();
+    u_model.full_rate = 1'b0;
+    if (u_model.window_responses < 4 * 500 - 8) begin
+      fail($sformatf("four ports on four banks returned %0d reads in 500 cycles", u_model.window_responses));
+    end
+    drain_reads();
+    u_model.exact_latency = 1'b0;
+
+    // Four ports on one bank: round-robin with bounded waits
+    $display("[bench] four ports, one bank");
+    for (int port = 0; port < 4; port++) begin
+      earlier[port] = u_model.port_responses[port];
+    end
+    clusters(MODE_SAME_BANK);
+    cycles(800);
+    drain_reads();
+    low = '1;
+    high = 0;
+    for (int port = 0; port < 4; port++) begin
+      longint unsigned count;
+      count = u_model.port_responses[port] - earlier[port];
+      low = (count < low) ? count : low;
+      high = (count > high) ? count : high;
+    end
+    $display("[bench] one bank: %0d to %0d reads per port in 800 cycles", low, high);
+    if (high - low > 8 || low < 150) begin
+      fail($sformatf("one bank shared unfairly: %0d to %0d reads per port", low, high));
+    end
+
+    // Two ports on one bank, two on another
+    u_cluster0.mode = MODE_SAME_BANK;
+    u_cluster1.mode = MODE_SAME_BANK;
+    u_cluster2.mode = MODE_SAME_BANK;
+    u_cluster3.mode = MODE_SAME_BANK;
+    u_cluster2.same_bank = 5;
+    u_cluster3.same_bank = 5;
+    cycles(300);
+    drain_reads();
+    u_cluster2.same_bank = 0;
+    u_cluster3.same_bank = 0;
+
+    // Reads against program writes, on held, unheld and loading slots
+    $display("[bench] ports against program fills");
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    clusters(MODE_RANDOM, 100, 15);
+    list_random(LIST_B, 600, 24'h061000, 120, 25);
+    start_frame(LIST_B, 600, PROGRAMS_A);
+    wait_frames(30000, "fills");
+    clusters(MODE_RANDOM, 70, 5);
+    wait_credits(4000, "fills");
+    check_frame("fills");
+
+    // Every port every cycle on random banks, with fills
+    $display("[bench] every port every cycle with fills");
+    clusters(MODE_RANDOM, 100, 0);
+    list_random(LIST_A, 500, 24'h062000, 100, 10);
+    run_frame(LIST_A, 500, PROGRAMS_A, "every port every cycle");
+    drain_reads();
+    if (u_model.checked_reads < 1000) begin
+      fail($sformatf("only %0d reads had their data checked", u_model.checked_reads));
+    end
+  endtask
+
+  // Traffic for a reset to cut into
+  task automatic start_traffic(logic [39:0] base, int unsigned count, logic [23:0] first, int unsigned pool);
+    renderer(85, 5, 80);
+    clusters(MODE_RANDOM, 60, 5);
+    list_random(base, count, first, pool, 20);
+    start_frame(base, count, PROGRAMS_A);
+  endtask
+
+  // Put the bench models into probe mode around a reset
+  task automatic probe_ports();
+    clusters(MODE_PROBE);
+  endtask
+
+  // Check the state that a core reset leaves
+  task automatic check_after_core_reset(string what);
+    logic [31:0] data;
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h7, 32'h0, {what, ": STATUS after the core reset"});
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0, {what, ": IRQ_STATUS after the core reset"});
+    reg_expect(REG_PERF_DRAWS, 32'hFFFF_FFFF, 32'h0, {what, ": PERF_DRAWS after the core reset"});
+    reg_expect(REG_PERF_HITS, 32'hFFFF_FFFF, 32'h0, {what, ": PERF_HITS after the core reset"});
+    reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'h0, {what, ": PERF_MISSES after the core reset"});
+    reg_read(REG_PERF_READS, data);
+  endtask
+
+  // Settle a START that a reset may have lost
+  task automatic settle_uncertain(string what);
+    cycles(400);
+    u_model.resolve_uncertain();
+    wait_frames(20000, what);
+    wait_credits(4000, what);
+    drain_reads();
+    cycles(40);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+
+    // Core reset alone in mid-traffic, on both phases
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("[bench] core reset in mid-traffic, phase %0d", phase);
+      start_traffic(LIST_A, 800, 24'h070000 + 24'(phase * 256), 90);
+      cycles(700 + 37 * phase);
+      probe_ports();
+      fork
+        core_reset(40, phase[0], !phase[0]);
+        begin
+          cycles(12);
+          reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.CORE_RESET in the core reset");
+        end
+      join
+      check_after_core_reset("core reset");
+      clusters(MODE_RANDOM, 50);
+      list_cycle(LIST_B, 64, 24'h071000, 8, 24'h071100, 4);
+      run_frame(LIST_B, 64, PROGRAMS_A, "frame after the core reset");
+    end
+
+    // START written during the core reset waits and then runs
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("[bench] START written during the core reset, release phase %0d", phase);
+      list_cycle(LIST_B, 40, 24'h072000, 4, 24'h072100, 4);
+      reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+      reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+      reg_write(REG_DRAW_COUNT, 40);
+      reg_write(REG_PROG_BASE_LO, PROGRAMS_A[31:0]);
+      reg_write(REG_PROG_BASE_HI, {24'd0, PROGRAMS_A[39:32]});
+      probe_ports();
+      fork
+        core_reset(16, 1'b0, phase[0]);
+        begin
+          cycles(6);
+          reg_write(REG_CTRL, 32'h1);
+          if (!rst_n) begin
+            fail("START write completed while the core was in reset");
+          end
+        end
+      join
+      clusters(MODE_RANDOM, 50);
+      wait_frames(6000, "START during the core reset");
+      wait_credits(2000, "START during the core reset");
+      check_frame("START during the core reset");
+    end
+
+    // START written in the first cycle after the core reset, on each offset and phase
+    for (int offset = 0; offset < 4; offset++) begin
+      $display("[bench] START written %0d cycles after the core reset", offset);
+      list_cycle(LIST_A, 24, 24'h073000, 3, 24'h073100, 2);
+      reg_write(REG_DRAW_BASE_LO, LIST_A[31:0]);
+      reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_A[39:32]});
+      reg_write(REG_DRAW_COUNT, 24);
+      probe_ports();
+      core_reset(16, offset[0], offset[1]);
+      cycles(offset);
+      reg_write(REG_CTRL, 32'h1);
+      clusters(MODE_RANDOM, 50);
+      wait_frames(6000, "START after the core reset");
+      wait_credits(2000, "START after the core reset");
+      check_frame("START after the core reset");
+    end
+
+    // Core reset in each cycle of a START transfer: the frame runs once or not at all
+    for (int offset = 0; offset < 8; offset++) begin
+      $display("[bench] core reset %0d cycles after a START write", offset);
+      list_cycle(LIST_B, 30, 24'h074000, 3, 24'h074100, 3);
+      reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+      reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+      reg_write(REG_DRAW_COUNT, 30);
+      write_data_cycle = 0;
+      fork
+        begin
+          logic [1:0] start_response;
+          reg_write_response(REG_CTRL, 32'h1, 4'hF, start_response);
+        end
+        begin
+          while (write_data_cycle == 0) begin
+            @(posedge clk);
+          end
+          cycles(offset / 2);
+          probe_ports();
+          core_reset(16, offset[0], !offset[0]);
+        end
+      join
+      clusters(MODE_RANDOM, 40);
+      settle_uncertain("START cut by the core reset");
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    end
+
+    // Fetch requests and reads of registers while the core is in reset
+    $display("[bench] register reads during the core reset");
+    probe_ports();
+    fork
+      core_reset(30, 1'b1, 1'b0);
+      begin
+        cycles(10);
+        reg_read_response(REG_DRAW_COUNT, data, response);
+        if (response != 2'd0 || data != 32'd30) begin
+          fail($sformatf("DRAW_COUNT read during the core reset: %08h response %0d", data, response));
+        end
+        reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.CORE_RESET");
+      end
+    join
+    drain_reads();
+    check_after_core_reset("core reset with probes");
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+
+    // A short frame leaves DONE set
+    renderer(100, 5, 40);
+    list_cycle(LIST_B, 20, 24'h080000, 4, 24'h080100, 2);
+    start_frame(LIST_B, 20, PROGRAMS_A);
+    wait_frames(6000, "frame before the configuration reset");
+    cycles(40);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "DONE before the configuration reset");
+
+    // Configuration reset alone in mid-traffic, on both phases
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("[bench] configuration reset in mid-traffic, phase %0d", phase);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      start_traffic(LIST_A, 1600, 24'h081000 + 24'(phase * 256), 30);
+      cycles(400 + 23 * phase);
+      fork
+        cfg_reset(16, phase[0], phase[0]);
+        begin
+          logic [31:0] probe;
+          cycles(11);
+          reg_read(REG_STATUS, probe);
+          if (!cfg_rst_n) begin
+            fail("a read was answered in the configuration reset");
+          end
+        end
+      join
+      cycles(20);
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after the configuration reset");
+      reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after the configuration reset");
+      reg_expect(REG_DRAW_BASE_LO, 32'hFFFF_FFFF, 32'h0, "DRAW_BASE_LO after the configuration reset");
+      reg_expect(REG_DRAW_BASE_HI, 32'hFFFF_FFFF, 32'h0, "DRAW_BASE_HI after the configuration reset");
+      reg_expect(REG_DRAW_COUNT, 32'hFFFF_FFFF, 32'h0, "DRAW_COUNT after the configuration reset");
+      reg_expect(REG_PROG_BASE_LO, 32'hFFFF_FFFF, 32'h0, "PROG_BASE_LO after the configuration reset");
+      reg_expect(REG_PROG_BASE_HI, 32'hFFFF_FFFF, 32'h0, "PROG_BASE_HI after the configuration reset");
+      reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the configuration reset");
+      reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.BUSY: the frame goes on");
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      wait_frames(20000, "frame across the configuration reset");
+      wait_credits(4000, "frame across the configuration reset");
+      check_frame("frame across the configuration reset");
+    end
+
+    // Configuration reset in each cycle of a START transfer
+    clusters(MODE_RANDOM, 40);
+    for (int offset = 0; offset < 8; offset++) begin
+      $display("[bench] configuration reset %0d cycles after a START write", offset);
+      list_cycle(LIST_B, 30, 24'h082000, 3, 24'h082100, 3);
+      reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+      reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+      reg_write(REG_DRAW_COUNT, 30);
+      reg_write(REG_PROG_BASE_LO, PROGRAMS_A[31:0]);
+      reg_write(REG_PROG_BASE_HI, {24'd0, PROGRAMS_A[39:32]});
+      write_data_cycle = 0;
+      fork
+        begin
+          logic [1:0] start_response;
+          reg_write_response(REG_CTRL, 32'h1, 4'hF, start_response);
+        end
+        begin
+          while (write_data_cycle == 0) begin
+            @(posedge clk);
+          end
+          cycles(offset / 2);
+          cfg_reset(16, offset[0], !offset[0]);
+        end
+      join
+      settle_uncertain("START cut by the configuration reset");
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    end
+
+    // A frame runs normally afterwards
+    list_random(LIST_A, 200, 24'h083000, 30, 20);
+    run_frame(LIST_A, 200, PROGRAMS_A, "frame after configuration resets");
+    reg_read(REG_PERF_READS, data);
+  endtask
+
+  task automatic test_reset_both();
+    // Random traffic, then both resets at the minimum length on each phase
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("[bench] both resets at minimum length from random traffic, phase %0d", phase);
+      u_l2.interleave = 1'b1;
+      u_l2.gap_percent = 10;
+      start_traffic(LIST_A, 1000, 24'h090000 + 24'(phase * 512), 100);
+      cycles(600 + pick(600));
+      probe_ports();
+      list_cycle(LIST_B, 50, 24'h091000, 5, 24'h091100, 5);
+      fork
+        both_reset(16, phase[0], phase[0]);
+        begin
+          cycles(4);
+          reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+        end
+      join
+      u_model.resolve_uncertain();
+      check_after_core_reset("both resets");
+      u_l2.interleave = 1'b0;
+      u_l2.gap_percent = 0;
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      clusters(MODE_RANDOM, 50);
+      run_frame(LIST_B, 50, PROGRAMS_A, "frame after both resets");
+    end
+
+    // Both resets in each cycle of a START transfer: the command is gone
+    for (int offset = 0; offset < 8; offset++) begin
+      $display("[bench] both resets %0d cycles after a START write", offset);
+      list_cycle(LIST_A, 30, 24'h092000, 3, 24'h092100, 3);
+      reg_write(REG_DRAW_BASE_LO, LIST_A[31:0]);
+      reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_A[39:32]});
+      reg_write(REG_DRAW_COUNT, 30);
+      reg_write(REG_PROG_BASE_LO, PROGRAMS_A[31:0]);
+      reg_write(REG_PROG_BASE_HI, {24'd0, PROGRAMS_A[39:32]});
+      write_data_cycle = 0;
+      fork
+        begin
+          logic [1:0] start_response;
+          reg_write_response(REG_CTRL, 32'h1, 4'hF, start_response);
+        end
+        begin
+          while (write_data_cycle == 0) begin
+            @(posedge clk);
+          end
+          cycles(offset / 2);
+          probe_ports();
+          both_reset(16, offset[0], !offset[0]);
+        end
+      join
+      u_model.resolve_uncertain();
+      cycles(300);
+      if (!u_model.idle()) begin
+        fail("a frame runs after both resets cut its START");
+      end
+      check_after_core_reset("both resets in a START transfer");
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    end
+
+    // Access in the first cycle: START presented during both resets
+    $display("[bench] START presented during both resets");
+    list_cycle(LIST_B, 50, 24'h093000, 5, 24'h093100, 5);
+    probe_ports();
+    fork
+      both_reset(16, 1'b1, 1'b0);
+      begin
+        cycles(20);
+        reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+        reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+        reg_write(REG_DRAW_COUNT, 50);
+        reg_write(REG_PROG_BASE_LO, PROGRAMS_B[31:0]);
+        reg_write(REG_PROG_BASE_HI, {24'd0, PROGRAMS_B[39:32]});
+        reg_write(REG_CTRL, 32'h1);
+      end
+    join
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    wait_frames(8000, "START after both resets");
+    wait_credits(2000, "START after both resets");
+    check_frame("START after both resets");
+  endtask
+
+  // Wait for a stopped block to settle and check what it released
+  task automatic check_stopped(string what);
+    int unsigned limit;
+    cycles(1500);
+    limit = u_model.release_limit();
+    $display("[bench] %s: %0d draws released, %0d releasable", what, u_model.head_taken(), limit);
+    if (u_model.head_taken() != limit) begin
+      fail($sformatf("%s: %0d draws released, %0d had their programs and entries before the error", what,
+                     u_model.head_taken(), limit));
+    end
+    if (limit == 0) begin
+      fail($sformatf("%s: the case released nothing", what));
+    end
+    reg_expect(REG_STATUS, 32'h3, 32'h3, {what, ": STATUS busy and stopped"});
+    reg_expect(REG_IRQ_STATUS, 32'h3, 32'h2, {what, ": IRQ_STATUS.READ_ERROR"});
+    if (!irq) begin
+      fail({what, ": irq low after a read error"});
+    end
+  endtask
+
+  task automatic test_errors();
+    renderer(100, 10, 40);
+    clusters(MODE_RANDOM, 50);
+
+    // Error on a program load
+    $display("[bench] read error on ID 0");
+    for (int unsigned position = 0; position < 300; position++) begin
+      if (position < 80) begin
+        put_draw(LIST_A, position, 24'h0A0000 + 24'(position % 4), 24'h0A0010 + 24'(position % 2));
+      end else begin
+        put_draw(LIST_A, position, 24'h0A0100 + 24'(position / 8), 24'h0A0010);
+      end
+    end
+    u_l2.inject_error(1'b0, 10, 5);
+    start_frame(LIST_A, 300, PROGRAMS_A);
+    check_stopped("error on ID 0");
+    u_renderer.release_all();
+    cycles(200);
+    probe_ports();
+    core_reset(16, 1'b0, 1'b0);
+    check_after_core_reset("recovery from the ID 0 error");
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    list_random(LIST_B, 200, 24'h0A1000, 30, 20);
+    run_frame(LIST_B, 200, PROGRAMS_A, "frame after the ID 0 error");
+
+    // Error on an early program load while many loads are still queued
+    $display("[bench] read error on ID 0 with loads queued");
+    for (int unsigned position = 0; position < 120; position++) begin
+      if (position < 24) begin
+        put_draw(LIST_A, position, 24'h0A4000 + 24'(2 * position), 24'h0A4001 + 24'(2 * position));
+      end else begin
+        put_draw(LIST_A, position, 24'h0A4000 + 24'(position % 48), 24'h0A4000);
+      end
+    end
+    u_l2.inject_error(1'b0, 3, 7);
+    start_frame(LIST_A, 120, PROGRAMS_A);
+    check_stopped("error on ID 0 with loads queued");
+    u_renderer.release_all();
+    cycles(200);
+    probe_ports();
+    core_reset(16, 1'b1, 1'b0);
+    check_after_core_reset("recovery from the second ID 0 error");
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+
+    // Error on a draw-list read
+    $display("[bench] read error on ID 1");
+    for (int unsigned position = 0; position < 400; position++) begin
+      put_draw(LIST_A, position, 24'h0A2000 + 24'(position % 3), 24'h0A2010 + 24'(position % 5));
+    end
+    u_l2.inject_error(1'b1, 11, 3);
+    start_frame(LIST_A, 400, PROGRAMS_A);
+    check_stopped("error on ID 1");
+    u_renderer.release_all();
+    cycles(200);
+    probe_ports();
+    core_reset(16, 1'b1, 1'b1);
+    check_after_core_reset("recovery from the ID 1 error");
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    list_random(LIST_B, 200, 24'h0A3000, 30, 20);
+    run_frame(LIST_B, 200, PROGRAMS_A, "frame after the ID 1 error");
+  endtask
+
+  // Run the register cases
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] unmapped [8];
+
+    // Reset values of every register
+    $display("[bench] reset values");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
+    reg_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset");
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
+    reg_expect(REG_DRAW_BASE_LO, 32'hFFFF_FFFF, 32'h0, "DRAW_BASE_LO reset");
+    reg_expect(REG_DRAW_BASE_HI, 32'hFFFF_FFFF, 32'h0, "DRAW_BASE_HI reset");
+    reg_expect(REG_DRAW_COUNT, 32'hFFFF_FFFF, 32'h0, "DRAW_COUNT reset");
+    reg_expect(REG_PROG_BASE_LO, 32'hFFFF_FFFF, 32'h0, "PROG_BASE_LO reset");
+    reg_expect(REG_PROG_BASE_HI, 32'hFFFF_FFFF, 32'h0, "PROG_BASE_HI reset");
+    reg_expect(REG_PERF_DRAWS, 32'hFFFF_FFFF, 32'h0, "PERF_DRAWS reset");
+    reg_expect(REG_PERF_HITS, 32'hFFFF_FFFF, 32'h0, "PERF_HITS reset");
+    reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'h0, "PERF_MISSES reset");
+    reg_expect(REG_PERF_READS, 32'hFFFF_FFFF, 32'h0, "PERF_READS reset");
+    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, 32'h0000_0840, "CONFIG");
+
+    // Read-write registers: all ones, patterns and single byte lanes
+    $display("[bench] read-write registers and strobes");
+    reg_write(REG_DRAW_BASE_LO, 32'hFFFF_FFFF);
+    reg_write(REG_DRAW_BASE_HI, 32'hFFFF_FFFF);
+    reg_write(REG_DRAW_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_PROG_BASE_LO, 32'hFFFF_FFFF);
+    reg_write(REG_PROG_BASE_HI, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_DRAW_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_FF00, "DRAW_BASE_LO ones");
+    reg_expect(REG_DRAW_BASE_HI, 32'hFFFF_FFFF, 32'h0000_00FF, "DRAW_BASE_HI ones");
+    reg_expect(REG_DRAW_COUNT, 32'hFFFF_FFFF, 32'h000F_FFFF, "DRAW_COUNT ones");
+    reg_expect(REG_PROG_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_FE00, "PROG_BASE_LO ones");
+    reg_expect(REG_PROG_BASE_HI, 32'hFFFF_FFFF, 32'h0000_00FF, "PROG_BASE_HI ones");
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0007, "IRQ_ENABLE ones");
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(REG_DRAW_BASE_LO, 32'h0000_0000, 4'(1 << lane));
+      reg_write(REG_PROG_BASE_LO, 32'h0000_0000, 4'(1 << lane));
+      reg_write(REG_DRAW_COUNT, 32'h0000_0000, 4'(1 << lane));
+      reg_read(REG_DRAW_BASE_LO, data);
+      reg_read(REG_PROG_BASE_LO, data);
+      reg_read(REG_DRAW_COUNT, data);
+    end
+    reg_write(REG_DRAW_BASE_HI, 32'h0000_0000, 4'b1110);
+    reg_read(REG_DRAW_BASE_HI, data);
+    reg_write(REG_DRAW_BASE_HI, 32'h0000_0000, 4'b0001);
+    reg_write(REG_DRAW_BASE_LO, 32'hA5C3_9600);
+    reg_write(REG_DRAW_COUNT, 32'h0005_A5A5, 4'b0101);
+    reg_write(REG_PROG_BASE_LO, 32'h5A3C_6E00, 4'b1010);
+    reg_read(REG_DRAW_BASE_LO, data);
+    reg_read(REG_DRAW_COUNT, data);
+    reg_read(REG_PROG_BASE_LO, data);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0005, 4'b0010);
+    reg_read(REG_IRQ_ENABLE, data);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0005, 4'b0001);
+    reg_read(REG_IRQ_ENABLE, data);
+
+    // Address bits 1:0 are ignored
+    reg_write(REG_DRAW_COUNT | 12'h3, 32'h0000_1234);
+    reg_expect(REG_DRAW_COUNT | 12'h1, 32'hFFFF_FFFF, 32'h0000_1234, "DRAW_COUNT through address bits 1:0");
+
+    // Read-only registers ignore writes
+    reg_write_response(REG_STATUS, 32'hFFFF_FFFF, 4'hF, response);
+    reg_write_response(REG_PERF_DRAWS, 32'hFFFF_FFFF, 4'hF, response);
+    reg_write_response(REG_CONFIG, 32'hFFFF_FFFF, 4'hF, response);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_expect(REG_PERF_DRAWS, 32'hFFFF_FFFF, 32'h0, "PERF_DRAWS after a write");
+    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, 32'h0000_0840, "CONFIG after a write");
+
+    // Unmapped addresses answer SLVERR and write nothing
+    $display("[bench] unmapped addresses");
+    unmapped = '{12'h01C, 12'h028, 12'h02C, 12'h044, 12'h0FC, 12'h100, 12'h810, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write_response(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response != 2'd2) begin
+        fail($sformatf("write to %03h answered %0d", unmapped[i], response));
+      end
+      reg_read_response(unmapped[i], data, response);
+      if (response != 2'd2 || data != 0) begin
+        fail($sformatf("read of %03h answered %0d with %08h", unmapped[i], response, data));
+      end
+    end
+    reg_expect(REG_DRAW_COUNT, 32'hFFFF_FFFF, 32'h0000_1234, "DRAW_COUNT after unmapped writes");
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0005, "IRQ_ENABLE after unmapped writes");
+
+    // Complete an empty frame at once, then clear DONE only by W1C with its strobe
+    $display("[bench] W1C and irq");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    start_frame(LIST_A, 0, PROGRAMS_A);
+    cycles(60);
+    reg_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "DONE after an empty frame");
+    reg_expect(REG_STATUS, 32'h1, 32'h0, "BUSY after an empty frame");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h1, 4'b1110);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "DONE after writes that clear nothing");
+    if (irq) begin
+      fail("irq high with IRQ_ENABLE clear");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    cycles(8);
+    if (!irq) begin
+      fail("irq low with DONE set and enabled");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h6);
+    cycles(8);
+    if (irq) begin
+      fail("irq high with DONE disabled");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    cycles(8);
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "DONE after W1C");
+    if (irq) begin
+      fail("irq high after W1C");
+    end
+
+    // Frames ending on both clk phases, each posted while the one before runs
+    $display("[bench] START on each clk phase");
+    renderer(100, 5, 30);
+    clusters(MODE_RANDOM, 40);
+    for (int round = 0; round < 6; round++) begin
+      logic [39:0] base;
+      base = LIST_A + 40'(round * 4096);
+      list_cycle(base, 33 + round, 24'h0B0000, 4, 24'h0B0100, 3);
+    end
+    start_frame(LIST_A, 33, PROGRAMS_A);
+    for (int round = 1; round < 6; round++) begin
+      logic [39:0] base;
+      base = LIST_A + 40'(round * 4096);
+      start_frame(base, 33 + round, PROGRAMS_A);
+      if (round == 2) begin
+        reg_write(REG_CTRL, 32'h0);
+        cycles(30);
+        reg_read(REG_CTRL, data);
+      end
+      cycles(round);
+    end
+    wait_frames(20000, "frames on both phases");
+    wait_credits(2000, "frames on both phases");
+    check_frame("frames on both phases");
+
+    // DONE on every phase offset, read and cleared each time
+    for (int round = 0; round < 4; round++) begin
+      put_draw(LIST_B, 0, 24'h0B0000, 24'h0B0100);
+      put_draw(LIST_B, 1, 24'h0B0001, 24'h0B0101);
+      renderer(100, round, round);
+      start_frame(LIST_B, 1 + round % 2, PROGRAMS_A);
+      wait_frames(4000, "DONE on each phase");
+      wait_credits(2000, "DONE on each phase");
+      check_frame("DONE on each phase");
+    end
+
+    // Credit errors on both phases
+    for (int round = 0; round < 4; round++) begin
+      cycles(round);
+      u_renderer.force_credit(7'd70 + 7'(round), 7'd70);
+      cycles(40);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "CREDIT_ERROR on each phase");
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      cycles(10);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "CREDIT_ERROR cleared");
+    end
+
+    // INVALIDATE waits for the references, then the programs load again
+    $display("[bench] INVALIDATE");
+    clusters(MODE_RANDOM, 60);
+    list_cycle(LIST_A, 64, 24'h0C0000, 8, 24'h0C0010, 4);
+    u_renderer.hold_all = 1'b1;
+    start_frame(LIST_A, 64, PROGRAMS_B);
+    wait_frames(8000, "INVALIDATE setup");
+    check_frame("INVALIDATE setup");
+    reg_write(REG_CTRL, 32'h2);
+    cycles(200);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "BUSY while the invalidation waits");
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_credits(2000, "INVALIDATE");
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      reg_read(REG_STATUS, data);
+      if (!data[STATUS_BUSY]) begin
+        break;
+      end
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "no DONE from an invalidation");
+    program_epoch++;
+    run_frame(LIST_A, 64, PROGRAMS_B, "frame after INVALIDATE");
+
+    // The same programs without INVALIDATE hit
+    run_frame(LIST_A, 64, PROGRAMS_B, "frame without INVALIDATE");
+
+    // START with INVALIDATE in one write
+    program_epoch++;
+    run_frame(LIST_A, 64, PROGRAMS_B, "START with INVALIDATE", 1'b1);
+
+    // A new PROG_BASE invalidates on its own
+    $display("[bench] PROG_BASE change");
+    program_epoch++;
+    run_frame(LIST_A, 64, PROGRAMS_A, "frame after a PROG_BASE change");
+    program_epoch++;
+    run_frame(LIST_A, 64, PROGRAMS_B, "frame after a second PROG_BASE change");
+
+    // An odd count ignores the last beat's upper entry
+    $display("[bench] odd count and high addresses");
+    list_cycle(LIST_B, 31, 24'h0C1000, 5, 24'h0C1100, 3);
+    run_frame(LIST_B, 31, PROGRAMS_B, "odd count");
+
+    // PERF_READS counts exactly the reads of a frame
+    clusters(MODE_OFF);
+    cycles(20);
+    list_cycle(LIST_A, 40, 24'h0C2000, 4, 24'h0C2100, 2);
+    u_renderer.hold_all = 1'b1;
+    start_frame(LIST_A, 40, PROGRAMS_B);
+    wait_frames(6000, "PERF_READS");
+    clusters(MODE_RANDOM, 50);
+    cycles(300);
+    drain_reads();
+    u_renderer.hold_all = 1'b0;
+    u_renderer.release_all();
+    wait_credits(2000, "PERF_READS");
+    check_frame("PERF_READS");
+  endtask
+
+  // Run a random mix
+  task automatic test_random();
+    logic [39:0] prog_base;
+    logic [31:0] data;
+    int unsigned frame_count;
+    prog_base = PROGRAMS_A;
+    frame_count = 24;
+    for (int round = 0; round < int'(frame_count); round++) begin
+      int unsigned count;
+      int unsigned pool;
+      int unsigned choice;
+      logic [39:0] base;
+      count = (pick(10) == 0) ? pick(4) : 40 + pick(500);
+      pool = 2 + pick(120);
+      base = (round % 2 == 0) ? LIST_A : LIST_B;
+      $display("[bench] random frame %0d: %0d draws over %0d programs", round, count, pool);
+
+      // Shuffle the bench models
+      u_l2.round_trip = 20 + pick(80);
+      u_l2.interleave = (pick(2) == 1);
+      u_l2.gap_percent = (pick(3) == 0) ? pick(30) : 0;
+      u_l2.arready_percent = 40 + pick(61);
+      renderer(30 + pick(71), pick(20), 20 + pick(150));
+      u_renderer.credits_max = 1 + pick(2);
+      clusters(pick(2) == 0 ? MODE_RANDOM : MODE_BANKS, 20 + pick(81), pick(10));
+      list_random(base, count, 24'h100000 + 24'(pick(4) * 64), pool, pick(50));
+
+      // Change programs or invalidate now and then
+      choice = pick(6);
+      if (choice == 0) begin
+        prog_base = (prog_base == PROGRAMS_A) ? PROGRAMS_B : PROGRAMS_A;
+        program_epoch++;
+      end
+      start_frame(base, count, prog_base, choice == 1);
+
+      // Cut a few frames with a reset
+      choice = pick(12);
+      if (choice == 0) begin
+        cycles(100 + pick(400));
+        probe_ports();
+        core_reset(16 + pick(8), pick(2) == 1, pick(2) == 1);
+        settle_uncertain("random core reset");
+        reg_write(REG_IRQ_ENABLE, 32'h7);
+      end else if (choice == 1) begin
+        cycles(100 + pick(400));
+        cfg_reset(16 + pick(8), pick(2) == 1, pick(2) == 1);
+        settle_uncertain("random configuration reset");
+        reg_write(REG_IRQ_ENABLE, 32'h7);
+      end else begin
+        if (pick(3) == 0) begin
+          cycles(pick(200));
+          reg_read(REG_PERF_DRAWS, data);
+          reg_read(REG_PERF_MISSES, data);
+          reg_read(REG_STATUS, data);
+        end
+        wait_frames(40000, "random frame");
+        wait_credits(8000, "random frame");
+        check_frame("random frame");
+      end
+    end
+  endtask
+
+  // Select and start the run
+  initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    cycle = 0;
+    list_beat_cycle = 0;
+    watchdog_cycles = 200000;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = mix64(64'(seed));
+    u_l2.seed(seed);
+    u_renderer.seed(seed);
+    u_cluster0.seed(seed);
+    u_cluster1.seed(seed);
+    u_cluster2.seed(seed);
+    u_cluster3.seed(seed);
+    $display("[bench] run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    power_up(test_name != "regs");
+    case (test_name)
+      "workload": test_workload();
+      "directory": test_directory();
+      "refs": test_refs();
+      "fetch": test_fetch();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "errors": test_errors();
+      "regs": test_regs();
+      "random": test_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // Let everything drain, then report
+    drain_reads();
+    cycles(50);
+    $display("[bench] %0d frames, %0d draws taken, %0d program loads, %0d reads checked, %0d register reads",
+             u_model.frames_completed, u_model.takes_total, u_model.loads_total, u_model.checked_reads,
+             u_model.reads_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
