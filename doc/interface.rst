@@ -169,9 +169,9 @@ Throughput assumption
    testbench's L2 model uses a round trip of 40 cycles.
 
 Errors
-   A beat with a response other than OKAY sets IRQ_STATUS.READ_ERROR. From
-   then on the block issues no new reads, and it takes and drops every beat
-   that is still due. A program whose load saw an error never becomes
+   A beat with a response other than OKAY sets IRQ_STATUS.READ_ERROR. The
+   block issues no read address later than 4 cycles after that beat, and it
+   takes and drops every beat that is still due. A program whose load saw an error never becomes
    resident, so release stops at the first draw that needs it. A failed
    draw-list beat is dropped, and so is every later draw-list beat. The frame
    then never completes, and STATUS.STOPPED reads 1. Recover with a core
@@ -425,9 +425,11 @@ Frames
 ------
 
 To run a frame, write DRAW_BASE, DRAW_COUNT and PROG_BASE, then write START.
-The core takes START when it is idle, captures the three values, and clears
-the performance counters. The registers may be written again for the next
-frame at once. The frame completes when the renderer has taken DRAW_COUNT
+The write of START copies the three values as they stand, and the core runs
+the frame with that copy when it takes the command, which it does when it is
+idle. It clears the performance counters at that point. The registers may be
+written again for the next frame at once. A second START written before the
+core has taken the first merges with it, and the later values count. The frame completes when the renderer has taken DRAW_COUNT
 draws, which sets IRQ_STATUS.DONE. A frame with DRAW_COUNT = 0 completes at
 once. With an odd count, the last beat's upper entry is ignored. A START
 written while a frame runs waits until the frame completes.
@@ -443,4 +445,9 @@ watch STATUS.BUSY.
 
 Commands are levels. The register side holds a command until the core takes
 it, and the core holds each event until the register side clears it, so no
-command or event is lost or doubled by the 2:1 clock ratio.
+command or event is lost or doubled by the 2:1 clock ratio. A core reset
+does not clear a posted command: the core takes it once the reset ends. A
+START that the core took in the last few cycles before a core reset can
+therefore run again after it. A configuration reset clears posted commands
+and the event bits, and an event that arrives while the configuration side
+is in reset is lost.

@@ -2,7 +2,7 @@
 module gerenuk_pps
   import pps_pkg::*;
 #(
-  parameter int DIR_ENTRIES = 64
+  parameter int DIR_ENTRIES = 48
 ) (
   input  logic                   clk,
   input  logic                   cfg_clk,

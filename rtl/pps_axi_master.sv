@@ -112,11 +112,18 @@ module pps_axi_master
     if (take_fetch) begin
       araddr_q <= fetch_ar_addr;
       arlen_q  <= PROGRAM_LEN;
-      arid_q   <= 1'b0;
     end else if (take_scan) begin
       araddr_q <= scan_ar_addr;
       arlen_q  <= scan_ar_len;
-      arid_q   <= 1'b1;
+    end
+  end
+
+  // Reset the ID so that it is known after reset
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      arid_q <= 1'b0;
+    end else if (take_fetch | take_scan) begin
+      arid_q <= take_scan & ~take_fetch;
     end
   end
 

@@ -19,16 +19,21 @@ module pps_port_queue
 
   logic [1:0]            valid_q;
   logic [1:0]            valid_next;
-  logic [1:0][BANKS-1:0] bank_q;
-  logic [1:0][7:0]       row_q;
+  logic [1:0][BANKS-1:0]  bank_q;
+  logic [1:0][SLOT_W-1:0] slot_q;
+  logic [1:0][LINE_W-1:0] line_q;
   logic                  ready_q;
   logic                  push;
   logic                  take_head;
   logic                  take_tail;
   logic [BANKS-1:0]      new_bank;
   logic [7:0]            new_row;
+  logic [BANKS-1:0]      head_bank_unused;
 
-  // Map the incoming line
+  // Map the incoming line to its bank
+  // Only the bank is needed at the pins. The row is looked up from the head
+  // entry in the next cycle, beside arbitration, because the row table does
+  // not fit behind the fetch-port input budget at 6, 10 or 12 banks.
   pps_line_map #(
     .BANKS(BANKS)
   ) line_map (
@@ -36,6 +41,16 @@ module pps_port_queue
     .line(req_line),
     .bank(new_bank),
     .row (new_row)
+  );
+
+  // Map the head entry to its row
+  pps_line_map #(
+    .BANKS(BANKS)
+  ) head_map (
+    .slot(slot_q[0]),
+    .line(line_q[0]),
+    .bank(head_bank_unused),
+    .row (head_row)
   );
 
   assign push = req_valid & ready_q;
@@ -65,18 +80,19 @@ module pps_port_queue
   always_ff @(posedge clk) begin
     if (take_head) begin
       bank_q[0] <= valid_q[1] ? bank_q[1] : new_bank;
-      row_q[0]  <= valid_q[1] ? row_q[1] : new_row;
+      slot_q[0] <= valid_q[1] ? slot_q[1] : req_slot;
+      line_q[0] <= valid_q[1] ? line_q[1] : req_line;
     end
     if (take_tail) begin
       bank_q[1] <= new_bank;
-      row_q[1]  <= new_row;
+      slot_q[1] <= req_slot;
+      line_q[1] <= req_line;
     end
   end
 
   assign req_ready  = ready_q;
   assign head_valid = valid_q[0];
   assign head_bank  = bank_q[0];
-  assign head_row   = row_q[0];
   assign busy       = valid_q[0] | push;
 
 endmodule

@@ -261,7 +261,9 @@ module pps_regs #(
   end
 
   always_ff @(posedge gclk) begin
-    if (commit_q) begin
+    if (rst) begin
+      bresp_q <= RESP_OKAY;
+    end else if (commit_q) begin
       bresp_q <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -332,6 +334,13 @@ module pps_regs #(
   always_ff @(posedge gclk) begin
     if (ar_full_q) begin
       rdata_q <= read_data;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rresp_q <= RESP_OKAY;
+    end else if (ar_full_q) begin
       rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end

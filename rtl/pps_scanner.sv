@@ -295,6 +295,7 @@ module pps_scanner
     end
   end
 
+  // Shift the skid and land new reads
   // A read lands in the skid only while the skid holds at most one pair, because the
   // head, the skid and the read in flight never exceed three pairs.
   always_ff @(posedge gclk) begin

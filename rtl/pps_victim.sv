@@ -69,7 +69,6 @@ module pps_victim
   logic [DIR_ENTRIES-1:0]            recent_q;
   logic [DIR_ENTRIES-1:0]            earlier_q;
   logic [DIR_ENTRIES-1:0]            blocked_q;
-  logic [DIR_ENTRIES-1:0]            next_pick_q;
   logic                              allocating;
 
   logic [LIST-1:0]                   list_valid_q;
@@ -86,6 +85,8 @@ module pps_victim
   key_t                              pick_key_q;
   logic [SLOT_W-1:0]                 pick_slot_q;
   logic [1:0]                        pick_steps_q;
+  logic                              last_valid_q;
+  logic [SLOT_W-1:0]                 last_slot_q;
 
   // Age valid slots in every cycle that allocates
   assign allocating = |alloc_slots;
@@ -173,10 +174,9 @@ module pps_victim
   // Find eligible slots
   // Every mask comes from a register, to keep decoders out of the first tree
   // stage. blocked_q holds last cycle's list and pick, which covers this
-  // cycle's list, and next_pick_q holds this cycle's pick. The final pick of
-  // the previous cycle is not known yet, so the second tree stage removes it
-  // instead. The pair of the previous cycle is left to the counts and to the
-  // cancel before a pick enters the list.
+  // cycle's list. The picks of this cycle and the previous one are removed
+  // by the second tree stage instead. The pair of the previous cycle is left
+  // to the counts and to the cancel before a pick enters the list.
   logic [DIR_ENTRIES-1:0] blocked_next;
   logic [DIR_ENTRIES-1:0] eligible;
 
@@ -196,7 +196,7 @@ module pps_victim
   end
 
   assign eligible = (~slot_valid | (slot_resident & slot_unreferenced))
-                    & ~(recent_q | blocked_q | next_pick_q);
+                    & ~(recent_q | blocked_q);
 
   // Reduce the slots to eight group winners
   logic [KEY_W:0]    node_key  [1:2*LEAVES-1];
@@ -235,12 +235,14 @@ module pps_victim
   end
 
   // Reduce the group winners to one pick
+  // A winner equal to either of the last two picks is dropped.
   logic [KEY_W:0]    final_key  [1:2*GROUPS-1];
   logic [SLOT_W-1:0] final_slot [1:2*GROUPS-1];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic repeated;
-    assign repeated             = pick_valid_q && group_slot_q[g] == pick_slot_q;
+    assign repeated             = (pick_valid_q && group_slot_q[g] == pick_slot_q)
+                                  || (last_valid_q && group_slot_q[g] == last_slot_q);
     assign final_key[GROUPS+g]  = {group_valid_q[g] && !repeated, group_key_q[g]};
     assign final_slot[GROUPS+g] = group_slot_q[g];
   end
@@ -258,13 +260,15 @@ module pps_victim
       pick_key_q   <= '0;
       pick_slot_q  <= '0;
       pick_steps_q <= '0;
-      next_pick_q  <= '0;
+      last_valid_q <= 1'b0;
+      last_slot_q  <= '0;
     end else begin
       pick_valid_q <= final_key[1][KEY_W];
       pick_key_q   <= final_key[1][KEY_W-1:0];
       pick_slot_q  <= final_slot[1];
       pick_steps_q <= 2'(group_step_q) + 2'(allocating);
-      next_pick_q  <= decode(final_key[1][KEY_W], final_slot[1]);
+      last_valid_q <= pick_valid_q;
+      last_slot_q  <= pick_slot_q;
     end
   end
 

@@ -9,9 +9,9 @@ related_clocks = [["clk", "cfg_clk"]]
 variant = "base"
 
 [files]
-synth = "build/flow/$variant/results/asap7/gerenuk_pps/$variant/1_synth.v"
-odb = "build/flow/$variant/results/asap7/gerenuk_pps/$variant/6_final.odb"
-gds = "build/flow/$variant/results/asap7/gerenuk_pps/$variant/6_final.gds"
+synth = "build/flow/results/asap7/gerenuk_pps/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/gerenuk_pps/$variant/6_final.odb"
+gds = "build/flow/results/asap7/gerenuk_pps/$variant/6_final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,16 @@
+# Gerenuk-PPS final settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+
+# Fill the rows with plain filler
+# Decap went in before detailed routing. The platform appends every fill and decap cell of the
+# second flavour to the list, so the list is set with override.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Give the supply straps on M8 and M9 their resistance for the drop analysis of the final report
+export PRE_FINAL_REPORT_TCL = $(PPS_BLOCK)/route_straps.tcl
+export POST_FINAL_REPORT_TCL = $(PPS_BLOCK)/final_report.tcl
+
+# Stream the SRAMs as empty cells
+# Neither SRAM macro has a GDS.
+export GDS_ALLOW_EMPTY = fake.*

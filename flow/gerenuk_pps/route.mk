@@ -1,0 +1,23 @@
+# Gerenuk-PPS routing settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+# M8 and M9 carry only the supply straps.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Set the layers and their adjustments just before global routing
+# The placer would read adjustments made earlier and inflate the cells.
+export PRE_GLOBAL_ROUTE_TCL = $(PPS_BLOCK)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PPS_BLOCK)/route_global.tcl
+
+# Repair antennas after global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Insert decap before detailed routing
+# Decap cells that go in after routing can break spacing to the wires around them.
+export PRE_DETAIL_ROUTE_TCL = $(PPS_BLOCK)/route_decap.tcl
+export POST_DETAIL_ROUTE_TCL = $(PPS_BLOCK)/route_report.tcl
