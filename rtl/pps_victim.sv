@@ -34,6 +34,7 @@ module pps_victim
   localparam int PAIRS  = LIST * (LIST - 1) / 2;
   localparam int LEAVES = 1 << $clog2(DIR_ENTRIES);
   localparam int GROUPS = 8;
+  localparam int SPAN   = LEAVES / GROUPS;
 
   // Put the free flag above the age, so that free slots rank oldest
   typedef logic [KEY_W-1:0] key_t;
@@ -79,14 +80,15 @@ module pps_victim
   logic [GROUPS-1:0]                 group_valid_q;
   key_t [GROUPS-1:0]                 group_key_q;
   logic [GROUPS-1:0][SLOT_W-1:0]     group_slot_q;
+  logic [GROUPS-1:0][SPAN-1:0]       group_hot_q;
   logic                              group_step_q;
 
   logic                              pick_valid_q;
   key_t                              pick_key_q;
   logic [SLOT_W-1:0]                 pick_slot_q;
   logic [1:0]                        pick_steps_q;
-  logic                              last_valid_q;
-  logic [SLOT_W-1:0]                 last_slot_q;
+  logic [GROUPS-1:0]                 pick_group_q;
+  logic [SPAN-1:0]                   pick_hot_q;
 
   // Age valid slots in every cycle that allocates
   assign allocating = |alloc_slots;
@@ -174,11 +176,21 @@ module pps_victim
   // Find eligible slots
   // Every mask comes from a register, to keep decoders out of the first tree
   // stage. blocked_q holds last cycle's list and pick, which covers this
-  // cycle's list. The picks of this cycle and the previous one are removed
-  // by the second tree stage instead. The pair of the previous cycle is left
-  // to the counts and to the cancel before a pick enters the list.
+  // cycle's list. The slots still in the tree, the group winners and the
+  // pick, are masked through one-hot vectors that the tree carries beside its
+  // slot numbers, so that no slot is picked twice and the lowest of equal
+  // slots comes next. The pair of the previous cycle is left to the counts
+  // and to the cancel before a pick enters the list.
   logic [DIR_ENTRIES-1:0] blocked_next;
+  logic [DIR_ENTRIES-1:0] in_tree;
   logic [DIR_ENTRIES-1:0] eligible;
+
+  always_comb begin
+    for (int j = 0; j < DIR_ENTRIES; j++) begin
+      in_tree[j] = (group_valid_q[j / SPAN] && group_hot_q[j / SPAN][j % SPAN])
+                   || (pick_valid_q && pick_group_q[j / SPAN] && pick_hot_q[j % SPAN]);
+    end
+  end
 
   always_comb begin
     blocked_next = decode(pick_valid_q, pick_slot_q);
@@ -196,11 +208,12 @@ module pps_victim
   end
 
   assign eligible = (~slot_valid | (slot_resident & slot_unreferenced))
-                    & ~(recent_q | blocked_q);
+                    & ~(recent_q | blocked_q | in_tree);
 
   // Reduce the slots to eight group winners
   logic [KEY_W:0]    node_key  [1:2*LEAVES-1];
   logic [SLOT_W-1:0] node_slot [1:2*LEAVES-1];
+  logic [SPAN-1:0]   node_hot  [1:2*LEAVES-1];
 
   for (genvar j = 0; j < LEAVES; j++) begin : g_leaf
     if (j < DIR_ENTRIES) begin : g_slot
@@ -209,6 +222,7 @@ module pps_victim
       assign node_key[LEAVES+j] = '0;
     end
     assign node_slot[LEAVES+j] = SLOT_W'(j);
+    assign node_hot[LEAVES+j]  = SPAN'(1) << (j % SPAN);
   end
 
   for (genvar i = GROUPS; i < LEAVES; i++) begin : g_node
@@ -216,6 +230,7 @@ module pps_victim
     assign right        = node_key[2*i+1] > node_key[2*i];
     assign node_key[i]  = right ? node_key[2*i+1] : node_key[2*i];
     assign node_slot[i] = right ? node_slot[2*i+1] : node_slot[2*i];
+    assign node_hot[i]  = right ? node_hot[2*i+1] : node_hot[2*i];
   end
 
   always_ff @(posedge clk) begin
@@ -223,35 +238,39 @@ module pps_victim
       group_valid_q <= '0;
       group_key_q   <= '0;
       group_slot_q  <= '0;
+      group_hot_q   <= '0;
       group_step_q  <= 1'b0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         group_valid_q[g] <= node_key[GROUPS+g][KEY_W];
         group_key_q[g]   <= node_key[GROUPS+g][KEY_W-1:0];
         group_slot_q[g]  <= node_slot[GROUPS+g];
+        group_hot_q[g]   <= node_hot[GROUPS+g];
       end
       group_step_q <= allocating;
     end
   end
 
   // Reduce the group winners to one pick
-  // A winner equal to either of the last two picks is dropped.
-  logic [KEY_W:0]    final_key  [1:2*GROUPS-1];
-  logic [SLOT_W-1:0] final_slot [1:2*GROUPS-1];
+  logic [KEY_W:0]      final_key   [1:2*GROUPS-1];
+  logic [SLOT_W-1:0]   final_slot  [1:2*GROUPS-1];
+  logic [GROUPS-1:0]   final_group [1:2*GROUPS-1];
+  logic [SPAN-1:0]     final_hot   [1:2*GROUPS-1];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic repeated;
-    assign repeated             = (pick_valid_q && group_slot_q[g] == pick_slot_q)
-                                  || (last_valid_q && group_slot_q[g] == last_slot_q);
-    assign final_key[GROUPS+g]  = {group_valid_q[g] && !repeated, group_key_q[g]};
-    assign final_slot[GROUPS+g] = group_slot_q[g];
+    assign final_key[GROUPS+g]   = {group_valid_q[g], group_key_q[g]};
+    assign final_slot[GROUPS+g]  = group_slot_q[g];
+    assign final_group[GROUPS+g] = GROUPS'(1) << g;
+    assign final_hot[GROUPS+g]   = group_hot_q[g];
   end
 
   for (genvar i = 1; i < GROUPS; i++) begin : g_final
     logic right;
-    assign right         = final_key[2*i+1] > final_key[2*i];
-    assign final_key[i]  = right ? final_key[2*i+1] : final_key[2*i];
-    assign final_slot[i] = right ? final_slot[2*i+1] : final_slot[2*i];
+    assign right          = final_key[2*i+1] > final_key[2*i];
+    assign final_key[i]   = right ? final_key[2*i+1] : final_key[2*i];
+    assign final_slot[i]  = right ? final_slot[2*i+1] : final_slot[2*i];
+    assign final_group[i] = right ? final_group[2*i+1] : final_group[2*i];
+    assign final_hot[i]   = right ? final_hot[2*i+1] : final_hot[2*i];
   end
 
   always_ff @(posedge clk) begin
@@ -260,15 +279,15 @@ module pps_victim
       pick_key_q   <= '0;
       pick_slot_q  <= '0;
       pick_steps_q <= '0;
-      last_valid_q <= 1'b0;
-      last_slot_q  <= '0;
+      pick_group_q <= '0;
+      pick_hot_q   <= '0;
     end else begin
       pick_valid_q <= final_key[1][KEY_W];
       pick_key_q   <= final_key[1][KEY_W-1:0];
       pick_slot_q  <= final_slot[1];
       pick_steps_q <= 2'(group_step_q) + 2'(allocating);
-      last_valid_q <= pick_valid_q;
-      last_slot_q  <= pick_slot_q;
+      pick_group_q <= final_group[1];
+      pick_hot_q   <= final_hot[1];
     end
   end
 
