@@ -820,6 +820,29 @@ select.
      - 51%
      - 55%
 
+The outline was then fixed from the base netlist at 48 entries (run r03).
+The cells after the scan swap, taps and ties included, cover 9,769 um2, and
+the macros 8,989 um2. At 51% this asks for 28,144 um2, or 237.2 x 118.6 um at
+2:1, which the floorplan rounds to the row and track pitches.
+
+.. list-table:: Outline of the base revision
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core
+     - 237.6 x 118.8 um (28,227 um2)
+   * - Die
+     - 241.92 x 123.12 um
+   * - Utilization after placement (run r04)
+     - 51.4%
+   * - East region after placement, base and final estimate
+     - 56.0% and 63.3%
+
+With 6 banks there are three bank pairs for four fetch ports, so the south
+pins are spread in four equal segments under the store row.
+
 Revisions
 ---------
 
@@ -834,12 +857,14 @@ the base. Both revisions are delivered and signed off.
 Sizing
 ------
 
-``DIR_ENTRIES`` sets the size. It is 64 as planned and may be 48, 64, 80 or
-96, in steps of 16, so that the store's ``BANKS = DIR_ENTRIES / 8`` banks
-(6, 8, 10 or 12) always form mirrored pairs. The setting is chosen after trial
-synthesis. Macro area and row width follow from the macro sizes, with 8 um
-channels at 6 and 8 banks and 5 um channels at 10 and 12. The cell counts
-will be entered from the trial runs.
+``DIR_ENTRIES`` sets the size. The plan had 64, and 48, 64, 80 or 96 are
+accepted, in steps of 16, so that the store's ``BANKS = DIR_ENTRIES / 8``
+banks (6, 8, 10 or 12) always form mirrored pairs. Macro area and row width
+follow from the macro sizes, with 8 um channels at 6 and 8 banks and 5 um
+channels at 10 and 12. Trial synthesis (run r01) gave the counts below, so
+the block is built with DIR_ENTRIES = 48 and 6 banks, the setting nearest the
+planned 50,000 cells. The sizes 80 and 96 were not synthesized whole, since
+the directory alone grows by about 7,500 cells for every 16 entries.
 
 .. list-table:: Cells at each setting
    :header-rows: 1
@@ -854,19 +879,19 @@ will be entered from the trial runs.
      - 6
      - 8,989
      - 124
-     - to be measured
+     - 74,746
    * - 64
      - 8
      - 11,798
      - 166
-     - to be measured
+     - 87,991
    * - 80
      - 10
      - 14,607
      - 192
-     - to be measured
+     - not synthesized
    * - 96
      - 12
      - 17,416
      - 231
-     - to be measured
+     - not synthesized

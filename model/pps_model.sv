@@ -1,8 +1,5 @@
 // Gerenuk-PPS reference model
-module pps_model #(
-  parameter int DIR_ENTRIES = 64,
-  parameter int BANKS       = DIR_ENTRIES / 8
-) (
+module pps_model (
   input  logic                clk,
   input  logic                cfg_clk,
   input  logic                rst_n,
@@ -62,6 +59,12 @@ module pps_model #(
 
   // Cycles after an error beat before a new read is a fault
   localparam int STOP_SLACK = 4;
+
+  // Cycles of port and fill history
+  localparam int HISTORY = 64;
+
+  // Free slots that the ready list and the two stages of the victim tree can hold back
+  localparam int READY_SPAN = 4 + 2;
 
   typedef struct {
     bit              invalidation;
@@ -137,6 +140,11 @@ module pps_model #(
   int unsigned     expected_misses = 0;
   bit              fresh_directory = 0;
 
+  // First programs since a core reset in first-use order, with the slots that they took
+  int unsigned     reset_order [logic [39:0]];
+  int              reset_slot [DIR_ENTRIES];
+  bit              reset_order_open = 0;
+
   // Program loads
   load_t           loads [$];
   int unsigned     resident_epoch [logic [39:0]];
@@ -176,10 +184,10 @@ module pps_model #(
   // Fetch ports
   read_t           reads [4][$];
   longint unsigned last_win [4];
-  longint unsigned win_cycle [64][4];
-  int              win_bank [64][4];
-  longint unsigned fill_cycle [64];
-  int unsigned     fill_banks [64];
+  longint unsigned win_cycle [HISTORY][4];
+  int              win_bank [HISTORY][4];
+  longint unsigned fill_cycle [HISTORY];
+  int unsigned     fill_banks [HISTORY];
   longint unsigned responses = 0;
   longint unsigned port_responses [4];
   bit              port_requested [4];
@@ -377,6 +385,7 @@ module pps_model #(
     frame_read_seen = 1'b0;
     if (frame.invalidation) begin
       invalidate_directory();
+      reset_order_open = 1'b0;
       return;
     end
 
@@ -389,6 +398,7 @@ module pps_model #(
     // Invalidate on request or on a new PROG_BASE
     if (frame.invalidate || (last_prog_base_valid && frame.prog_base != last_prog_base)) begin
       invalidate_directory();
+      reset_order_open = 1'b0;
     end
     last_prog_base = frame.prog_base;
     last_prog_base_valid = 1'b1;
@@ -406,6 +416,9 @@ module pps_model #(
         address = program_address(frame.prog_base, position == 0 ? entry[39:16] : entry[63:40]);
         if (exact && !known.exists(address)) begin
           if (known.num() < DIR_ENTRIES) begin
+            if (reset_order_open) begin
+              reset_order[address] = known.num();
+            end
             known[address] = 1'b1;
             expected_loads.push_back(address);
             expected_misses++;
@@ -591,6 +604,11 @@ module pps_model #(
       fail($sformatf("draw %04h puts program %010h in slot %0d while slot %0d holds it", draw, address, slot,
                      held_slot_of[address]));
     end
+
+    // Check a new program's slot against the free slots below it
+    if (reset_order_open && reset_order.exists(address) && reset_slot[reset_order[address]] < 0) begin
+      check_free_order(reset_order[address], slot, draw);
+    end
     if (slot_count[slot] == 0) begin
       slot_hold[slot]++;
       slot_program[slot] = address;
@@ -599,6 +617,22 @@ module pps_model #(
     end
     last_slot_of[address] = slot;
     slot_count[slot]++;
+  endfunction
+
+  // Take free slots lowest first after a reset
+  function automatic void check_free_order(int unsigned order, logic [6:0] slot, logic [15:0] draw);
+    int below;
+    below = int'(slot);
+    for (int unsigned earlier = 0; earlier < order; earlier++) begin
+      if (reset_slot[earlier] < int'(slot)) begin
+        below--;
+      end
+    end
+    reset_slot[order] = int'(slot);
+    if (below > READY_SPAN) begin
+      fail($sformatf("draw %04h puts new program %0d after the reset in slot %0d with %0d lower slots never used",
+                     draw, order, slot, below));
+    end
   endfunction
 
   // Apply the credits of one cycle
@@ -764,11 +798,7 @@ module pps_model #(
         fail("program beat with no load outstanding");
         return;
       end
-      if (32 % BANKS == 0) begin
-        mark_fill(1 << (loads[0].beats % BANKS));
-      end else begin
-        mark_fill((1 << BANKS) - 1);
-      end
+      mark_fill(fill_bank_set(loads[0].beats));
       loads[0].beats++;
       if (error) begin
         loads[0].error = 1'b1;
@@ -789,10 +819,20 @@ module pps_model #(
     end
   endfunction
 
+  // Banks that a program beat can write, whatever slot the program has
+  function automatic int unsigned fill_bank_set(int unsigned beat);
+    int unsigned banks;
+    banks = 0;
+    for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+      banks |= 1 << ((slot * PROGRAM_BEATS + int'(beat)) % BANKS);
+    end
+    return banks;
+  endfunction
+
   // Record banks that a program write may take
   function automatic void mark_fill(int unsigned banks);
     int unsigned index;
-    index = int'(cycle % 64);
+    index = int'(cycle % HISTORY);
     if (fill_cycle[index] != cycle) begin
       fill_cycle[index] = cycle;
       fill_banks[index] = 0;
@@ -810,7 +850,7 @@ module pps_model #(
       if (at < back) begin
         break;
       end
-      index = int'((at - back) % 64);
+      index = int'((at - back) % HISTORY);
       if (fill_cycle[index] == at - back && fill_banks[index][bank]) begin
         return 1'b1;
       end
@@ -875,7 +915,7 @@ module pps_model #(
         bit rival;
         rival = fill_blocked(at, bank);
         for (int other = 0; other < 4; other++) begin
-          if (other != port && win_cycle[6'(at % 64)][other] == at && win_bank[6'(at % 64)][other] == bank) begin
+          if (other != port && win_cycle[at % HISTORY][other] == at && win_bank[at % HISTORY][other] == bank) begin
             rival = 1'b1;
           end
         end
@@ -886,8 +926,8 @@ module pps_model #(
         end
       end
     end
-    win_cycle[6'(win % 64)][port] = win;
-    win_bank[6'(win % 64)][port] = bank;
+    win_cycle[win % HISTORY][port] = win;
+    win_bank[win % HISTORY][port] = bank;
     last_win[port] = win;
 
     // Compare the data of a slot held since the request
@@ -940,6 +980,11 @@ module pps_model #(
     loads.delete();
     invalidate_directory();
     fresh_directory = 1'b0;
+    reset_order.delete();
+    reset_order_open = 1'b1;
+    for (int order = 0; order < DIR_ENTRIES; order++) begin
+      reset_slot[order] = -1;
+    end
     last_prog_base_valid = 1'b0;
     stopped = 1'b0;
     list_ok_at_stop = 0;
@@ -1604,7 +1649,7 @@ module pps_model #(
       port_responses[port] = 0;
       port_requested[port] = 1'b0;
     end
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < HISTORY; index++) begin
       fill_banks[index] = 0;
       fill_cycle[index] = '1;
       for (int port = 0; port < 4; port++) begin

@@ -512,6 +512,99 @@ module gerenuk_pps_tb;
     s_axil_rready = 1'b0;
   endtask
 
+  // Offer a second write as soon as the first is taken, and hold the first response for a while
+  task automatic write_behind_write(logic [11:0] first_address, logic [31:0] first_data,
+                                    logic [11:0] second_address, logic [31:0] second_data);
+    int unsigned addresses;
+    int unsigned data_beats;
+    int unsigned responses;
+    int unsigned waited;
+    addresses = 0;
+    data_beats = 0;
+    responses = 0;
+    waited = 0;
+    @(posedge cfg_clk);
+    #(period_ns / 4.0);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = first_address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = first_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    while (responses < 2 && waited < 400) begin
+      bit address_taken;
+      bit data_taken;
+      bit response_taken;
+      @(posedge cfg_clk);
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      response_taken = s_axil_bvalid && s_axil_bready;
+      if (response_taken && s_axil_bresp != 2'd0) begin
+        fail($sformatf("back-to-back write answered %0d", s_axil_bresp));
+      end
+      #(period_ns / 4.0);
+      waited++;
+      if (address_taken) begin
+        addresses++;
+        s_axil_awaddr = second_address;
+        s_axil_awvalid = (addresses < 2);
+      end
+      if (data_taken) begin
+        data_beats++;
+        s_axil_wdata = second_data;
+        s_axil_wvalid = (data_beats < 2);
+      end
+      if (response_taken) begin
+        responses++;
+      end
+      s_axil_bready = (waited % 12 >= 8);
+    end
+    if (responses < 2) begin
+      fail($sformatf("back-to-back writes to %03h and %03h not answered", first_address, second_address));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Offer a second read as soon as the first is taken, and hold the first data for a while
+  task automatic read_behind_read(logic [11:0] first_address, logic [11:0] second_address);
+    int unsigned addresses;
+    int unsigned responses;
+    int unsigned waited;
+    addresses = 0;
+    responses = 0;
+    waited = 0;
+    @(posedge cfg_clk);
+    #(period_ns / 4.0);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = first_address;
+    s_axil_rready = 1'b0;
+    while (responses < 2 && waited < 400) begin
+      bit address_taken;
+      bit data_taken;
+      @(posedge cfg_clk);
+      address_taken = s_axil_arvalid && s_axil_arready;
+      data_taken = s_axil_rvalid && s_axil_rready;
+      #(period_ns / 4.0);
+      waited++;
+      if (address_taken) begin
+        addresses++;
+        s_axil_araddr = second_address;
+        s_axil_arvalid = (addresses < 2);
+      end
+      if (data_taken) begin
+        responses++;
+      end
+      s_axil_rready = (waited % 12 >= 8);
+    end
+    if (responses < 2) begin
+      fail($sformatf("back-to-back reads of %03h and %03h not answered", first_address, second_address));
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
   // Serve transfers one at a time
   initial begin
     forever begin
@@ -691,6 +784,7 @@ module gerenuk_pps_tb;
 
   // Bring the block out of reset and set it up
   task automatic power_up(bit enable_irq);
+    logic [31:0] data;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cycles(20);
@@ -698,7 +792,15 @@ module gerenuk_pps_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     cycles(16);
-    reg_expect(REG_CONFIG, 32'hFFFF, {16'd0, 8'd8, 8'd64}, "CONFIG");
+
+    // Stop at once on a block of another size, because every case is sized from the bench constants
+    reg_read(REG_CONFIG, data);
+    if (data[15:0] != {8'(BANKS), 8'(DIR_ENTRIES)}) begin
+      fail($sformatf("CONFIG reads %0d entries and %0d banks, the bench is built for %0d and %0d", data[7:0],
+                     data[15:8], DIR_ENTRIES, BANKS));
+      $display("BENCH FAIL: block size differs from the bench");
+      $finish;
+    end
     if (enable_irq) begin
       reg_write(REG_IRQ_ENABLE, 32'h7);
     end
@@ -857,19 +959,19 @@ module gerenuk_pps_tb;
     wait_credits(2000, "merges");
     check_frame("merges");
 
-    // Fill the directory: slot of program X unreferenced and oldest, one spare slot, 62 held
+    // Fill the directory: slot of program X unreferenced and oldest, one spare slot, the rest held
     $display("[bench] hit followed by misses on the victim");
     invalidate_and_wait("directory");
     keep_first = 24'h030000;
-    for (int unsigned position = 0; position < 64; position++) begin
+    for (int unsigned position = 0; position < DIR_ENTRIES; position++) begin
       if (position >= 2) begin
         u_renderer.hold_index[index_ahead(0)] = 1'b1;
       end
       put_draw(LIST_B, position, keep_first + 24'(position), keep_first + 24'(position));
     end
-    start_frame(LIST_B, 64, PROGRAMS_A);
+    start_frame(LIST_B, DIR_ENTRIES, PROGRAMS_A);
     wait_frames(10000, "directory fill");
-    wait_credits_except(62);
+    wait_credits_except(DIR_ENTRIES - 2);
     check_frame("directory fill");
 
     // Hit X at t, miss at t+1 and t+2, with the credit of X's last holder swept around the lookup
@@ -914,7 +1016,7 @@ module gerenuk_pps_tb;
       u_renderer.release_index(first + 4);
       u_renderer.release_index(first + 5);
       x_index = first;
-      wait_credits_except(64);
+      wait_credits_except(DIR_ENTRIES);
       check_frame("hit then misses");
     end
 
@@ -926,21 +1028,22 @@ module gerenuk_pps_tb;
     victim_first = 24'h040000;
     u_renderer.hold_all = 1'b1;
     put_draw(LIST_B, 0, victim_first, victim_first);
-    for (int unsigned position = 1; position < 60; position++) begin
+    for (int unsigned position = 1; position < DIR_ENTRIES - 4; position++) begin
       put_draw(LIST_B, position, victim_first + 24'(position + 4), victim_first + 24'(position + 4));
     end
-    for (int unsigned position = 60; position < 64; position++) begin
-      put_draw(LIST_B, position, victim_first + 24'(position - 59), victim_first + 24'(position - 59));
+    for (int unsigned position = DIR_ENTRIES - 4; position < DIR_ENTRIES; position++) begin
+      put_draw(LIST_B, position, victim_first + 24'(position - (DIR_ENTRIES - 5)),
+               victim_first + 24'(position - (DIR_ENTRIES - 5)));
     end
-    x_index = index_ahead(32768 - 64);
-    start_frame(LIST_B, 64, PROGRAMS_A);
+    x_index = index_ahead(32768 - DIR_ENTRIES);
+    start_frame(LIST_B, DIR_ENTRIES, PROGRAMS_A);
     wait_frames(10000, "victim order fill");
     u_renderer.hold_all = 1'b0;
     check_frame("victim order fill");
 
     // Free the four youngest first, then the oldest
     renderer(100, 0, 0);
-    for (int unsigned position = 60; position < 64; position++) begin
+    for (int unsigned position = DIR_ENTRIES - 4; position < DIR_ENTRIES; position++) begin
       u_renderer.release_index((x_index + position) % 32768);
     end
     cycles(400);
@@ -948,11 +1051,11 @@ module gerenuk_pps_tb;
     cycles(400);
     renderer(100, 10, 40);
 
-    // One miss must take the oldest unreferenced slot, with 59 slots still held
+    // One miss must take the oldest unreferenced slot, with all but five slots still held
     put_draw(LIST_A, 0, 24'h04F000, 24'h04F000);
     start_frame(LIST_A, 1, PROGRAMS_A);
     wait_frames(4000, "victim order miss");
-    wait_credits_except(59);
+    wait_credits_except(DIR_ENTRIES - 5);
     check_frame("victim order miss");
 
     // The four freed first must still hit
@@ -961,7 +1064,7 @@ module gerenuk_pps_tb;
     end
     start_frame(LIST_A, 4, PROGRAMS_A);
     wait_frames(4000, "victim order hits");
-    wait_credits_except(59);
+    wait_credits_except(DIR_ENTRIES - 5);
     cycles(40);
     reg_read(REG_PERF_MISSES, data);
     if (data != 0) begin
@@ -970,6 +1073,113 @@ module gerenuk_pps_tb;
     reg_write(REG_IRQ_STATUS, 32'h1);
     u_renderer.release_all();
     wait_credits(4000, "directory end");
+
+    test_lookup_after_eviction();
+    test_victim_ages();
+  endtask
+
+  // Take each slot in turn and look up its old program in the next cycle
+  task automatic test_lookup_after_eviction();
+    logic [23:0] first;
+    logic [23:0] fresh;
+    int oldest_slot;
+    int slot;
+
+    // Fill the directory with one allocation a cycle, so that the ages are in fill order
+    $display("[bench] every old program looked up right after its slot is taken");
+    invalidate_and_wait("eviction chain");
+    renderer(100, 10, 40);
+    first = 24'h057000;
+    fresh = 24'h057FFF;
+    for (int unsigned position = 0; position < 2 * DIR_ENTRIES; position++) begin
+      put_draw(LIST_A, position, first + 24'(position / 2), first + 24'(position / 2));
+    end
+    run_frame(LIST_A, 2 * DIR_ENTRIES, PROGRAMS_A, "eviction chain fill");
+    oldest_slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, first));
+    cycles(100);
+
+    // A new program takes the oldest slot, then each old program misses and takes the next one
+    put_draw(LIST_B, 0, fresh, fresh);
+    put_draw(LIST_B, 1, fresh, fresh);
+    for (int unsigned position = 2; position < 2 * (DIR_ENTRIES + 1); position++) begin
+      put_draw(LIST_B, position, first + 24'(position / 2 - 1), first + 24'(position / 2 - 1));
+    end
+    run_frame(LIST_B, 2 * (DIR_ENTRIES + 1), PROGRAMS_A, "eviction chain");
+    slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, fresh));
+    if (slot != oldest_slot) begin
+      fail($sformatf("eviction chain: a miss took slot %0d, not slot %0d of the oldest program", slot, oldest_slot));
+    end
+    reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'(DIR_ENTRIES + 1), "eviction chain: every lookup misses");
+  endtask
+
+  // Hold most slots while the rest turn over past the 8-bit age limit, then free them as victims
+  task automatic test_victim_ages();
+    localparam int AGE_STEPS = 256;
+    logic [23:0] first;
+    int unsigned turning;
+    int unsigned held;
+    int unsigned count;
+    int unsigned position;
+    bit held_slot [int];
+
+    // Start from a reset, so that no slot holds an age from before
+    $display("[bench] victim ages past the saturation limit");
+    probe_ports();
+    core_reset(16, 1'b0, 1'b1);
+    check_after_core_reset("victim ages");
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    renderer(100, 10, 40);
+
+    // Turning programs one a pair, held programs four a pair, then one new number a pair for AGE_STEPS pairs
+    first = 24'h058000;
+    turning = DIR_ENTRIES / 3;
+    held = DIR_ENTRIES - turning;
+    count = 2 * turning + held / 2 + 2 * AGE_STEPS;
+    position = 0;
+    for (int unsigned number = 0; number < turning; number++) begin
+      put_draw(LIST_B, position, first + 24'(number), first + 24'(number));
+      put_draw(LIST_B, position + 1, first + 24'(number), first + 24'(number));
+      position += 2;
+    end
+    for (int unsigned number = turning; number < turning + held; number += 2) begin
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      put_draw(LIST_B, position, first + 24'(number), first + 24'(number + 1));
+      position++;
+    end
+    for (int unsigned number = turning + held; number < turning + held + AGE_STEPS; number++) begin
+      put_draw(LIST_B, position, first + 24'(number), first + 24'(number));
+      put_draw(LIST_B, position + 1, first + 24'(number), first + 24'(number));
+      position += 2;
+    end
+    start_frame(LIST_B, count, PROGRAMS_A);
+    wait_frames(40000, "victim ages");
+    wait_credits_except(held / 2);
+    check_frame("victim ages");
+    for (int unsigned number = turning; number < turning + held; number++) begin
+      held_slot[u_model.slot_of(u_model.program_address(PROGRAMS_A, first + 24'(number)))] = 1'b1;
+    end
+    if (held_slot.num() != held) begin
+      fail($sformatf("victim ages: %0d held programs share %0d slots", held, held_slot.num()));
+    end
+
+    // Every held slot has aged past the limit, so new programs take all of them before any turning slot
+    u_renderer.release_all();
+    wait_credits(2000, "victim ages");
+    cycles(100);
+    for (int unsigned number = 0; number < held; number++) begin
+      put_draw(LIST_A, 2 * number, 24'h059000 + 24'(number), 24'h059000 + 24'(number));
+      put_draw(LIST_A, 2 * number + 1, 24'h059000 + 24'(number), 24'h059000 + 24'(number));
+    end
+    run_frame(LIST_A, 2 * held, PROGRAMS_A, "victims past the age limit");
+    for (int unsigned number = 0; number < held; number++) begin
+      int slot;
+      slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, 24'h059000 + 24'(number)));
+      if (!held_slot.exists(slot)) begin
+        fail($sformatf("victim ages: new program %0d took slot %0d while a slot past the age limit was free", number,
+                       slot));
+      end
+    end
   endtask
 
   // Wait for the credits of all draws but a known number that stay held
@@ -991,6 +1201,7 @@ module gerenuk_pps_tb;
     logic [39:0] vertex_program;
     int vertex_slot;
     int equal_slot;
+    int beyond [6];
 
     renderer(100, 10, 40);
     clusters(MODE_RANDOM, 60);
@@ -1043,29 +1254,33 @@ module gerenuk_pps_tb;
     cycles(40);
     reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "CREDIT_ERROR cleared");
 
-    // Slots at or beyond DIR_ENTRIES
-    for (int round = 0; round < 3; round++) begin
+    // Slots at or beyond DIR_ENTRIES, including the largest 6-bit slot and the first 7-bit one
+    beyond = '{DIR_ENTRIES, DIR_ENTRIES + 9, 63, 64, 100, 127};
+    foreach (beyond[round]) begin
       logic [6:0] slot;
-      slot = (round == 0) ? 7'd64 : (round == 1) ? 7'd100 : 7'd127;
+      if (beyond[round] < DIR_ENTRIES) begin
+        continue;
+      end
+      slot = 7'(beyond[round]);
       u_renderer.force_credit(slot, slot);
       cycles(40);
       reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, $sformatf("CREDIT_ERROR after a credit to slot %0d", slot));
       reg_write(REG_IRQ_STATUS, 32'h4);
     end
 
-    // Every slot must still be free: 64 new programs held together
+    // Every slot must still be free: as many new programs as entries, held together
     $display("[bench] every slot free after the errors");
     u_renderer.hold_all = 1'b1;
-    for (int unsigned position = 0; position < 64; position++) begin
+    for (int unsigned position = 0; position < DIR_ENTRIES; position++) begin
       put_draw(LIST_B, position, 24'h051000 + 24'(position), 24'h051000 + 24'(position));
     end
-    start_frame(LIST_B, 64, PROGRAMS_A);
-    wait_frames(12000, "64 programs held after credit errors");
+    start_frame(LIST_B, DIR_ENTRIES, PROGRAMS_A);
+    wait_frames(12000, "every slot held after credit errors");
     u_renderer.hold_all = 1'b0;
     u_renderer.release_all();
-    wait_credits(4000, "64 programs held");
-    check_frame("64 programs held");
-    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no credit error after 64 held programs");
+    wait_credits(4000, "every slot held");
+    check_frame("every slot held");
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no credit error after every slot was held");
 
     // A draw with equal handles is credited twice correctly, then once too often
     $display("[bench] equal handles credited twice");
@@ -1154,8 +1369,8 @@ module gerenuk_pps_tb;
     u_cluster1.mode = MODE_SAME_BANK;
     u_cluster2.mode = MODE_SAME_BANK;
     u_cluster3.mode = MODE_SAME_BANK;
-    u_cluster2.same_bank = 5;
-    u_cluster3.same_bank = 5;
+    u_cluster2.same_bank = BANKS - 1;
+    u_cluster3.same_bank = BANKS - 1;
     cycles(300);
     drain_reads();
     u_cluster2.same_bank = 0;
@@ -1597,7 +1812,7 @@ module gerenuk_pps_tb;
     reg_expect(REG_PERF_HITS, 32'hFFFF_FFFF, 32'h0, "PERF_HITS reset");
     reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'h0, "PERF_MISSES reset");
     reg_expect(REG_PERF_READS, 32'hFFFF_FFFF, 32'h0, "PERF_READS reset");
-    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, 32'h0000_0840, "CONFIG");
+    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, {16'd0, 8'(BANKS), 8'(DIR_ENTRIES)}, "CONFIG");
 
     // Read-write registers: all ones, patterns and single byte lanes
     $display("[bench] read-write registers and strobes");
@@ -1645,7 +1860,14 @@ module gerenuk_pps_tb;
     reg_write_response(REG_CONFIG, 32'hFFFF_FFFF, 4'hF, response);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
     reg_expect(REG_PERF_DRAWS, 32'hFFFF_FFFF, 32'h0, "PERF_DRAWS after a write");
-    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, 32'h0000_0840, "CONFIG after a write");
+    reg_expect(REG_CONFIG, 32'hFFFF_FFFF, {16'd0, 8'(BANKS), 8'(DIR_ENTRIES)}, "CONFIG after a write");
+
+    // A second transfer offered at once waits for the first response
+    $display("[bench] transfers offered back to back");
+    write_behind_write(REG_DRAW_BASE_LO, 32'h1234_5600, REG_PROG_BASE_LO, 32'h9876_5400);
+    read_behind_read(REG_DRAW_BASE_LO, REG_PROG_BASE_LO);
+    write_behind_write(REG_DRAW_COUNT, 32'h0000_0777, REG_DRAW_COUNT, 32'h0000_1234);
+    read_behind_read(REG_DRAW_COUNT, REG_CONFIG);
 
     // Unmapped addresses answer SLVERR and write nothing
     $display("[bench] unmapped addresses");

@@ -25,14 +25,21 @@ package pps_bench_pkg;
   localparam int STATUS_STOPPED     = 1;
   localparam int STATUS_CORE_RESET  = 2;
 
+  // Size of the block as built, checked against CONFIG at the start of every run
+  localparam int DIR_ENTRIES = 48;
+  localparam int BANKS       = DIR_ENTRIES / 8;
+
   // Interface figures
+  localparam int PROGRAM_BEATS    = 32;
   localparam int FETCH_LATENCY    = 5;
-  localparam int HEAD_WAIT_MAX    = 4;
   localparam int UNCREDITED_MAX   = 256;
   localparam int LOADS_MAX        = 16;
   localparam int LIST_BEATS_MAX   = 128;
-  localparam int PROGRAM_BEATS    = 32;
   localparam int LIST_BURST_BEATS = 16;
+
+  // Program writes meet one bank twice in a short time when a program's lines do not divide evenly over the banks
+  localparam int FILL_WAIT_MAX = (PROGRAM_BEATS % BANKS == 0) ? 1 : 2;
+  localparam int HEAD_WAIT_MAX = 3 + FILL_WAIT_MAX;
 
   // Error count and log
   int unsigned error_count;

@@ -22,9 +22,9 @@ module pps_cluster_model #(
   int          mode           = MODE_OFF;
   int unsigned valid_percent  = 50;
   int unsigned unheld_percent = 0;
-  int unsigned banks          = 8;
+  int unsigned banks          = BANKS;
   int unsigned same_bank      = 0;
-  int unsigned slot_limit     = 64;
+  int unsigned slot_limit     = DIR_ENTRIES;
 
   // Outputs as computed at the rising edge, driven at the falling edge
   logic            req_valid_next = '0;
@@ -107,8 +107,9 @@ module pps_cluster_model #(
         end
       end
       if (slot >= 0) begin
+        // Keep the four ports on four different banks
         if (mode == MODE_BANKS) begin
-          line = line_in_bank(slot, int'((cycle + 2 * PORT) % banks));
+          line = line_in_bank(slot, int'((cycle + PORT * (banks / 4)) % banks));
         end else if (mode == MODE_SAME_BANK) begin
           line = line_in_bank(slot, same_bank);
         end

@@ -1,0 +1,62 @@
+Gerenuk-PPS runs
+================
+
+Every run of the flow that decided something is listed here, with a record
+of its own where it changed the design or the flow. Timing is setup at SS
+(5% derates, 10% on the SRAMs, 35 ps uncertainty) unless the stage says
+otherwise. Before the clock tree, clocks are ideal. Area is standard-cell
+area without macros, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Decision
+   * - r01
+     - 64 and 48 entries
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 8,925 at 48 entries
+     - DIR_ENTRIES = 48 (`r01 <r01-trial-synthesis.rst>`_)
+   * - r02
+     - 64 entries
+     - placement
+     - -51.8
+     - -6,694.6
+     - 24.6
+     - not run
+     - not run
+     - 11,690.2
+     - superseded by the choice of 48 entries
+   * - r03
+     - 48 entries
+     - placement
+     - -114.5
+     - -3,154.0
+     - 24.9
+     - 0 (estimate)
+     - not run
+     - 9,913.9
+     - fetch-port row lookup moved behind the queue (`r03 <r03-placement-48.rst>`_)
+   * - r04
+     - 48 entries, row fix
+     - placement
+     - 5.2
+     - 0.0
+     - 24.9
+     - not run
+     - not run
+     - 9,896.9
+     - placement meets at SS with ideal clocks
