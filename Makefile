@@ -134,3 +134,5 @@ ci:
 	$(MAKE) --no-print-directory ci-checks
 
 .PHONY: ci ci-checks
+
+include $(ROOT)/flow/backend.mk

@@ -20,4 +20,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Insert decap before detailed routing
 # Decap cells that go in after routing can break spacing to the wires around them.
 export PRE_DETAIL_ROUTE_TCL = $(PPS_BLOCK)/route_decap.tcl
-export POST_DETAIL_ROUTE_TCL = $(PPS_BLOCK)/route_report.tcl

@@ -195,6 +195,9 @@ proc clock_balance {clock other buffer} {
     set gap [expr {[clock_mean_arrival $other_pins] - [clock_mean_arrival $clock_pins]}]
     puts [format "Clock %s: %d crossing registers, %.1f ps before %d of %s" \
         $clock [llength $clock_pins] $gap [llength $other_pins] $other]
+    if {$gap <= 0} {
+        return
+    }
     set add 1
     while {$add > 0} {
         for {set index 0} {$index < $add} {incr index} {

@@ -1,0 +1,80 @@
+# Gerenuk-PPS back end
+
+# Run ORFS with a stage's own settings
+# Each settings file includes the one of the stage before, so a change reruns its stage and every
+# later one. Routing runs on 8 threads, every other stage on 4.
+BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+CTS_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/cts.mk NUM_CORES=4
+ROUTE_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/route.mk NUM_CORES=8
+FINAL_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/final.mk NUM_CORES=4
+VIEWS := $(WORK)/views/$(VARIANT)
+
+# Inputs of each stage
+CTS_INPUTS := $(addprefix $(BLOCK)/,cts.mk clock.tcl cts_repair.tcl) $(ROOT)/flow/lib/clock.tcl \
+	$(ROOT)/flow/lib/cells.tcl $(CONSTRAINTS)
+GRT_INPUTS := $(addprefix $(BLOCK)/,route.mk route_layers.tcl route_global.tcl)
+ROUTE_INPUTS := $(addprefix $(BLOCK)/,route_decap.tcl route_straps.tcl route_report.tcl)
+FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl)
+VIEWS_INPUTS := $(BLOCK)/views_model.tcl
+
+# Commands of each stage
+CTS_RUN = $(CTS_ORFS) do-4_1_cts do-4_cts
+GRT_RUN = $(ROUTE_ORFS) do-5_1_grt
+ROUTE_RUN = $(ROUTE_ORFS) do-5_2_route && \
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(BLOCK)/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
+FINAL_RUN = $(FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+VIEWS_RUN = mkdir -p $(VIEWS) && \
+	$(FINAL_ORFS) CORNERS=slow PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=1 \
+	run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_slow && \
+	$(FINAL_ORFS) CORNERS=fast PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=0 \
+	run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_fast && \
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gerenuk_pps.gds && \
+	cp $(RESULTS)/6_final.v $(VIEWS)/gerenuk_pps.v && \
+	cp $(RESULTS)/6_final.spef $(VIEWS)/gerenuk_pps.spef && \
+	cp $(CONSTRAINTS) $(VIEWS)/
+VIEWS_OUTPUTS := $(addprefix $(VIEWS)/gerenuk_pps,.gds .lef _slow.lib _fast.lib .v .spef) \
+	$(addprefix $(VIEWS)/,$(notdir $(CONSTRAINTS)))
+
+# Detailed routing starts only from a global route this close to closure
+ROUTE_SETUP_LIMIT_PS ?= -50
+
+# Print the figures of a stage from its logs
+# $(1) stage logs
+define figures
+	@grep -h "^FIGURES" $(1) || true
+endef
+
+.PHONY: cts grt route final views backend
+
+# Build and balance the clock trees, then repair setup and hold
+# The back end starts from the placement's stamp and never reruns placement itself.
+cts:
+	@test -f $(STAMPS)/place || { echo "cts: no placement, run make place first"; exit 1; }
+	$(call stage,cts,place,$(CTS_INPUTS),$(DONT_USE),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,$(CTS_RUN))
+	$(call figures,$(LOGS)/4_1_cts.log)
+
+# Route globally and repair on the routes
+grt: cts
+	$(call stage,grt,cts,$(GRT_INPUTS),$(DONT_USE),$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(GRT_RUN))
+	$(call figures,$(LOGS)/5_1_grt.log)
+	@grep -h "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '{print "FIGURES grt overflow " $$NF}'
+
+# Route in detail, once global routing has no overflow and setup is near closure
+route: grt
+	@grep -h "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '$$NF != 0 {print "route: global routing overflows by " $$NF; exit 1}'
+	@grep -h "^FIGURES grt slow" $(LOGS)/5_1_grt.log | tail -1 | \
+	  awk '$$5 < $(ROUTE_SETUP_LIMIT_PS) {print "route: setup misses by " $$5 " ps at global route"; exit 1}'
+	$(call stage,route,grt,$(ROUTE_INPUTS),$(DONT_USE),$(RESULTS)/5_2_route.odb,$(ROUTE_RUN))
+	$(call figures,$(LOGS)/5_4_route_report.log)
+
+# Fill, extract, report and stream the GDS
+final: route
+	$(call stage,final,route,$(FINAL_INPUTS),$(DONT_USE),$(addprefix $(RESULTS)/6_final,.odb .gds .v .spef),$(FINAL_RUN))
+	$(call figures,$(LOGS)/6_report.log)
+
+# Write the hand-off views, each corner's timing model in a session of its own
+views: final
+	$(call stage,views,final,$(VIEWS_INPUTS),$(DONT_USE),$(VIEWS_OUTPUTS),$(VIEWS_RUN))
+
+backend: views

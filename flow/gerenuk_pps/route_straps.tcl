@@ -1,0 +1,6 @@
+# Gerenuk-PPS supply strap resistance
+
+# Give M8 and M9 the resistance of the extraction rules
+# The platform leaves both layers without one, and the drop analysis stops on the straps there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
