@@ -835,10 +835,10 @@ the macros 8,989 um2. At 51% this asks for 28,144 um2, or 237.2 x 118.6 um at
      - 237.6 x 118.8 um (28,227 um2)
    * - Die
      - 241.92 x 123.12 um
-   * - Utilization after placement (run r04)
-     - 51.4%
+   * - Utilization after placement (run r05)
+     - 51.8%
    * - East region after placement, base and final estimate
-     - 56.0% and 63.3%
+     - 56.1% and 63.4%
 
 With 6 banks there are three bank pairs for four fetch ports, so the south
 pins are spread in four equal segments under the store row.

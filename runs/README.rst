@@ -59,4 +59,14 @@ area without macros, fill and decap.
      - not run
      - not run
      - 9,896.9
-     - placement meets at SS with ideal clocks
+     - superseded by the victim-tree fix
+   * - r05
+     - 48 entries, commit ``12fd5aa``
+     - placement
+     - 15.5
+     - 0.0
+     - 24.9
+     - 6 (estimate, 10 rounds)
+     - not run
+     - 9,966.0
+     - placement meets at SS with ideal clocks (`r05 <r05-placement.rst>`_)

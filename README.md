@@ -11,7 +11,7 @@ block is implemented flat in ASAP7 at 850 MHz as the level `gerenuk_pps`, with
 DIR_ENTRIES = 48, six 256x128 store banks and two 128x64 lookahead register
 files.
 
-![Placement of the base revision (run r04)](doc/pictures/base_placed.png)
+![Placement of the base revision (run r05)](doc/pictures/base_placed.png)
 
 The picture shows the placed base revision: the store banks in one row above
 the south band, the lookahead register files in the north-east corner, and the
@@ -26,15 +26,15 @@ revision (least-recently-used victim choice) is not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +5.2 ps at placement, ideal clocks | r04 |
-| Hold at SS and FF | no violation | +24.9 ps at SS at placement; FF not measured | r04 |
-| Cells | about 50,000 | 74,148 after synthesis at DIR_ENTRIES = 48, the nearest setting | r01 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +15.5 ps at placement, ideal clocks | r05 |
+| Hold at SS and FF | no violation | +24.9 ps at SS at placement; FF not measured | r05 |
+| Cells | about 50,000 | 74,206 after synthesis at DIR_ENTRIES = 48, the nearest setting | r05 |
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle | bench, workload |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle | bench, workload |
 | Read latency without conflict | at most 6 cycles | 5 cycles | bench, workload |
 | Outline | about 2:1, long edges north and south | die 241.92 x 123.12 um, core 237.6 x 118.8 um | r03 |
-| Utilization, base | 51% | 51.4% after placement | r04 |
-| SLVT share | at most 35% of cells | 0% at placement | r04 |
+| Utilization, base | 51% | 51.8% after placement | r05 |
+| SLVT share | at most 35% of cells | 0% at placement | r05 |
 | Signal layers | M1 to M7 | M2 to M7 in the flow; not routed yet | none |
 | Static IR drop | 3% per rail | not measured | none |
 | Idle power | at most 15% of full load | not measured | none |
