@@ -372,7 +372,7 @@ if {[catch {
     puts "check_floorplan: database routing levels [$block getMinRoutingLayer] to $database_top (M7 is level $top_level)"
 
     # Check pin sides
-    # L2 pins face north, fetch ports south under one bank pair each, renderer pins east, and the rest west.
+    # L2 pins face north, fetch ports south under the store row, renderer pins east, and the rest west.
     set fetch_spans {}
     set sides_count {}
     foreach bterm [$block getBTerms] {
@@ -417,11 +417,30 @@ if {[catch {
         }
     }
     puts "check_floorplan: pins by edge: $sides_count"
+    # Check the fetch-port segments
+    # With a bank pair for every port, each port sits under a pair of its own. With fewer pairs
+    # (6 banks: 3 pairs for 4 ports), the ports share the store row in order, fp0 westmost, with
+    # no overlap, as the specification's floorplan says.
     set used_pairs {}
+    set last_high ""
+    set own_pairs [expr {[llength $pairs] >= 4}]
     foreach port [lsort -integer [dict keys $fetch_spans]] {
         set xs [lsort -real [dict get $fetch_spans $port]]
         set low [lindex $xs 0]
         set high [lindex $xs end]
+        if {!$own_pairs} {
+            if {$low < $row_west - 0.001 || $high > $row_east + 0.001} {
+                problem [format "fetch port fp%s pins span %.3f to %.3f um, outside the store row %.3f to %.3f um" \
+                    $port $low $high $row_west $row_east]
+            } elseif {$last_high ne "" && $low <= $last_high} {
+                problem [format "fetch port fp%s pins from %.3f um overlap or precede the port before it, which ends at %.3f um" \
+                    $port $low $last_high]
+            } else {
+                puts [format "check_floorplan: fetch port fp%s pins %.3f to %.3f um under the store row" $port $low $high]
+            }
+            set last_high $high
+            continue
+        }
         set found ""
         set index 0
         foreach pair $pairs {
