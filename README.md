@@ -49,7 +49,7 @@ design,bench` on commit `12fd5aa`. The run records are in [runs/](runs/README.rs
 make ci
 ```
 
-It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench`, the
+It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,mutants`, the
 base revision's flow through global placement with its constraint checks in
 both modes, `signoff run --early` on the placed database, and the project's
 floorplan, scan and SLVT checks. `.ci/run` calls it.
@@ -81,6 +81,6 @@ four-state reset check and the scan shift simulation in Icarus Verilog.
 
 - Clock trees, routing, GDS, the hand-off views and a full sign-off run of the
   base revision.
-- Coverage and mutants in CI.
+- Coverage in CI, and better tests for the five surviving mutants of run r07.
 - The idle-power ratio, IR drop and hold at FF.
 - The final revision.
