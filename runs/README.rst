@@ -70,3 +70,23 @@ area without macros, fill and decap.
      - not run
      - 9,966.0
      - placement meets at SS with ideal clocks (`r05 <r05-placement.rst>`_)
+   * - r06
+     - 48 entries, commit ``8e0cad7``
+     - global route
+     - met
+     - 0.0
+     - 5.0 (FF)
+     - 0
+     - not run
+     - 10,261.8
+     - trees balanced at the crossing registers; detailed routing started (`r06 <r06-clock-tree-global-route.rst>`_)
+   * - r07
+     - 48 entries, commit ``12fd5aa``
+     - mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - mutants pass, five survivors open (`r07 <r07-mutants.rst>`_)
