@@ -20,14 +20,17 @@ pins.
 
 ## Status
 
-The base revision is placed and meets setup at SS with ideal clocks. It has no
-clock tree, routing or GDS yet, so it is **not signed off**, and the final
-revision (least-recently-used victim choice) is not started.
+The base revision is placed and meets setup at SS with ideal clocks (run
+r05). Its clock trees and global route meet setup and hold at SS and FF with
+no overflow (run r06, on the RTL one commit before the victim-tree change).
+It has no detailed routing, GDS or full sign-off run yet, so it is **not
+signed off**, and the final revision (least-recently-used victim choice) is
+not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | WNS +15.5 ps at placement, ideal clocks | r05 |
-| Hold at SS and FF | no violation | +24.9 ps at SS at placement; FF not measured | r05 |
+| Hold at SS and FF | no violation | +9.0 ps at SS and +5.0 ps at FF after global route | r06 |
 | Cells | about 50,000 | 74,206 after synthesis at DIR_ENTRIES = 48, the nearest setting | r05 |
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle | bench, workload |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle | bench, workload |
