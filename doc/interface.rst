@@ -241,7 +241,8 @@ non-zero, it and the draw fields hold until ``ren_ready`` is high. A draw is
 offered only when both of its programs are resident, and its programs stay
 resident, at the same slots, until its credit arrives.
 
-Send exactly one credit for every draw taken, naming the two slots that the
+A credit lane whose ``ren_done`` bit is low may carry any slot values. Send
+exactly one credit for every draw taken, naming the two slots that the
 draw carried, at any later time and in any order; up to two credits fit in one
 cycle. A credit is accepted whenever the core is out of reset. The block stops
 offering draws while 256 draws are taken and not yet credited.
@@ -318,7 +319,8 @@ An AXI4-Lite slave on ``cfg_clk`` with a 12-bit address and 32-bit data:
 ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
 ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
 ``rdata[31:0]`` and ``rresp[1:0]``. It takes one write and one read at a
-time. Address bits 1:0 are ignored, and a byte lane with its strobe low is
+time: a second write address is not accepted before the first write's
+response, and likewise for reads. Address bits 1:0 are ignored, and a byte lane with its strobe low is
 not written. A read issued after a write's response sees that write. A write
 and a read that are in flight together may be served in either order.
 
@@ -433,6 +435,10 @@ core has taken the first merges with it, and the later values count. The frame c
 draws, which sets IRQ_STATUS.DONE. A frame with DRAW_COUNT = 0 completes at
 once. With an odd count, the last beat's upper entry is ignored. A START
 written while a frame runs waits until the frame completes.
+
+After a reset or an invalidation the first four programs take slots 0 to 3.
+From then on, a new program takes the lowest free slot, except that the two
+stages of the victim tree may pass over at most two lower free slots.
 
 The directory keeps programs from one frame to the next, and a handle that
 hits is never read again. Before any program at the current PROG_BASE is

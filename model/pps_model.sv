@@ -63,8 +63,10 @@ module pps_model (
   // Cycles of port and fill history
   localparam int HISTORY = 64;
 
-  // Free slots that the ready list and the two stages of the victim tree can hold back
-  localparam int READY_SPAN = 4 + 2;
+  // Ready list entries, which a reset fills with slots 0 to 3, and free slots that the two stages of the
+  // victim tree can hold back behind a higher one
+  localparam int READY_LIST = 4;
+  localparam int READY_SPAN = 2;
 
   typedef struct {
     bit              invalidation;
@@ -483,6 +485,16 @@ module pps_model (
   // Post a START or INVALIDATE command
   function automatic void post_command(bit start, bit invalidate);
     frame_t frame;
+
+    // Merge a START into one that waits behind a running frame, with the later values
+    if (start && frames.size() >= 2 && frames[0].active && !frames[$].active && !frames[$].uncertain &&
+        !frames[$].invalidation) begin
+      frames[$].draw_base = draw_base_register;
+      frames[$].count = draw_count_register;
+      frames[$].prog_base = prog_base_register;
+      frames[$].invalidate = frames[$].invalidate | invalidate;
+      return;
+    end
     frame.invalidation = !start;
     frame.draw_base = draw_base_register;
     frame.count = draw_count_register;
@@ -629,7 +641,10 @@ module pps_model (
       end
     end
     reset_slot[order] = int'(slot);
-    if (below > READY_SPAN) begin
+    if (order < READY_LIST && slot != order) begin
+      fail($sformatf("draw %04h puts new program %0d after the reset in slot %0d, not in slot %0d from the ready list",
+                     draw, order, slot, order));
+    end else if (below > READY_SPAN) begin
       fail($sformatf("draw %04h puts new program %0d after the reset in slot %0d with %0d lower slots never used",
                      draw, order, slot, below));
     end

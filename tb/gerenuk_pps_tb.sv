@@ -1076,40 +1076,117 @@ module gerenuk_pps_tb;
 
     test_lookup_after_eviction();
     test_victim_ages();
+    test_tag_bits();
   endtask
 
-  // Take each slot in turn and look up its old program in the next cycle
+  // Write every tag bit of every slot as 0 and as 1, and look each program up again
+  task automatic test_tag_bits();
+    logic [23:0] handles [DIR_ENTRIES];
+    bit used [logic [23:0]];
+
+    // Draw one handle per slot, then use the complements after a reset, which fills the slots in the same order
+    $display("[bench] every tag bit of every slot");
+    for (int number = 0; number < DIR_ENTRIES; number++) begin
+      logic [63:0] mixed;
+      mixed = mix64(64'(number) ^ 64'h7A61_0000);
+      handles[number] = mixed[23:0];
+      while (used.exists(handles[number]) || used.exists(~handles[number])) begin
+        handles[number]++;
+      end
+      used[handles[number]] = 1'b1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      probe_ports();
+      core_reset(16, 1'b1, 1'b0);
+      check_after_core_reset("tag bits");
+      clusters(MODE_RANDOM, 50);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      for (int number = 0; number < DIR_ENTRIES; number++) begin
+        logic [23:0] handle;
+        handle = (round == 0) ? handles[number] : ~handles[number];
+        put_draw(LIST_A, number, handle, handle);
+      end
+      run_frame(LIST_A, DIR_ENTRIES, PROGRAMS_A, "tag bits fill");
+      run_frame(LIST_A, DIR_ENTRIES, PROGRAMS_A, "tag bits again");
+      reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'h0, "tag bits: every program hits again");
+    end
+  endtask
+
+  // Take each slot in turn and look up its old program in the next cycle, at every lookup position
   task automatic test_lookup_after_eviction();
+    localparam int GROUP = 4;
     logic [23:0] first;
     logic [23:0] fresh;
-    int oldest_slot;
-    int slot;
+    int unsigned holders [DIR_ENTRIES / GROUP][2 * GROUP];
+    int group_slot [GROUP + 1];
 
-    // Fill the directory with one allocation a cycle, so that the ages are in fill order
+    // Fill the directory with one allocation a cycle and hold every program
     $display("[bench] every old program looked up right after its slot is taken");
     invalidate_and_wait("eviction chain");
     renderer(100, 10, 40);
     first = 24'h057000;
-    fresh = 24'h057FFF;
     for (int unsigned position = 0; position < 2 * DIR_ENTRIES; position++) begin
+      holders[position / (2 * GROUP)][position % (2 * GROUP)] = index_ahead(0);
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
       put_draw(LIST_A, position, first + 24'(position / 2), first + 24'(position / 2));
     end
-    run_frame(LIST_A, 2 * DIR_ENTRIES, PROGRAMS_A, "eviction chain fill");
-    oldest_slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, first));
-    cycles(100);
+    start_frame(LIST_A, 2 * DIR_ENTRIES, PROGRAMS_A);
+    wait_frames(8000, "eviction chain fill");
+    check_frame("eviction chain fill");
 
-    // A new program takes the oldest slot, then each old program misses and takes the next one
-    put_draw(LIST_B, 0, fresh, fresh);
-    put_draw(LIST_B, 1, fresh, fresh);
-    for (int unsigned position = 2; position < 2 * (DIR_ENTRIES + 1); position++) begin
-      put_draw(LIST_B, position, first + 24'(position / 2 - 1), first + 24'(position / 2 - 1));
+    // Free four programs, which the ready list then holds in age order. A new program takes the oldest
+    // slot, and each freed program, looked up in the next cycle, misses and takes the next one. The last
+    // waits until the new program is credited and takes its slot. Member m is first looked up in
+    // position m, behind the member before it, so that four passes put every slot under every position.
+    fresh = first + 24'(DIR_ENTRIES);
+    for (int pass = 0; pass < GROUP; pass++) begin
+      for (int group = 0; group < DIR_ENTRIES / GROUP; group++) begin
+        for (int member = 0; member < GROUP; member++) begin
+          group_slot[member] = u_model.slot_of(u_model.program_address(PROGRAMS_A,
+                                                                       first + 24'(GROUP * group + member)));
+        end
+        group_slot[GROUP] = group_slot[0];
+        for (int draw = 0; draw < 2 * GROUP; draw++) begin
+          u_renderer.release_index(holders[group][draw]);
+        end
+        wait_credits_except(2 * (DIR_ENTRIES - GROUP));
+        cycles(100);
+        put_draw(LIST_B, 0, fresh, fresh);
+        put_draw(LIST_B, 1, fresh, fresh);
+        for (int member = 0; member < GROUP; member++) begin
+          logic [23:0] own;
+          logic [23:0] previous;
+          own = first + 24'(GROUP * group + member);
+          previous = own - 24'd1;
+          holders[group][2 * member] = index_ahead(0);
+          u_renderer.hold_index[index_ahead(0)] = 1'b1;
+          put_draw(LIST_B, 2 * member + 2, (member >= 1) ? previous : own, (member >= 2) ? previous : own);
+          holders[group][2 * member + 1] = index_ahead(0);
+          u_renderer.hold_index[index_ahead(0)] = 1'b1;
+          put_draw(LIST_B, 2 * member + 3, (member >= 3) ? previous : own, own);
+        end
+        start_frame(LIST_B, 2 * (GROUP + 1), PROGRAMS_A);
+        wait_frames(4000, "eviction chain");
+        wait_credits_except(2 * DIR_ENTRIES);
+        check_frame("eviction chain");
+        reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'(GROUP + 1), "eviction chain: every freed program misses");
+        if (u_model.slot_of(u_model.program_address(PROGRAMS_A, fresh)) != group_slot[0]) begin
+          fail($sformatf("eviction chain: the new program did not take slot %0d of the oldest free program",
+                         group_slot[0]));
+        end
+        for (int member = 0; member < GROUP; member++) begin
+          int slot;
+          slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, first + 24'(GROUP * group + member)));
+          if (slot != group_slot[member + 1]) begin
+            fail($sformatf("eviction chain: program %06h took slot %0d, not slot %0d",
+                           first + 24'(GROUP * group + member), slot, group_slot[member + 1]));
+          end
+        end
+        fresh++;
+      end
     end
-    run_frame(LIST_B, 2 * (DIR_ENTRIES + 1), PROGRAMS_A, "eviction chain");
-    slot = u_model.slot_of(u_model.program_address(PROGRAMS_A, fresh));
-    if (slot != oldest_slot) begin
-      fail($sformatf("eviction chain: a miss took slot %0d, not slot %0d of the oldest program", slot, oldest_slot));
-    end
-    reg_expect(REG_PERF_MISSES, 32'hFFFF_FFFF, 32'(DIR_ENTRIES + 1), "eviction chain: every lookup misses");
+    u_renderer.release_all();
+    wait_credits(4000, "eviction chain");
   endtask
 
   // Hold most slots while the rest turn over past the 8-bit age limit, then free them as victims
@@ -1131,10 +1208,10 @@ module gerenuk_pps_tb;
     reg_write(REG_IRQ_ENABLE, 32'h7);
     renderer(100, 10, 40);
 
-    // Turning programs one a pair, held programs four a pair, then one new number a pair for AGE_STEPS pairs
+    // Turning programs one a pair, held programs four a pair, then one new program a pair for AGE_STEPS pairs
     first = 24'h058000;
-    turning = DIR_ENTRIES / 3;
-    held = DIR_ENTRIES - turning;
+    held = 4 * ((DIR_ENTRIES - DIR_ENTRIES / 3) / 4);
+    turning = DIR_ENTRIES - held;
     count = 2 * turning + held / 2 + 2 * AGE_STEPS;
     position = 0;
     for (int unsigned number = 0; number < turning; number++) begin
@@ -1202,6 +1279,8 @@ module gerenuk_pps_tb;
     int vertex_slot;
     int equal_slot;
     int beyond [6];
+    int unsigned first_index;
+    int good_slot [2];
 
     renderer(100, 10, 40);
     clusters(MODE_RANDOM, 60);
@@ -1267,6 +1346,38 @@ module gerenuk_pps_tb;
       reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, $sformatf("CREDIT_ERROR after a credit to slot %0d", slot));
       reg_write(REG_IRQ_STATUS, 32'h4);
     end
+
+    // Each credit position alone beyond DIR_ENTRIES, beside a good reference in the other field
+    $display("[bench] one credit position beyond the directory");
+    first_index = index_ahead(0);
+    put_draw(LIST_A, 0, 24'h054000, 24'h054000);
+    put_draw(LIST_A, 1, 24'h054001, 24'h054001);
+    u_renderer.hold_all = 1'b1;
+    start_frame(LIST_A, 2, PROGRAMS_A);
+    wait_frames(4000, "one credit position beyond");
+    u_renderer.hold_all = 1'b0;
+    check_frame("one credit position beyond");
+    good_slot[0] = u_model.slot_of(u_model.program_address(PROGRAMS_A, 24'h054000));
+    good_slot[1] = u_model.slot_of(u_model.program_address(PROGRAMS_A, 24'h054001));
+    for (int position = 0; position < 4; position++) begin
+      logic [6:0] beyond_slot;
+      logic [6:0] good;
+      beyond_slot = 7'(DIR_ENTRIES + position);
+      good = 7'(good_slot[position / 2]);
+      if (position % 2 == 0) begin
+        u_renderer.force_credit(beyond_slot, good, position / 2);
+      end else begin
+        u_renderer.force_credit(good, beyond_slot, position / 2);
+      end
+      cycles(40);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, $sformatf("CREDIT_ERROR after slot %0d in credit position %0d",
+                                                         beyond_slot, position));
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      cycles(10);
+      reg_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "CREDIT_ERROR cleared");
+    end
+    u_renderer.forget_index(first_index);
+    u_renderer.forget_index((first_index + 1) % 32768);
 
     // Every slot must still be free: as many new programs as entries, held together
     $display("[bench] every slot free after the errors");
@@ -1795,6 +1906,7 @@ module gerenuk_pps_tb;
   task automatic test_regs();
     logic [31:0] data;
     logic [1:0] response;
+    int unsigned frames_before;
     logic [11:0] unmapped [8];
 
     // Reset values of every register
@@ -1940,6 +2052,38 @@ module gerenuk_pps_tb;
     wait_frames(20000, "frames on both phases");
     wait_credits(2000, "frames on both phases");
     check_frame("frames on both phases");
+
+    // A second START before the core takes the first merges with it, and the later values count
+    $display("[bench] START merged into a pending START");
+    list_cycle(LIST_A, 24, 24'h0B1000, 4, 24'h0B1100, 2);
+    list_cycle(LIST_B, 20, 24'h0B2000, 4, 24'h0B2100, 2);
+    list_cycle(LIST_B + 40'h1000, 26, 24'h0B3000, 4, 24'h0B3100, 2);
+    renderer(0, 5, 30);
+    start_frame(LIST_A, 24, PROGRAMS_A);
+    wait_start_free();
+    reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+    reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+    reg_write(REG_DRAW_COUNT, 20);
+    reg_write(REG_CTRL, 32'h1);
+    cycles(40);
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "START pending behind a running frame");
+    reg_write(REG_DRAW_BASE_LO, LIST_B[31:0] + 32'h1000);
+    reg_write(REG_DRAW_COUNT, 26);
+    reg_write(REG_CTRL, 32'h1);
+
+    // Writes after the START do not reach the frame that it posted
+    reg_write(REG_DRAW_BASE_LO, LIST_A[31:0]);
+    reg_write(REG_DRAW_COUNT, 9);
+    reg_write(REG_PROG_BASE_LO, PROGRAMS_B[31:0]);
+    frames_before = u_model.frames_completed;
+    renderer(100, 5, 30);
+    wait_frames(8000, "merged START");
+    wait_credits(2000, "merged START");
+    check_frame("merged START");
+    if (u_model.frames_completed - frames_before != 2) begin
+      fail($sformatf("merged START: %0d frames ran, not 2", u_model.frames_completed - frames_before));
+    end
+    reg_expect(REG_PERF_DRAWS, 32'hFFFF_FFFF, 32'd26, "merged START: draws of the later values");
 
     // DONE on every phase offset, read and cleared each time
     for (int round = 0; round < 4; round++) begin

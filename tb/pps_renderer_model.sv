@@ -30,9 +30,10 @@ module pps_renderer_model (
   bit          probe_in_reset = 1'b1;
   bit          hold_index [int unsigned];
 
-  // Credits queued by the test, sent ahead of the renderer's own
+  // Credits queued by the test, sent ahead of the renderer's own, on a chosen lane or on either (-1)
   logic [13:0] forced_vslot [$];
   logic [13:0] forced_fslot [$];
+  int          forced_lane [$];
 
   // Outputs as computed at the rising edge, driven at the falling edge
   logic            ren_ready_next = '0;
@@ -87,9 +88,19 @@ module pps_renderer_model (
   endfunction
 
   // Queue a credit of the test's own
-  function automatic void force_credit(logic [6:0] vslot, logic [6:0] fslot);
+  function automatic void force_credit(logic [6:0] vslot, logic [6:0] fslot, int lane = -1);
     forced_vslot.push_back({7'd0, vslot});
     forced_fslot.push_back({7'd0, fslot});
+    forced_lane.push_back(lane);
+  endfunction
+
+  // Drop held draws with one draw index whose references the test has returned with its own credits
+  function automatic void forget_index(int unsigned index);
+    for (int i = draws.size() - 1; i >= 0; i--) begin
+      if (draws[i].index == index) begin
+        draws.delete(i);
+      end
+    end
   endfunction
 
   // Draws held now
@@ -110,11 +121,13 @@ module pps_renderer_model (
       draws.delete();
       forced_vslot.delete();
       forced_fslot.delete();
+      forced_lane.delete();
     end else begin
       logic [1:0]  done;
       logic [13:0] done_vslot;
       logic [13:0] done_fslot;
       int          lanes;
+      bit          pinned;
 
       // Record the draws taken at this edge
       if (ren_ready && ren_valid != 2'b00) begin
@@ -137,11 +150,19 @@ module pps_renderer_model (
       done_vslot = '0;
       done_fslot = '0;
       lanes = 0;
-      while (lanes < int'(credits_max) && forced_vslot.size() != 0) begin
-        done[lanes] = 1'b1;
-        done_vslot[7*lanes +: 7] = forced_vslot.pop_front()[6:0];
-        done_fslot[7*lanes +: 7] = forced_fslot.pop_front()[6:0];
-        lanes++;
+      pinned = 1'b0;
+      while (lanes < int'(credits_max) && forced_vslot.size() != 0 && !pinned) begin
+        int lane;
+        lane = (forced_lane[0] < 0) ? lanes : forced_lane[0];
+        if (forced_lane[0] >= 0 && lanes != 0) begin
+          break;
+        end
+        pinned = (forced_lane[0] >= 0);
+        done[lane] = 1'b1;
+        done_vslot[7*lane +: 7] = forced_vslot.pop_front()[6:0];
+        done_fslot[7*lane +: 7] = forced_fslot.pop_front()[6:0];
+        void'(forced_lane.pop_front());
+        lanes = pinned ? 2 : lanes + 1;
       end
       for (int attempt = 0; attempt < 4 && lanes < int'(credits_max); attempt++) begin
         int unsigned due_count;
@@ -173,10 +194,18 @@ module pps_renderer_model (
       end
 
       // Send a single credit on either lane
-      if (done == 2'b01 && pick(2) == 1) begin
+      if (done == 2'b01 && !pinned && pick(2) == 1) begin
         done = 2'b10;
         done_vslot = {done_vslot[6:0], 7'd0};
         done_fslot = {done_fslot[6:0], 7'd0};
+      end
+
+      // Put noise on the slots of an idle lane, which the block must ignore
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!done[lane]) begin
+          done_vslot[7*lane +: 7] = 7'(pick(128));
+          done_fslot[7*lane +: 7] = 7'(pick(128));
+        end
       end
       ren_done_next       <= done;
       ren_done_vslot_next <= done_vslot;
