@@ -36,6 +36,9 @@ VIEWS_RUN = mkdir -p $(VIEWS) && \
 VIEWS_OUTPUTS := $(addprefix $(VIEWS)/gerenuk_pps,.gds .lef _slow.lib _fast.lib .v .spef) \
 	$(addprefix $(VIEWS)/,$(notdir $(CONSTRAINTS)))
 
+# Find the total of the last congestion table of global routing
+OVERFLOW_LINE := ^Total +[0-9]+ +[0-9]+ +[0-9.]+%
+
 # Detailed routing starts only from a global route this close to closure
 ROUTE_SETUP_LIMIT_PS ?= -50
 
@@ -58,11 +61,11 @@ cts:
 grt: cts
 	$(call stage,grt,cts,$(GRT_INPUTS),$(DONT_USE),$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(GRT_RUN))
 	$(call figures,$(LOGS)/5_1_grt.log)
-	@grep -h "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '{print "FIGURES grt overflow " $$NF}'
+	@grep -hE "$(OVERFLOW_LINE)" $(LOGS)/5_1_grt.log | tail -1 | awk '{print "FIGURES grt overflow " $$NF}'
 
 # Route in detail, once global routing has no overflow and setup is near closure
 route: grt
-	@grep -h "^Total " $(LOGS)/5_1_grt.log | tail -1 | awk '$$NF != 0 {print "route: global routing overflows by " $$NF; exit 1}'
+	@grep -hE "$(OVERFLOW_LINE)" $(LOGS)/5_1_grt.log | tail -1 | awk '$$NF != 0 {print "route: global routing overflows by " $$NF; exit 1}'
 	@grep -h "^FIGURES grt slow" $(LOGS)/5_1_grt.log | tail -1 | \
 	  awk '$$5 < $(ROUTE_SETUP_LIMIT_PS) {print "route: setup misses by " $$5 " ps at global route"; exit 1}'
 	$(call stage,route,grt,$(ROUTE_INPUTS),$(DONT_USE),$(RESULTS)/5_2_route.odb,$(ROUTE_RUN))

@@ -2,10 +2,11 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 
-# Fill the rows with plain filler
-# Decap went in before detailed routing. The platform appends every fill and decap cell of the
-# second flavour to the list, so the list is set with override.
-override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill the rows with plain filler of both flavours
+# Decap went in before detailed routing. The filler placer fills beside each flavour with that
+# flavour's filler. The platform appends every fill and decap cell of the second flavour to the list,
+# so the list is set with override.
+override export FILL_CELLS = $(foreach flavour,L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
 # Give the supply straps on M8 and M9 their resistance for the drop analysis of the final report
 export PRE_FINAL_REPORT_TCL = $(PPS_BLOCK)/route_straps.tcl

@@ -8,6 +8,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Repair on the global routes with margins for the extracted wires
+# On the first routed database, extraction took 2 ps of setup and 12 ps of hold (SRAM inputs at the
+# fast corner) from the figures on the global routes.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # Set the layers and their adjustments just before global routing
 # The placer would read adjustments made earlier and inflate the cells.
 export PRE_GLOBAL_ROUTE_TCL = $(PPS_BLOCK)/route_layers.tcl

@@ -1,7 +1,7 @@
 # Gerenuk-PPS timing model and abstract
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set views $::env(PPS_VIEWS)
 
 # Read the routed block at one corner
@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set input [open $::env(RESULTS_DIR)/6_final.sdc]
 set lines [lsearch -all -inline -not -glob [split [read $input] \n] {set_driving_cell *}]
 close $input
-set constraints $::env(OBJECTS_DIR)/views_$corner.sdc
+set constraints $::env(OBJECTS_DIR)/views_$view_corner.sdc
 set output [open $constraints w]
 puts $output [join $lines \n]
 close $output
@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gerenuk_pps_$corner -cell_name gerenuk_pps $views/gerenuk_pps_$corner.lib
+write_timing_model -library_name gerenuk_pps_$view_corner -cell_name gerenuk_pps $views/gerenuk_pps_$view_corner.lib
 
 # Write the abstract once
 if {$::env(PPS_VIEWS_LEF)} {

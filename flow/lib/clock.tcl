@@ -97,20 +97,32 @@ proc clock_leaf_nets {net} {
     return $leaves
 }
 
-# Hang each detached macro clock pin on the nearest leaf of its own tree
-# A leaf is a net that clocks registers, so the macro sees the latency of the registers around it.
+# Give each detached macro a leaf buffer of its own, beside the nearest leaf of its tree
+# The new buffer copies the nearest leaf buffer and hangs on the same net, so the macro sees the
+# latency of the registers around it, while the 25 fF of each macro clock pin stays off their leaf.
+# Where the tree has no buffer below the gate, the pins join the gate's net.
 proc clock_macros_attach {detached} {
     set block [ord::get_db_block]
+    set by_instance {}
     foreach entry $detached {
         lassign $entry inst_name pin_name net_name
+        dict lappend by_instance $inst_name $pin_name
+        dict set roots $inst_name $net_name
+    }
+    set index 0
+    dict for {inst_name pin_names} $by_instance {
         set inst [$block findInst $inst_name]
-        set iterm [$inst findITerm $pin_name]
-        set box [$iterm getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+        set pin_x 0
+        set pin_y 0
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+            incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+        }
         set best NULL
         set best_distance 0
-        foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+        foreach leaf [clock_leaf_nets [$block findNet [dict get $roots $inst_name]]] {
             foreach driver [$leaf getITerms] {
                 if {![$driver isOutputSignal]} {
                     continue
@@ -118,17 +130,40 @@ proc clock_macros_attach {detached} {
                 lassign [clock_centre [$driver getInst]] x y
                 set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
                 if {$best eq "NULL" || $distance < $best_distance} {
-                    set best $leaf
+                    set best $driver
                     set best_distance $distance
                 }
             }
         }
         if {$best eq "NULL"} {
-            error "no register leaf below $net_name for $inst_name/$pin_name"
+            error "no register leaf below [dict get $roots $inst_name] for $inst_name"
         }
-        $iterm connect $best
-        puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-            [ord::dbu_to_microns $best_distance]]
+        set leaf_buffer [$best getInst]
+        if {[cells_kind [$leaf_buffer getMaster]] ne "buffer"} {
+            foreach iterm $iterms {
+                $iterm connect [$best getNet]
+            }
+            puts "Macro clock $inst_name on [[$best getNet] getName]"
+            continue
+        }
+        incr index
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_$index"]
+        set net [odb::dbNet_create $block "clock_macro_$index"]
+        $net setSigType CLOCK
+        foreach iterm [$leaf_buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                [$buffer findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts [format "Macro clock %s on clock_macro_%d, beside %s %.1f um away" $inst_name $index \
+            [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
     }
 }
 
@@ -164,10 +199,13 @@ proc clock_crossing_pins {clock other} {
     return $found
 }
 
-# Give the mean late clock arrival over some pins, in ps, at the slowest corner
-# The worst slack brings every arrival up to date first.
-proc clock_mean_arrival {pin_names} {
+# Bring every arrival up to date after the netlist changed
+proc clock_arrivals_update {} {
     sta::worst_slack_cmd max
+}
+
+# Give the mean late clock arrival over some pins, in ps, at the slowest corner
+proc clock_mean_arrival {pin_names} {
     set sum 0.0
     foreach name $pin_names {
         set vertex [lindex [[get_pins $name] vertices] 0]
@@ -192,6 +230,7 @@ proc clock_balance {clock other buffer} {
     set source [lindex [get_property [get_clocks $clock] sources] 0]
     set port_net [[[$block findBTerm [get_full_name $source]] getNet] getName]
     set stages 0
+    clock_arrivals_update
     set gap [expr {[clock_mean_arrival $other_pins] - [clock_mean_arrival $clock_pins]}]
     puts [format "Clock %s: %d crossing registers, %.1f ps before %d of %s" \
         $clock [llength $clock_pins] $gap [llength $other_pins] $other]
@@ -206,6 +245,7 @@ proc clock_balance {clock other buffer} {
                 -buffer_name "${clock}_delay_$stages" -net_name "${clock}_delay_$stages"
         }
         estimate_parasitics -placement
+        clock_arrivals_update
         set before $gap
         set gap [expr {[clock_mean_arrival $other_pins] - [clock_mean_arrival $clock_pins]}]
         if {$stages == $add} {
@@ -241,4 +281,136 @@ proc clock_timing_report {stage} {
         incr count
     }
     puts [format "FIGURES %s cells %d cell_area_um2 %.1f" $stage $count $area]
+    clock_arrivals_update
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            if {$path ne "NULL"} {
+                lappend arrivals [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        puts [format "FIGURES %s clock %s slow_latency_ps mean %.1f min %.1f max %.1f" $stage [get_name $clock] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+
+# List the leaves of a clock tree from its port, through buffers and clock gates
+# Each entry is {net, sink clock pin names, 1 if the net drives nothing but sinks}. A leaf is a net that
+# reaches register or macro clock pins.
+proc clock_tree_leaves {net} {
+    set leaves {}
+    set sinks {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set kind [cells_kind [$inst getMaster]]
+        set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+        if {$kind eq "buffer" || ($kind eq "clock_gate" && $clock_pin)} {
+            incr branches
+            set output [clock_output_net $inst]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[clock_tree_leaves $output]
+            }
+        } elseif {$kind in {flop macro} && $clock_pin} {
+            lappend sinks [$iterm getName]
+        }
+    }
+    if {[llength $sinks]} {
+        lappend leaves [list $net $sinks [expr {$branches == 0}]]
+    }
+    return $leaves
+}
+
+# Give the clock input of the instance that drives a net
+proc clock_driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && ([[$input getMTerm] getSigType] eq "CLOCK"
+                || [cells_kind [$driver getMaster]] eq "buffer")} {
+                return $input
+            }
+        }
+    }
+    return NULL
+}
+
+# Delay the early leaves of a clock tree to the latest ones
+# The tree builder leaves leaves of equal depth up to 80 ps apart, from their wires, while the
+# registers at the ports must stay near the mean arrival. Each leaf more than half a stage below the
+# latest, less a margin, gets buffers in front of its driver. Sinks that share a net with branches
+# first get a tree buffer of their own. Returns the number of buffers added.
+proc clock_leaves_balance {clock tree_buffer delay_buffer margin} {
+    set block [ord::get_db_block]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set root [[$block findBTerm [get_full_name $source]] getNet]
+    set inputs {}
+    set sinks {}
+    set added 0
+    foreach leaf [clock_tree_leaves $root] {
+        lassign $leaf net pins pure
+        if {!$pure} {
+            incr added
+            set name "${clock}_leaf_$added"
+            insert_buffer -buffer_cell $tree_buffer -net [$net getName] -load_pins $pins \
+                -buffer_name $name -net_name $name
+            set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+        }
+        set input [clock_driver_input $net]
+        if {$input ne "NULL"} {
+            lappend inputs $input
+            lappend sinks $pins
+        }
+    }
+    if {$added} {
+        estimate_parasitics -placement
+    }
+    clock_arrivals_update
+    set arrivals [lmap pins $sinks {clock_mean_arrival $pins}]
+    set target [expr {[tcl::mathfunc::max {*}$arrivals] - $margin}]
+    # The first pass adds one stage wherever a leaf is more than 12 ps early, and the median delay
+    # of those stages then sets the count of the later passes.
+    set step 0.0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set counts {}
+        foreach input $inputs arrival $arrivals {
+            set count [expr {$step > 0 ? round(($target - $arrival) / $step) : ($target - $arrival > 12.0)}]
+            lappend counts [expr {max($count, 0)}]
+            for {set index 0} {$index < $count} {incr index} {
+                incr added
+                set name "${clock}_skew_$added"
+                insert_buffer -buffer_cell $delay_buffer -load_pins [list [$input getName]] \
+                    -buffer_name $name -net_name $name
+            }
+        }
+        set inserted [tcl::mathop::+ {*}$counts]
+        puts [format "Clock %s: %d leaves, %.1f to %.1f ps, target %.1f, %d buffers added" $clock \
+            [llength $inputs] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $inserted]
+        if {!$inserted} {
+            break
+        }
+        estimate_parasitics -placement
+        clock_arrivals_update
+        set before $arrivals
+        set arrivals [lmap pins $sinks {clock_mean_arrival $pins}]
+        set steps {}
+        foreach old $before new $arrivals count $counts {
+            if {$count > 0} {
+                lappend steps [expr {($new - $old) / $count}]
+            }
+        }
+        set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+    return $added
 }
