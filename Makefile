@@ -128,7 +128,7 @@ ci-checks:
 # Judge the function, the constraints and the floorplan at every landing
 SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(CI_DB) --out build/ci/early
 	$(MAKE) --no-print-directory ci-checks
@@ -136,3 +136,4 @@ ci:
 .PHONY: ci ci-checks
 
 include $(ROOT)/flow/backend.mk
+include $(ROOT)/flow/signoff.mk

@@ -15,6 +15,10 @@ module gerenuk_pps_tb;
   localparam logic [39:0] LIST_A     = 40'h00_0100_0000;
   localparam logic [39:0] LIST_B     = 40'hC3_8765_4300;
 
+  // Bases with every address bit inverted from PROGRAMS_B and LIST_B
+  localparam logic [39:0] PROGRAMS_C = 40'hA5_BFFF_FC00;
+  localparam logic [39:0] LIST_C     = 40'h3C_789A_BC00;
+
   // Clocks and resets
   real  period_ns;
   logic clk = '0;
@@ -837,6 +841,9 @@ module gerenuk_pps_tb;
     longint unsigned window_cycles;
     longint unsigned draws_per_kcycle;
     longint unsigned reads_per_kcycle;
+
+    // Start the draw index near its wrap, so that every index bit rises and falls
+    next_index = 32768 - 600;
 
     // Warm up sixteen programs
     $display("[bench] warm-up");
@@ -1841,7 +1848,7 @@ module gerenuk_pps_tb;
     renderer(100, 10, 40);
     clusters(MODE_RANDOM, 50);
 
-    // Error on a program load
+    // Error on a program load, answered DECERR
     $display("[bench] read error on ID 0");
     for (int unsigned position = 0; position < 300; position++) begin
       if (position < 80) begin
@@ -1850,7 +1857,7 @@ module gerenuk_pps_tb;
         put_draw(LIST_A, position, 24'h0A0100 + 24'(position / 8), 24'h0A0010);
       end
     end
-    u_l2.inject_error(1'b0, 10, 5);
+    u_l2.inject_error(1'b0, 10, 5, 2'd3);
     start_frame(LIST_A, 300, PROGRAMS_A);
     check_stopped("error on ID 0");
     u_renderer.release_all();
@@ -1863,7 +1870,8 @@ module gerenuk_pps_tb;
     list_random(LIST_B, 200, 24'h0A1000, 30, 20);
     run_frame(LIST_B, 200, PROGRAMS_A, "frame after the ID 0 error");
 
-    // Error on an early program load while many loads are still queued
+    // Error on an early program load while many loads are still queued, answered EXOKAY
+    // Any response but OKAY is an error, so EXOKAY on a plain read stops the block too.
     $display("[bench] read error on ID 0 with loads queued");
     for (int unsigned position = 0; position < 120; position++) begin
       if (position < 24) begin
@@ -1872,7 +1880,7 @@ module gerenuk_pps_tb;
         put_draw(LIST_A, position, 24'h0A4000 + 24'(position % 48), 24'h0A4000);
       end
     end
-    u_l2.inject_error(1'b0, 3, 7);
+    u_l2.inject_error(1'b0, 3, 7, 2'd1);
     start_frame(LIST_A, 120, PROGRAMS_A);
     check_stopped("error on ID 0 with loads queued");
     u_renderer.release_all();
@@ -1883,7 +1891,7 @@ module gerenuk_pps_tb;
     clusters(MODE_RANDOM, 50);
     reg_write(REG_IRQ_ENABLE, 32'h7);
 
-    // Error on a draw-list read
+    // Error on a draw-list read, answered SLVERR
     $display("[bench] read error on ID 1");
     for (int unsigned position = 0; position < 400; position++) begin
       put_draw(LIST_A, position, 24'h0A2000 + 24'(position % 3), 24'h0A2010 + 24'(position % 5));
@@ -2149,6 +2157,15 @@ module gerenuk_pps_tb;
     $display("[bench] odd count and high addresses");
     list_cycle(LIST_B, 31, 24'h0C1000, 5, 24'h0C1100, 3);
     run_frame(LIST_B, 31, PROGRAMS_B, "odd count");
+
+    // Invert every base bit, with handles near the top of their range
+    $display("[bench] inverted base addresses");
+    program_epoch++;
+    list_cycle(LIST_C, 70, 24'hFFFFF8, 6, 24'h7FFFF0, 4);
+    run_frame(LIST_C, 70, PROGRAMS_C, "inverted bases");
+
+    // Change the programs at PROGRAMS_B, which the next frame must load again
+    program_epoch++;
 
     // PERF_READS counts exactly the reads of a frame
     clusters(MODE_OFF);

@@ -24,6 +24,7 @@ module pps_l2_model (
     int unsigned     epoch;
     bit              error;
     int unsigned     error_beat;
+    logic [1:0]      error_response;
   } request_t;
 
   // Settings
@@ -38,6 +39,7 @@ module pps_l2_model (
   logic        error_id = '0;
   int unsigned error_request = 0;
   int unsigned error_beat = 0;
+  logic [1:0]  error_response = 2'd2;
 
   // Outputs as computed at the rising edge, driven at the falling edge
   logic            arready_next = '0;
@@ -65,11 +67,13 @@ module pps_l2_model (
   endfunction
 
   // Arm one error response
-  function automatic void inject_error(logic id, int unsigned request_number, int unsigned beat);
-    error_armed   = 1'b1;
-    error_id      = id;
-    error_request = requests[id] + request_number;
-    error_beat    = beat;
+  function automatic void inject_error(logic id, int unsigned request_number, int unsigned beat,
+                                       logic [1:0] response = 2'd2);
+    error_armed    = 1'b1;
+    error_id       = id;
+    error_request  = requests[id] + request_number;
+    error_beat     = beat;
+    error_response = response;
   endfunction
 
   // Beat data for a request
@@ -105,6 +109,7 @@ module pps_l2_model (
         request.epoch       = program_epoch;
         request.error       = error_armed && (error_id == arid) && (requests[arid] == error_request);
         request.error_beat  = error_beat;
+        request.error_response = error_response;
         if (request.error) begin
           error_armed = 1'b0;
         end
@@ -148,7 +153,7 @@ module pps_l2_model (
         rvalid_next <= 1'b1;
         rid_next    <= id[0];
         rdata_next  <= beat_data(request, id[0]);
-        rresp_next  <= (request.error && request.sent == request.error_beat) ? 2'd2 : 2'd0;
+        rresp_next  <= (request.error && request.sent == request.error_beat) ? request.error_response : 2'd0;
         rlast_next  <= (request.sent + 1 == request.beats);
         request.sent = request.sent + 1;
         if (request.sent == request.beats) begin

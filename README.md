@@ -52,7 +52,7 @@ design,bench` on commit `12fd5aa`. The run records are in [runs/](runs/README.rs
 make ci
 ```
 
-It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,coverage,mutants`, the
 base revision's flow through global placement with its constraint checks in
 both modes, `signoff run --early` on the placed database, and the project's
 floorplan, scan and SLVT checks. `.ci/run` calls it.
