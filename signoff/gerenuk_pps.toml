@@ -44,6 +44,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
 
+# outputs that the design holds constant
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]"]
+reason = "every read starts on a 256-byte boundary, because DRAW_BASE keeps bits 7:0 at 0 and a program starts at PROG_BASE + handle * 512"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "the longest burst is a program load of 32 beats (ARLEN 31)"
+
+[[allow]]
+what = "constant_output"
+names = ["ren_vslot[6]", "ren_vslot[13]", "ren_fslot[6]", "ren_fslot[13]"]
+reason = "slot numbers are 7 bits at every port, and with DIR_ENTRIES = 48 the top bit of each is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the registers answer OKAY (0) or SLVERR (2) only"
+
+# register address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored"
+
 # power from the sustained full-load window of the workload run
 [power]
 workload = "test=workload"
@@ -82,4 +110,4 @@ name = "idle_gates_open"
 build = "tests/faults/idle_gates_open.tcl build/flow/results/asap7/gerenuk_pps/base/6_final.odb"
 command = "scripts/idle_power design.json build/flow/results/asap7/gerenuk_pps/base/6_final.odb constraints/gerenuk_pps.func.sdc build/flow/results/asap7/gerenuk_pps/base/6_final.spef build/checks/idle_power tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv"
 says = "CHECK FAIL idle_power: idle"
-needs = ["build/flow/results/asap7/gerenuk_pps/base/6_final.odb"]
+needs = ["build/flow/results/asap7/gerenuk_pps/base/6_final.odb", "build/flow/results/asap7/gerenuk_pps/base/6_final.spef"]

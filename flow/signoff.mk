@@ -1,0 +1,109 @@
+# Gerenuk-PPS sign-off
+
+SIGNOFF_OUT := build/signoff/$(VARIANT)
+SIGNOFF_LOG := build/signoff/$(VARIANT).log
+OWN := build/signoff/own/$(VARIANT)
+PENDING := signoff/pending
+OWN_CHECKS := scan_flush reset_xcheck idle_power slvt_share check_floorplan
+OWN_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
+OWN_TIMEOUT := 21600
+FINAL_DB := $(RESULTS)/6_final
+CHAINS := $(RESULTS)/scan_chains.txt
+
+# Window of routed utilization, in percent
+# The window runs from 2 points under the revision's starting figure (51% base, about 55% final), as
+# after placement, to 4 points over it, to cover the clock trees and hold buffers that the back end adds.
+ifeq ($(VARIANT),base)
+ROUTED_UTILIZATION := 49 55
+else
+ROUTED_UTILIZATION := 53 59
+endif
+REGION_MAX := 80
+
+# Commands of the own checks
+# The constraints set no transition limit on clock paths, so no slew is measured on the tree pins.
+SCAN_FLUSH_RUN = scripts/scan_flush $(FINAL_DB).v $(CHAINS) $(OWN)/scan_flush $(OWN_MODELS)
+RESET_XCHECK_RUN = scripts/reset_xcheck design.json $(OWN)/reset_xcheck $(OWN_MODELS) tb/cells/ICGx2_ASAP7_75t_L.sv
+IDLE_POWER_RUN = scripts/idle_power design.json $(FINAL_DB).odb constraints/gerenuk_pps.func.sdc $(FINAL_DB).spef \
+	$(OWN)/idle_power $(OWN_MODELS)
+SLVT_SHARE_RUN = scripts/slvt_share.tcl $(FINAL_DB).odb
+CHECK_FLOORPLAN_RUN = scripts/check_floorplan.tcl $(FINAL_DB).odb $(ROUTED_UTILIZATION) $(REGION_MAX) flow/config.mk $(CHAINS)
+
+# Run one own check, and keep its log and a verdict line
+# A time-out, a crash or a log without a verdict counts as a failure.
+# $(1) check, $(2) command
+define own_check
+	@cd $(ROOT) && rm -f $(OWN)/$(1).verdict && echo "signoff: running $(1)" && \
+	timeout --kill-after=60 $(OWN_TIMEOUT) $(2) >$(OWN)/$(1).log 2>&1; \
+	status=$$?; \
+	line=$$(grep -a "^CHECK \(PASS\|FAIL\) $(1):" $(OWN)/$(1).log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${line%%:*}" = "CHECK PASS $(1)" ]; then \
+	  verdict="PASS $(1):$${line#*:}"; \
+	elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	  verdict="FAIL $(1): timed out after $(OWN_TIMEOUT) s"; \
+	elif [ "$${line%%:*}" = "CHECK FAIL $(1)" ]; then \
+	  verdict="FAIL $(1):$${line#*:}"; \
+	else \
+	  verdict="FAIL $(1): exit status $$status without a failure verdict, see $(OWN)/$(1).log"; \
+	fi; \
+	echo "$$verdict" | tee $(OWN)/$(1).verdict
+endef
+
+.PHONY: signoff signoff-command signoff-own signoff-summary
+
+# Rebuild, then sign off and run the own checks on the routed database
+# A failed build stops here, because the checks would judge an older database. Every check after it
+# runs, and only the summary decides.
+signoff:
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) place
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) final
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) views
+	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-command
+	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-own
+	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-summary
+
+# Run the sign-off command and keep its output and exit status
+signoff-command:
+	@cd $(ROOT) && mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG:.log=.status) && \
+	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_OUT) 2>&1; echo $$? >$(SIGNOFF_LOG:.log=.status); } | \
+	tee $(SIGNOFF_LOG)
+
+# Check the scan chains, the reset and the idle power
+signoff-own:
+	@cd $(ROOT) && rm -rf $(OWN) && mkdir -p $(OWN)
+	$(call own_check,scan_flush,$(SCAN_FLUSH_RUN))
+	$(call own_check,reset_xcheck,$(RESET_XCHECK_RUN))
+	$(call own_check,idle_power,$(IDLE_POWER_RUN))
+
+# Check the SLVT share, the floorplan, the pins and the region densities
+	$(call own_check,slvt_share,$(SLVT_SHARE_RUN))
+	$(call own_check,check_floorplan,$(CHECK_FLOORPLAN_RUN))
+
+# List each own check and the sign-off verdict
+signoff-summary:
+	@cd $(ROOT) && mkdir -p $(OWN) && { \
+	  echo "Sign-off of gerenuk_pps-$(VARIANT)"; \
+	  for check in $(OWN_CHECKS); do cat $(OWN)/$$check.verdict 2>/dev/null || echo "FAIL $$check: no verdict"; done; \
+	  grep -a "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null | tail -n 1 | grep . || echo "SIGNOFF verdict missing"; \
+	} | tee $(OWN)/summary.txt
+
+# Fail on a miss that the pending list leaves out, or on a pending row with nothing failing
+	@cd $(ROOT) && failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  listed=0; \
+	  [ -f $(PENDING) ] && awk -v key=$$check '$$1 == key {found = 1} END {exit !found}' $(PENDING) && listed=1; \
+	  if grep -q "^PASS $$check:" $(OWN)/$$check.verdict 2>/dev/null; then \
+	    [ $$listed -eq 0 ] || { echo "signoff: $$check passes, so its row must leave $(PENDING)"; failed=1; }; \
+	  elif [ $$listed -eq 1 ]; then \
+	    echo "signoff: $$check fails and is pending"; \
+	  else \
+	    echo "signoff: $$check fails and is not in $(PENDING)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	status=$$(cat $(SIGNOFF_LOG:.log=.status) 2>/dev/null); \
+	case "$$(grep -a '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -n 1)" in \
+	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) [ "$$status" = 0 ] || { echo "signoff: the sign-off command exited with $$status"; failed=1; } ;; \
+	  *) echo "signoff: the sign-off command gave no PASS or OPEN verdict"; failed=1 ;; \
+	esac; \
+	exit $$failed
