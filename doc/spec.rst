@@ -854,6 +854,16 @@ It keeps the base revision's outline, pin placement and macro placement
 exactly, because the SoC floorplan and the neighbors' pin orders are frozen on
 the base. Both revisions are delivered and signed off.
 
+RTL freeze
+----------
+
+The RTL of the base revision is frozen at commit ``12fd5aa``, the RTL that
+the first full pass (run r11) takes from synthesis to GDS and sign-off. A
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit and in the run record that rebuilds it.
+The bench, the model and the flow may still change; the final revision's
+victim choice is added behind the same interface, as Revisions describes.
+
 Sizing
 ------
 

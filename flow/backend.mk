@@ -7,6 +7,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 CTS_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/cts.mk NUM_CORES=4
 ROUTE_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/route.mk NUM_CORES=8
+ECO_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/eco.mk NUM_CORES=4
 FINAL_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/final.mk NUM_CORES=4
 VIEWS := $(WORK)/views/$(VARIANT)
 
@@ -15,6 +16,7 @@ CTS_INPUTS := $(addprefix $(BLOCK)/,cts.mk clock.tcl cts_repair.tcl) $(ROOT)/flo
 	$(ROOT)/flow/lib/cells.tcl $(CONSTRAINTS)
 GRT_INPUTS := $(addprefix $(BLOCK)/,route.mk route_layers.tcl route_global.tcl)
 ROUTE_INPUTS := $(addprefix $(BLOCK)/,route_decap.tcl route_straps.tcl route_report.tcl)
+ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk eco.tcl) $(ROOT)/flow/lib/clock.tcl
 FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl)
 VIEWS_INPUTS := $(BLOCK)/views_model.tcl
 
@@ -23,7 +25,13 @@ CTS_RUN = $(CTS_ORFS) do-4_1_cts do-4_cts
 GRT_RUN = $(ROUTE_ORFS) do-5_1_grt
 ROUTE_RUN = $(ROUTE_ORFS) do-5_2_route && \
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(BLOCK)/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
-FINAL_RUN = $(FINAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+# Fill the repaired database
+# The flow's fill step names 5_2_route.odb, but its loader keeps a database that is already open, so
+# OpenROAD opens the ECO's database first.
+FINAL_RUN = $(FINAL_ORFS) OR_ARGS="-db $(RESULTS)/5_2_eco.odb" do-5_3_fillcell && \
+	$(FINAL_ORFS) do-5_route do-5_route.sdc do-finish do-gds
 VIEWS_RUN = mkdir -p $(VIEWS) && \
 	$(FINAL_ORFS) CORNERS=slow PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=1 \
 	run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_slow && \
@@ -48,7 +56,7 @@ define figures
 	@grep -h "^FIGURES" $(1) || true
 endef
 
-.PHONY: cts grt route final views backend
+.PHONY: cts grt route eco final views backend
 
 # Build and balance the clock trees, then repair setup and hold
 # The back end starts from the placement's stamp and never reruns placement itself.
@@ -71,9 +79,16 @@ route: grt
 	$(call stage,route,grt,$(ROUTE_INPUTS),$(DONT_USE),$(RESULTS)/5_2_route.odb,$(ROUTE_RUN))
 	$(call figures,$(LOGS)/5_4_route_report.log)
 
+# Repair the last setup and hold misses on the routed database
+# The ECO reads 5_2_route.odb with the routing report's extraction and writes 5_2_eco.odb, a plain copy
+# when nothing fails, so a rerun starts again from the routed database.
+eco: route
+	$(call stage,eco,route,$(ECO_INPUTS),$(DONT_USE),$(RESULTS)/5_2_eco.odb,$(ECO_RUN))
+	$(call figures,$(LOGS)/5_3_eco.log)
+
 # Fill, extract, report and stream the GDS
-final: route
-	$(call stage,final,route,$(FINAL_INPUTS),$(DONT_USE),$(addprefix $(RESULTS)/6_final,.odb .gds .v .spef),$(FINAL_RUN))
+final: eco
+	$(call stage,final,eco,$(FINAL_INPUTS),$(DONT_USE),$(addprefix $(RESULTS)/6_final,.odb .gds .v .spef),$(FINAL_RUN))
 	$(call figures,$(LOGS)/6_report.log)
 
 # Write the hand-off views, each corner's timing model in a session of its own

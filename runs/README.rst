@@ -90,3 +90,33 @@ area without macros, fill and decap.
      - not run
      - not measured
      - mutants pass, five survivors open (`r07 <r07-mutants.rst>`_)
+   * - r08
+     - 48 entries, commit ``8e0cad7``
+     - GDS, partial sign-off
+     - -1.9
+     - -4.5
+     - -7.3 (FF); -58.1 (shift)
+     - 0
+     - 0
+     - 10,261.8
+     - clock-pin slew, scan-path hold and ``scan_en`` buffering found (`r08 <r08-route-partial-signoff.rst>`_)
+   * - r09
+     - 48 entries, commit ``8e0cad7``
+     - global route
+     - -16.1
+     - -62.8
+     - 15.0 (FF)
+     - 0
+     - not run
+     - 10,466.9
+     - leaf buffers for the SRAMs and leaf balancing taken into the flow (`r09 <r09-clock-leaves.rst>`_)
+   * - r10
+     - 48 entries, commit ``12fd5aa``
+     - coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - coverage 100% of lines and branches, in CI from here on (`r10 <r10-coverage.rst>`_)

@@ -1,0 +1,15 @@
+# Gerenuk-PPS timing ECO settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+
+# Repair the routed database with small margins
+# The ECO times the extracted wires, so only a few ps are kept for the wires that it routes anew.
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 4
+
+# Route the patch on 8 threads
+# Every other step of the ECO runs on the 4 threads of NUM_CORES.
+export ECO_ROUTE_THREADS = 8
+
+# Give detailed routing this many tries when a pin loses its access
+export ECO_ROUTE_TRIES = 4

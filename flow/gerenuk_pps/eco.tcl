@@ -1,0 +1,260 @@
+# Gerenuk-PPS timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PPS_FLOW)/lib/clock.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set scan_ports [get_ports {scan_en scan_in[*]}]
+
+# Read parasitics into both corners
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+proc eco_parasitics {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Report timing in both modes
+# Shift times scan_en and scan_in against the same trees, which the functional constraints hold by
+# case analysis. Lifting it shows their hold as shift mode sees it. Returns the worst functional setup,
+# functional hold and shift hold slack over both corners, in ps.
+proc eco_report {stage} {
+    clock_timing_report $stage
+    set setup {}
+    set hold {}
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        lappend setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        lappend hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    }
+    unset_case_analysis $::scan_ports
+    set shift {}
+    foreach name [sta::scenes] {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] min]]
+        lappend shift $slack
+        set line [format "FIGURES %s %s shift_hold_worst_ps %.1f" $stage $name $slack]
+        foreach port {scan_en scan_in} {
+            set worst {}
+            foreach path_end [find_timing_paths -from [get_ports ${port}*] -path_delay min -corner $name] {
+                lappend worst [get_property $path_end slack]
+            }
+            if {[llength $worst]} {
+                append line [format " %s_ps %.1f" $port [tcl::mathfunc::min {*}$worst]]
+            }
+        }
+        puts $line
+    }
+    set_case_analysis 0 $::scan_ports
+    return [lmap slacks [list $setup $hold $shift] {tcl::mathfunc::min {*}$slacks}]
+}
+
+# Time the routed database on the routing stage's extraction
+# Extraction in this session would change the wires so that detailed routing later misses pins on every
+# net and reports violations all over the block.
+eco_parasitics $::env(OBJECTS_DIR)/5_2_route.spef
+lassign [eco_report eco_start] setup hold shift
+puts [format "ECO: worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift]
+
+# Copy the database when nothing is left to repair
+if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
+    puts "ECO: no violation left, 5_2_route.odb copied unchanged to 5_2_eco.odb"
+    exec cp $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+    exit
+}
+
+# Take out filler cells
+# The routed database has none, but one that was filled already needs the rows free for the patch.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+if {$fillers} {
+    puts "ECO: removing $fillers filler cells"
+    remove_fillers
+}
+
+# Record every cell and every net before the repair
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc eco_net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets [$net getName] [eco_net_pins $net]
+    }
+}
+
+# Repair setup, then hold, on both corners
+# Nets that the repair changes get parasitics from the incremental global routes, while every other net
+# keeps its extracted ones.
+global_route -start_incremental
+est::set_parasitics_src global_routing
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Repair hold on the scan paths
+# The functional case analysis hides scan_en and scan_in, so it is lifted for one hold pass. Their setup
+# in this mode has no meaning.
+unset_case_analysis $scan_ports
+repair_timing -hold -allow_setup_violations -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_case_analysis 0 $scan_ports
+
+# Lock every cell that the repair left alone
+# Detailed placement then moves only new and resized cells. Cells that were fixed stay so.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+        continue
+    }
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO: $added cells added, $resized resized, [llength $locked] locked"
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Find the nets whose pins changed or moved
+set changed [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+        continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+puts "ECO: $moved cells new, resized or moved, [dict size $changed] nets to route again"
+
+# Remove the old wires of those nets
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Build the detailed router's arguments as the flow's routing step does
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set route_args [concat [list -output_drc $drc_report] $route_args]
+
+# Route the patch in detail
+# The router can stop with DRT-1231 on a pin of an untouched net whose old wire now blocks its access.
+# Each such stop destroys the wires on that pin's cell and routes again.
+set_thread_count $::env(ECO_ROUTE_THREADS)
+set route_log $::env(LOG_DIR)/5_3_eco_route.log
+for {set try 1} {1} {incr try} {
+    puts "ECO: detailed routing, try $try"
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    if {$message ne "DRT-1231" || $try >= $::env(ECO_ROUTE_TRIES)} {
+        error $message
+    }
+    set log [open $route_log]
+    set text [read $log]
+    close $log
+    set cleared 0
+    foreach {line inst_name} [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $text] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "ECO: DRT-1231, wires of $cleared nets destroyed"
+    if {!$cleared} {
+        error "DRT-1231 without a cell to clear"
+    }
+}
+
+# Repair antennas as the flow's routing step does
+set tries 0
+while {[check_antennas] && $tries < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr tries
+}
+set_thread_count $::env(NUM_CORES)
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+}
+
+# Write the repaired database ahead of extraction
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+# Time the repaired database
+set spef $::env(OBJECTS_DIR)/5_3_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+eco_parasitics $spef
+lassign [eco_report eco] setup hold shift
+puts [format "ECO: worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift]
+
+# Count the router's violations
+set count 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr count
+    }
+}
+close $report
+puts "FIGURES eco drc_violations $count"
