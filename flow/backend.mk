@@ -16,7 +16,7 @@ CTS_INPUTS := $(addprefix $(BLOCK)/,cts.mk clock.tcl cts_repair.tcl) $(ROOT)/flo
 	$(ROOT)/flow/lib/cells.tcl $(CONSTRAINTS)
 GRT_INPUTS := $(addprefix $(BLOCK)/,route.mk route_layers.tcl route_global.tcl)
 ROUTE_INPUTS := $(addprefix $(BLOCK)/,route_decap.tcl route_straps.tcl route_report.tcl)
-ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk eco.tcl) $(ROOT)/flow/lib/clock.tcl
+ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk eco.tcl) $(addprefix $(ROOT)/flow/lib/,clock.tcl cells.tcl)
 FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl)
 VIEWS_INPUTS := $(BLOCK)/views_model.tcl
 

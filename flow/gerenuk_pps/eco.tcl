@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PPS_FLOW)/lib/cells.tcl
 source $::env(PPS_FLOW)/lib/clock.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -60,6 +61,68 @@ if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
     puts "ECO: no violation left, 5_2_route.odb copied unchanged to 5_2_eco.odb"
     exec cp $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
     exit
+}
+
+# Swap threshold voltage on the paths that miss setup
+# An LVT cell and its SLVT twin have the same outline and pins, so the swap needs no new placement or
+# routing, and the extracted parasitics still hold. Each round swaps the LVT logic cells on every path
+# within the margin; clock-tree cells and registers keep their threshold, so the trees stay balanced.
+# Hold misses, if any, still go to the full repair below, with the swaps in place.
+proc eco_swap_round {margin} {
+    set swapped 0
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        foreach point [get_property $path_end points] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+            set name [$inst getName]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_L $master] || [cells_kind [$inst getMaster]] in {flop clock_gate}} {
+                continue
+            }
+            set clock_net 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock_net 1
+                }
+            }
+            if {$clock_net} {
+                continue
+            }
+            set twin [string map {_75t_L _75t_SL} $master]
+            set cells [get_lib_cells -quiet */$twin]
+            if {![llength $cells]} {
+                continue
+            }
+            replace_cell [get_cells $name] [lindex $cells 0]
+            incr swapped
+        }
+    }
+    return $swapped
+}
+if {$setup < 0.0} {
+    set swapped 0
+    for {set round 1} {$round <= 5 && $setup < 0.0} {incr round} {
+        set count [eco_swap_round $::env(ECO_SETUP_MARGIN)]
+        incr swapped $count
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        puts [format "ECO: threshold round %d, %d cells swapped, worst setup %.1f ps" $round $count $setup]
+        if {!$count} {
+            break
+        }
+    }
+    lassign [eco_report eco_swap] setup hold shift
+    puts [format "ECO: %d cells swapped to SLVT; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+        $swapped $setup $hold $shift]
+    if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
+        write_db $::env(RESULTS_DIR)/5_2_eco.odb
+        puts "FIGURES eco drc_violations not changed: no wire was touched"
+        exit
+    }
 }
 
 # Take out filler cells
