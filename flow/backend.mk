@@ -96,3 +96,9 @@ views: final
 	$(call stage,views,final,$(VIEWS_INPUTS),$(DONT_USE),$(VIEWS_OUTPUTS),$(VIEWS_RUN))
 
 backend: views
+
+# Draw the routed layout from the GDS
+picture: final
+	klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd image=$(REPORTS)/6_final.png -r $(ROOT)/flow/lib/routed_picture.py
+
+.PHONY: picture
