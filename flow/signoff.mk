@@ -10,6 +10,11 @@ OWN_TIMEOUT := 21600
 FINAL_DB := $(RESULTS)/6_final
 CHAINS := $(RESULTS)/scan_chains.txt
 
+# Record the figures when the project has no record yet
+# Later runs compare their figures with the committed record, and a change that moves them is recorded
+# by hand with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?= $(if $(wildcard $(ROOT)/runs/signoff.csv),,--record)
+
 # Window of routed utilization, in percent
 # The window runs from 2 points under the revision's starting figure (51% base, about 55% final), as
 # after placement, to 4 points over it, to cover the clock trees and hold buffers that the back end adds.
@@ -65,7 +70,7 @@ signoff:
 # Run the sign-off command and keep its output and exit status
 signoff-command:
 	@cd $(ROOT) && mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG:.log=.status) && \
-	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_OUT) 2>&1; echo $$? >$(SIGNOFF_LOG:.log=.status); } | \
+	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? >$(SIGNOFF_LOG:.log=.status); } | \
 	tee $(SIGNOFF_LOG)
 
 # Check the scan chains, the reset and the idle power
