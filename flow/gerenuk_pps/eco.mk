@@ -13,3 +13,9 @@ export ECO_ROUTE_THREADS = 8
 
 # Give detailed routing this many tries when a pin loses its access
 export ECO_ROUTE_TRIES = 4
+
+# Leave out the repair that needs new wires
+# Hold repair adds buffers, whose detailed routing takes about as long as the first route (pin access
+# for every cell, 20 minutes or more). The first full pass keeps to threshold swaps, and the hold
+# misses that remain stand in the pending list of the sign-off.
+export ECO_ROUTED_REPAIR = 0

@@ -125,6 +125,15 @@ if {$setup < 0.0} {
     }
 }
 
+# Keep the swaps alone when the routed repair is off
+if {!$::env(ECO_ROUTED_REPAIR)} {
+    write_db $::env(RESULTS_DIR)/5_2_eco.odb
+    puts [format "ECO: routed repair off; misses left: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+        $setup $hold $shift]
+    puts "FIGURES eco drc_violations not changed: no wire was touched"
+    exit
+}
+
 # Take out filler cells
 # The routed database has none, but one that was filled already needs the rows free for the patch.
 set fillers 0
