@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff/$(VARIANT)
 SIGNOFF_LOG := build/signoff/$(VARIANT).log
 OWN := build/signoff/own/$(VARIANT)
 PENDING := signoff/pending
-OWN_CHECKS := scan_flush reset_xcheck idle_power slvt_share check_floorplan
+OWN_CHECKS := scan_flush reset_xcheck idle_power slvt_share check_floorplan check_floorplan_placed
 OWN_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
 OWN_TIMEOUT := 21600
 FINAL_DB := $(RESULTS)/6_final
@@ -15,14 +15,16 @@ CHAINS := $(RESULTS)/scan_chains.txt
 # by hand with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?= $(if $(wildcard $(ROOT)/runs/signoff.csv),,--record)
 
-# Window of routed utilization, in percent
-# The window runs from 2 points under the revision's starting figure (51% base, about 55% final), as
-# after placement, to 4 points over it, to cover the clock trees and hold buffers that the back end adds.
+# Utilization windows, in percent
+# The specification's figure is a starting utilization (51% base, about 55% final), so it is held on the
+# placed database, 2 points under to 3 over, as in CI. The routed database adds the clock trees and hold
+# buffers; there only the regions are held, to at most 80% each.
 ifeq ($(VARIANT),base)
-ROUTED_UTILIZATION := 49 55
+PLACED_UTILIZATION := 49 54
 else
-ROUTED_UTILIZATION := 53 59
+PLACED_UTILIZATION := 53 58
 endif
+ROUTED_UTILIZATION := 0 80
 REGION_MAX := 80
 
 # Commands of the own checks
@@ -33,20 +35,22 @@ IDLE_POWER_RUN = scripts/idle_power design.json $(FINAL_DB).odb constraints/gere
 	$(OWN)/idle_power $(OWN_MODELS)
 SLVT_SHARE_RUN = scripts/slvt_share.tcl $(FINAL_DB).odb
 CHECK_FLOORPLAN_RUN = scripts/check_floorplan.tcl $(FINAL_DB).odb $(ROUTED_UTILIZATION) $(REGION_MAX) flow/config.mk $(CHAINS)
+CHECK_FLOORPLAN_PLACED_RUN = scripts/check_floorplan.tcl $(RESULTS)/3_place.odb $(PLACED_UTILIZATION) $(REGION_MAX) flow/config.mk \
+	$(CHAINS)
 
 # Run one own check, and keep its log and a verdict line
 # A time-out, a crash or a log without a verdict counts as a failure.
-# $(1) check, $(2) command
+# $(1) check, $(2) command, $(3) the name in the script's verdict if another
 define own_check
 	@cd $(ROOT) && rm -f $(OWN)/$(1).verdict && echo "signoff: running $(1)" && \
 	timeout --kill-after=60 $(OWN_TIMEOUT) $(2) >$(OWN)/$(1).log 2>&1; \
 	status=$$?; \
-	line=$$(grep -a "^CHECK \(PASS\|FAIL\) $(1):" $(OWN)/$(1).log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$${line%%:*}" = "CHECK PASS $(1)" ]; then \
+	line=$$(grep -a "^CHECK \(PASS\|FAIL\) $(or $(3),$(1)):" $(OWN)/$(1).log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${line%%:*}" = "CHECK PASS $(or $(3),$(1))" ]; then \
 	  verdict="PASS $(1):$${line#*:}"; \
 	elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
 	  verdict="FAIL $(1): timed out after $(OWN_TIMEOUT) s"; \
-	elif [ "$${line%%:*}" = "CHECK FAIL $(1)" ]; then \
+	elif [ "$${line%%:*}" = "CHECK FAIL $(or $(3),$(1))" ]; then \
 	  verdict="FAIL $(1):$${line#*:}"; \
 	else \
 	  verdict="FAIL $(1): exit status $$status without a failure verdict, see $(OWN)/$(1).log"; \
@@ -83,6 +87,7 @@ signoff-own:
 # Check the SLVT share, the floorplan, the pins and the region densities
 	$(call own_check,slvt_share,$(SLVT_SHARE_RUN))
 	$(call own_check,check_floorplan,$(CHECK_FLOORPLAN_RUN))
+	$(call own_check,check_floorplan_placed,$(CHECK_FLOORPLAN_PLACED_RUN),check_floorplan)
 
 # List each own check and the sign-off verdict
 signoff-summary:

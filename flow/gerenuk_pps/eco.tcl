@@ -8,6 +8,27 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set scan_ports [get_ports {scan_en scan_in[*]}]
 
+# Write the database, with each net that shares its name with an instance renamed
+# The clock tree names each SRAM leaf buffer and its net alike, and a Verilog netlist cannot hold a wire
+# and an instance of one name. The wires stay as they are.
+proc eco_write {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        if {[$block findNet ${name}_net] ne "NULL"} {
+            error "ECO: cannot rename net $name, ${name}_net exists"
+        }
+        $net rename ${name}_net
+        incr renamed
+    }
+    puts "ECO: $renamed nets renamed apart from their instances"
+    write_db $::env(RESULTS_DIR)/5_2_eco.odb
+}
+
 # Read parasitics into both corners
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 proc eco_parasitics {spef} {
@@ -58,8 +79,8 @@ puts [format "ECO: worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup
 
 # Copy the database when nothing is left to repair
 if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
-    puts "ECO: no violation left, 5_2_route.odb copied unchanged to 5_2_eco.odb"
-    exec cp $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+    puts "ECO: no violation left, 5_2_route.odb written unchanged to 5_2_eco.odb"
+    eco_write
     exit
 }
 
@@ -119,7 +140,7 @@ if {$setup < 0.0} {
     puts [format "ECO: %d cells swapped to SLVT; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
         $swapped $setup $hold $shift]
     if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
-        write_db $::env(RESULTS_DIR)/5_2_eco.odb
+        eco_write
         puts "FIGURES eco drc_violations not changed: no wire was touched"
         exit
     }
@@ -127,7 +148,7 @@ if {$setup < 0.0} {
 
 # Keep the swaps alone when the routed repair is off
 if {!$::env(ECO_ROUTED_REPAIR)} {
-    write_db $::env(RESULTS_DIR)/5_2_eco.odb
+    eco_write
     puts [format "ECO: routed repair off; misses left: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
         $setup $hold $shift]
     puts "FIGURES eco drc_violations not changed: no wire was touched"
@@ -309,7 +330,7 @@ if {![design_is_routed]} {
 }
 
 # Write the repaired database ahead of extraction
-write_db $::env(RESULTS_DIR)/5_2_eco.odb
+eco_write
 
 # Time the repaired database
 set spef $::env(OBJECTS_DIR)/5_3_eco.spef
