@@ -155,19 +155,6 @@ if {!$::env(ECO_ROUTED_REPAIR)} {
     exit
 }
 
-# Take out filler cells
-# The routed database has none, but one that was filled already needs the rows free for the patch.
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        incr fillers
-    }
-}
-if {$fillers} {
-    puts "ECO: removing $fillers filler cells"
-    remove_fillers
-}
-
 # Record every cell and every net before the repair
 set cells [dict create]
 foreach inst [$block getInsts] {
