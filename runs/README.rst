@@ -120,3 +120,13 @@ area without macros, fill and decap.
      - not run
      - not measured
      - coverage 100% of lines and branches, in CI from here on (`r10 <r10-coverage.rst>`_)
+   * - r11
+     - 48 entries, commit ``12fd5aa`` (frozen)
+     - GDS, full sign-off
+     - +7.9 (flow, after ECO)
+     - 0.0
+     - -0.1 (FF); -2.6 (shift FF)
+     - 0
+     - 0
+     - 10,510.7
+     - first full pass; hold, one slew and the drop at the register files pending (`r11 <r11-first-full-pass.rst>`_)
