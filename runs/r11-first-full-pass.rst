@@ -125,4 +125,63 @@ Defects found in the flow
 Sign-off
 --------
 
-SIGN-OFF-RECORD
+``make signoff-command`` (``signoff run signoff/gerenuk_pps.toml --record``,
+since no record existed) and ``make signoff-own`` ran side by side on the
+routed database. The sign-off command had not finished its ``faults`` and
+``record`` checks after 72 minutes, when this record was written, so the run
+has no verdict line and no summary yet. Every other check had reported:
+electrical, slack and ir failed; antenna, levels, frozen and rebuilt were not
+applicable; the rest passed.
+
+Worst slack per mode and corner, read from sign-off's timing reports (ns)::
+
+    func  SS setup 0.0079 hold  0.0147
+    func  TT setup 0.2050 hold  0.0046
+    func  FF setup 0.3142 hold -0.0001
+    shift SS setup 0.6839 hold  0.0113
+    shift TT setup 0.8194 hold -0.0011
+    shift FF setup 0.8984 hold -0.0026
+
+The checks' own lines for the misses::
+
+    FAIL  electrical   9 of 13 items passed, 455 s
+            fail slew/func/SS: 3 pins over; worst place8725/A 0.3466 ns (at most 0.32), place8730/A 0.3358 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst place8725/A 0.3226 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed, 467 s
+            fail hold/func/FF: -0.000124 ns (at least 0), frame.core_reset$_DFF_P_/QN to regs.s_axil_awready$_SDFF_PP0_/D; 1 of 19786 endpoints miss, by 0.000124 ns in all
+            fail hold/shift/TT: -0.00108 ns (at least 0), scan_en to regs.cfg_prog_base[20]$_SDFFE_PP0P_/SE; 6 of 29213 endpoints miss, by 0.004645 ns in all
+            fail hold/shift/FF: -0.002591 ns (at least 0), scan_en to regs.prog_base_q[19]$_SDFFE_PP0P_/SE; 13 of 29213 endpoints miss, by 0.01697 ns in all
+    FAIL  ir           0 of 2 items passed, 1524 s
+            fail drop/VDD: 5.3836 % (at most 3), 37.7 mV at scanner.u_lookahead.g_bank[1].u_sram.u_macro (235.532, 104.304)
+            fail drop/VSS: 5.4684 % (at most 3), 38.3 mV at scanner.u_lookahead.g_bank[1].u_sram.u_macro (235.532, 103.92)
+
+DRC passed on the kit's deck, which ran on 65 of the die's 325 windows and left 26,249 markers in 15 rules that stock blocks break too unjudged; LVS passed on every pin and port, traced through the GDS's metal and vias, since the kit has no LVS deck and no device was extracted; both took the SRAMs as black boxes of their LEF pins; the gate-level
+bench passed all twelve runs on the synthesized and the final netlist from
+three random starts and from all ones; equivalence, the RTL match, structure
+and crossings passed on the final netlist. The first sign-off attempt on this
+database, before the ECO renamed the SRAM clock-leaf nets, stopped in these
+checks with the Yosys error quoted above.
+
+The drop analysis fed the grid from every M9 strap (x from 9.7 to 225.7 um).
+The 1,202 pins under 97% of the supply all lie between x = 227 and 240 um and
+y = 86 and 121 um, around the two lookahead register files, east of the last
+upper strap.
+
+The own checks' verdicts::
+
+    PASS check_floorplan: utilization 55.4%, macros, pins, layers, regions and 16 scan chains
+    PASS check_floorplan_placed: utilization 51.8%, macros, pins, layers, regions and 16 scan chains
+    PASS idle_power: idle 2.670 mW is 12.4% of full load 21.592 mW (limit 15%, standard cells only)
+    PASS reset_xcheck: 21 control outputs known for 8 cycles after a 16-cycle reset
+    PASS scan_flush: 16 chains, 9401 flops, each in order and emerging after its length
+    PASS slvt_share: 0.3% of 81935 standard cells are SLVT (limit 35%, fill, decap and taps left out)
+
+Region densities on the routed database: east 58.3%, north 59.1%, south
+53.8%, west 45.5%, channels 41.1 to 42.6%.
+
+Not done in this run: the routed hold repair (ECO_ROUTED_REPAIR = 1). A trial
+of it on this routed database, before the net renaming and with the decap
+removal described above, added 6 hold buffers, rerouted 12 nets and reached
+40% of the router's first iteration with 58 violations and 24 GB after 13
+minutes on 4 threads; it was stopped when memory ran short beside the
+sign-off run, so it gives no figure.

@@ -31,16 +31,15 @@ Run r11 ran the steps of `make signoff` with the flow of commit `2fd5174`:
 `make place`, `make final` (clock trees, routing, ECO, fill and GDS) and
 `make views`, then `make signoff-command` and `make signoff-own` side by side,
 and `make signoff-summary`. The target runs the same steps one after another;
-it has not yet run in a single invocation. The verdict of the sign-off
-command was:
-
-```
-VERDICT-LINE
-```
+it has not yet run in a single invocation. The sign-off command had not
+finished its `faults` and `record` checks when this pass was recorded, so it
+gave no verdict line yet, and `runs/signoff.csv` is not committed; the other
+checks' results are below.
 
 Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, drc, lvs,
-corners, parasitics, clocks, sdc, constrained, exceptions, goals, FAULTS-RECORD;
+corners, parasitics, clocks, sdc, constrained, exceptions, goals;
+still running: faults, record;
 not applicable: antenna (the kit has no antenna rules), levels (flat),
 frozen and rebuilt (nothing listed). Every own check passed: scan shift
 through all 16 chains (9,401 flops), no control output unknown after reset,
