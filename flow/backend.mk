@@ -2,11 +2,11 @@
 
 # Run ORFS with a stage's own settings
 # Each settings file includes the one of the stage before, so a change reruns its stage and every
-# later one. Routing runs on 8 threads, every other stage on 4.
+# later one. Routing runs on 12 threads, every other stage on 4.
 BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 CTS_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/cts.mk NUM_CORES=4
-ROUTE_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/route.mk NUM_CORES=8
+ROUTE_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/route.mk NUM_CORES=12
 ECO_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/eco.mk NUM_CORES=4
 FINAL_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/final.mk NUM_CORES=4
 VIEWS := $(WORK)/views/$(VARIANT)

@@ -22,11 +22,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Add the upper mesh
-# Signals use M7 too, so its straps are sparse. pdngen's default via arrays between M6 and M7 and between
-# M8 and M9 break the cut spacing rules, hence the cut pitches.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+# At a 21.6 um pitch (run r11) the static drop reached 5.4% against the 3% limit at the east lookahead
+# bank: the last M7 strap stood 14 um west of the east core edge, and M7 took its current from M8 only
+# every 21.6 um. The same grid rebuilt at 10.8 um on that routed database read 1.8% with r11's feed
+# points. Signals use under 1% of M7 (r11 global route), so the straps' 12% of its tracks costs nothing.
+# pdngen's default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules,
+# hence the cut pitches.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
