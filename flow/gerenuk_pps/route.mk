@@ -11,11 +11,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Repair on the global routes with margins for the extracted wires
 # On the first routed database, extraction took 2 ps of setup and 12 ps of hold (SRAM inputs at the
 # fast corner) from the figures on the global routes. On run r11 a 15 ps hold margin left -0.1 ps in
-# func and -2.6 ps in shift at the fast corner at sign-off, so the margin is 25 ps. The slew margin
-# covers r11's three pins at 331 to 347 ps against the 320 ps limit, on a net that the repair at
-# global route judged within the limit.
+# func and -2.6 ps in shift at the fast corner at sign-off, but most of the repair's 49 minutes went
+# on scan-in pins that only the shift mode uses, and 25 ps found 9,104 endpoints and would have taken
+# over two hours. So the margin here is 10 ps, and the ECO mends what extraction takes after it. The
+# slew margin covers r11's three pins at 331 to 347 ps against the 320 ps limit, on a net that the
+# repair at global route judged within the limit.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 15
 
 # Set the layers and their adjustments just before global routing
