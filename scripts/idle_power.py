@@ -8,6 +8,7 @@ import sys
 
 LIMIT_PERCENT = 15.0
 WINDOWS = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
+DUT_SCOPE = ["idle_power_top", "bench", "dut"]
 
 
 def fail(message):
@@ -149,7 +150,68 @@ def cell_power(report):
     return cells, parts
 
 
-def verdict(full_report, idle_report):
+# Count the rising edges at the input and output of every clock gate in a dump
+# Verilator gives one code to signals it proves equal, so several gates can share a code.
+def gate_edges(netlist, vcd):
+    with open(netlist) as handle:
+        found = re.findall(r"^\s*ICG[A-Za-z0-9_]*\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", handle.read(), re.M)
+    gates = [name.lstrip("\\") for name in found]
+    if not gates:
+        fail(f"no clock gate (ICG cell) in {netlist}")
+    if not os.path.isfile(vcd):
+        fail(f"no {vcd}")
+    codes = {}
+    scope = []
+    with open(vcd) as handle:
+
+        # Find the gates' pins in the header
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$enddefinitions":
+                break
+            if words[0] == "$scope" and len(words) == 4:
+                scope.append(words[2])
+            elif words[0] == "$upscope" and scope:
+                scope.pop()
+            elif words[0] == "$var" and len(words) in (6, 7) and words[-1] == "$end":
+                if scope[:-1] == DUT_SCOPE and scope[-1] in gates and words[4] in ("CLK", "GCLK"):
+                    codes[(scope[-1], words[4])] = words[3]
+            elif words[0] not in ("$version", "$timescale", "$date", "$comment") or words[-1] != "$end":
+                fail(f"unparsed line in the header of {vcd}: {line.strip()}")
+        else:
+            fail(f"{vcd} ends in its header")
+        for gate in gates:
+            for pin in ("CLK", "GCLK"):
+                if (gate, pin) not in codes:
+                    fail(f"no {pin} of clock gate {gate} in {vcd}")
+
+        # Count the changes to 1 after the first value, and any unknown value
+        values = {code: None for code in codes.values()}
+        rises = {code: 0 for code in codes.values()}
+        unknown = set()
+        times = 0
+        for line in handle:
+            if line[0] in "01xzXZ":
+                code = line[1:].strip()
+                if code in values:
+                    if line[0] == "1" and values[code] not in (None, "1"):
+                        rises[code] += 1
+                    if line[0] not in "01":
+                        unknown.add(code)
+                    values[code] = line[0]
+            elif re.match(r"#[0-9]+\s*$", line):
+                times += 1
+            elif not re.match(r"([bBrR]\S+ \S+|\$(dumpvars|dumpall|dumpon|dumpoff|end))?\s*$", line):
+                fail(f"unparsed line in {vcd}: {line.strip()}")
+    if not times:
+        fail(f"{vcd} holds no time steps")
+    return [(gate, rises[codes[(gate, "CLK")]], rises[codes[(gate, "GCLK")]], codes[(gate, "GCLK")] in unknown)
+            for gate in gates]
+
+
+def verdict(full_report, idle_report, netlist, idle_vcd):
     full, full_parts = cell_power(full_report)
     idle, idle_parts = cell_power(idle_report)
     print(f"idle_power: full load {full * 1e3:.3f} mW of standard cells ({full_parts} mW)")
@@ -157,12 +219,28 @@ def verdict(full_report, idle_report):
     if full <= 0:
         fail("full-load power is not positive")
     ratio = 100.0 * idle / full
+    failures = []
     if ratio > LIMIT_PERCENT:
-        print(f"CHECK FAIL idle_power: idle {idle * 1e3:.3f} mW is {ratio:.1f}% of full load "
-              f"{full * 1e3:.3f} mW, over {LIMIT_PERCENT:.0f}%")
+        failures.append(f"idle {idle * 1e3:.3f} mW is {ratio:.1f}% of full load {full * 1e3:.3f} mW, "
+                        f"over {LIMIT_PERCENT:.0f}%")
+
+    # Hold every clock gate closed at idle
+    # A gate whose clock does not run in the window shows no edges whatever its enable, so it fails too.
+    gates = gate_edges(netlist, idle_vcd)
+    for gate, clock, passed, unknown in gates:
+        print(f"idle_power: clock gate {gate} passes {passed} of {clock} clock edges in the idle window")
+        if unknown:
+            failures.append(f"clock gate {gate} has an unknown output in the idle window")
+        elif not clock:
+            failures.append(f"clock gate {gate} sees no clock edges in the idle window")
+        elif passed:
+            failures.append(f"clock gate {gate} passes {passed} edges in the idle window")
+    for message in failures:
+        print(f"CHECK FAIL idle_power: {message}")
+    if failures:
         return 1
     print(f"CHECK PASS idle_power: idle {idle * 1e3:.3f} mW is {ratio:.1f}% of full load {full * 1e3:.3f} mW "
-          f"(limit {LIMIT_PERCENT:.0f}%, standard cells only)")
+          f"(limit {LIMIT_PERCENT:.0f}%, standard cells only), all {len(gates)} clock gates closed in the idle window")
     return 0
 
 
@@ -173,8 +251,8 @@ if __name__ == "__main__":
         figures(sys.argv[2])
     elif len(sys.argv) == 5 and sys.argv[1] == "dumped":
         dumped(sys.argv[2], sys.argv[3], sys.argv[4])
-    elif len(sys.argv) == 4 and sys.argv[1] == "verdict":
-        sys.exit(verdict(sys.argv[2], sys.argv[3]))
+    elif len(sys.argv) == 6 and sys.argv[1] == "verdict":
+        sys.exit(verdict(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5]))
     else:
         fail("usage: idle_power.py prepare DESIGN WORK NETLIST MODEL... | figures LOG | dumped LOG START END"
-             " | verdict FULL IDLE")
+             " | verdict FULL IDLE NETLIST IDLE_VCD")
