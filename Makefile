@@ -125,15 +125,20 @@ ci-checks:
 	scripts/check_floorplan.tcl $(CI_DB) 49 54 80 flow/config.mk $(RESULTS)/scan_chains.txt
 	scripts/slvt_share.tcl $(CI_DB)
 
+# Prove the surviving mutants equivalent
+proofs:
+	tests/proofs/run
+
 # Judge the function, the constraints and the floorplan at every landing
 SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
 ci:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(CI_DB) --out build/ci/early
 	$(MAKE) --no-print-directory ci-checks
 
-.PHONY: ci ci-checks
+.PHONY: ci ci-checks proofs
 
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/signoff.mk
