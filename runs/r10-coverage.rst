@@ -76,6 +76,12 @@ banks. The same miter with line bit 1 inverted finds a counterexample (line
 14), so the proof is not empty. The register bit is therefore redundant at
 every accepted size.
 
+Correction, added when the proofs were committed under ``tests/proofs/``:
+inverting line bit 1 changes the row at 6 and 10 banks only. At 8 and 12
+banks, line bits 1 and 2 never change it either, so the committed control
+inverts line bit 3, which is refuted at every bank count. The miter script of
+this run was not committed; ``tests/proofs/run`` repeats the proof.
+
 Mutant 23 (``pps_release.sv`` line 259, the guard of the remaining draw count
 stuck true) changes the count only when the renderer takes more draws in one
 cycle than remain in the frame. The release unit offers only draws of the

@@ -3,9 +3,20 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 
 # Repair the routed database with small margins
-# The ECO times the extracted wires, so only a few ps are kept for the wires that it routes anew.
+# The ECO times the extracted wires, so only a few ps are kept for the wires that it routes anew. The
+# shift mode's own constraints read the scan_en paths 2.5 ps worse than the ECO's lifted case analysis
+# did on run r11 (-2.6 against -0.1 ps at FF), so shift hold keeps 8 ps.
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 4
+export ECO_SHIFT_HOLD_MARGIN = 8
+
+# Swap LVT buffers and inverters on hold paths for their RVT twins
+# Only cells with at least this much setup slack through them are swapped, in at most this many rounds.
+# On run r11's routed database, 27 swaps took func hold from -0.1 to +2.5 ps and the scan_en paths from
+# +0.5 to +12.0 ps at FF, with setup unchanged at +7.9 ps.
+export ECO_HOLD_SETUP_FLOOR = 15
+export ECO_HOLD_ROUNDS = 4
+export ECO_HOLD_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Route the patch on 8 threads
 # Every other step of the ECO runs on the 4 threads of NUM_CORES.
@@ -16,6 +27,6 @@ export ECO_ROUTE_TRIES = 4
 
 # Leave out the repair that needs new wires
 # Hold repair adds buffers, whose detailed routing takes about as long as the first route (pin access
-# for every cell, 20 minutes or more). The first full pass keeps to threshold swaps, and the hold
-# misses that remain stand in the pending list of the sign-off.
+# for every cell, 20 minutes or more). The ECO keeps to threshold swaps, and any miss that remains
+# stands in the pending list of the sign-off.
 export ECO_ROUTED_REPAIR = 0

@@ -2,6 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+
+# Read the RVT cells that the hold swaps use
+# The flow reads only the LVT and SLVT layouts. Reading these before any timing keeps the timer's cells
+# and the database's masters together.
+read_lef -library $::env(ECO_HOLD_LEF)
 source $::env(PPS_FLOW)/lib/cells.tcl
 source $::env(PPS_FLOW)/lib/clock.tcl
 set_propagated_clock [all_clocks]
@@ -70,6 +75,23 @@ proc eco_report {stage} {
     return [lmap slacks [list $setup $hold $shift] {tcl::mathfunc::min {*}$slacks}]
 }
 
+# List the cells of a path's data part
+# A port's path also lists the clock tree up to its reference pin, whose cells must keep their threshold.
+proc eco_path_cells {path_end} {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set data 0
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {!$data && [get_full_name $pin] ne $start} {
+            continue
+        }
+        set data 1
+        lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    return $cells
+}
+
 # Time the routed database on the routing stage's extraction
 # Extraction in this session would change the wires so that detailed routing later misses pins on every
 # net and reports violations all over the block.
@@ -78,7 +100,9 @@ lassign [eco_report eco_start] setup hold shift
 puts [format "ECO: worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift]
 
 # Copy the database when nothing is left to repair
-if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
+# Hold must keep its margins here, because the shift mode's own constraints at sign-off read the scan
+# paths a few ps worse than the lifted case analysis does.
+if {$setup >= 0.0 && $hold >= $::env(ECO_HOLD_MARGIN) && $shift >= $::env(ECO_SHIFT_HOLD_MARGIN)} {
     puts "ECO: no violation left, 5_2_route.odb written unchanged to 5_2_eco.odb"
     eco_write
     exit
@@ -94,8 +118,7 @@ proc eco_swap_round {margin} {
     set seen [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $margin] {
-        foreach point [get_property $path_end points] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        foreach inst [eco_path_cells $path_end] {
             set name [$inst getName]
             if {[dict exists $seen $name]} {
                 continue
@@ -138,6 +161,77 @@ if {$setup < 0.0} {
     }
     lassign [eco_report eco_swap] setup hold shift
     puts [format "ECO: %d cells swapped to SLVT; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+        $swapped $setup $hold $shift]
+}
+
+# Slow the paths that miss hold with RVT buffers and inverters
+# Their RVT twins have the same outline and pins too, and take a few ps more at the fast corner. A cell
+# is swapped only when the setup slack through it, in the functional mode, is at least the setup floor,
+# so the swap cannot start a setup miss. Cells on the scan_en and scan_in paths have no functional setup
+# path, since the functional case analysis holds them constant.
+proc eco_hold_candidates {margin shift_margin} {
+    set candidates {}
+    foreach lift {0 1} {
+        if {$lift} {
+            unset_case_analysis $::scan_ports
+        }
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$lift ? $shift_margin : $margin}]] {
+            foreach inst [eco_path_cells $path_end] {
+                set master [[$inst getMaster] getName]
+                if {![string match *_ASAP7_75t_L $master] || [cells_kind [$inst getMaster]] ni {buffer inverter}} {
+                    continue
+                }
+                set clock_net 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set clock_net 1
+                    }
+                }
+                if {!$clock_net} {
+                    dict set candidates [$inst getName] $master
+                }
+            }
+        }
+        if {$lift} {
+            set_case_analysis 0 $::scan_ports
+        }
+    }
+    return $candidates
+}
+
+proc eco_hold_round {margin shift_margin setup_floor} {
+    set swapped 0
+    dict for {name master} [eco_hold_candidates $margin $shift_margin] {
+        set cells [get_lib_cells -quiet */[string map {_75t_L _75t_R} $master]]
+        if {![llength $cells]} {
+            continue
+        }
+        set slack [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]
+        if {$slack ne "INF" && $slack < $setup_floor} {
+            continue
+        }
+        replace_cell [get_cells $name] [lindex $cells 0]
+        incr swapped
+    }
+    return $swapped
+}
+
+# Swap in rounds until no path within the margins has a cell left to swap
+# The timer reads setup far too low right after a round of swaps (-480 ps on run r11, +7.9 ps in a fresh
+# session on the written database), so the figures are reported once, after the last round.
+if {$hold < $::env(ECO_HOLD_MARGIN) || $shift < $::env(ECO_SHIFT_HOLD_MARGIN)} {
+    set swapped 0
+    for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+        set count [eco_hold_round $::env(ECO_HOLD_MARGIN) $::env(ECO_SHIFT_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_FLOOR)]
+        incr swapped $count
+        puts "ECO: hold round $round, $count cells swapped to RVT"
+        if {!$count} {
+            break
+        }
+    }
+    lassign [eco_report eco_hold] setup hold shift
+    puts [format "ECO: %d cells swapped to RVT; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
         $swapped $setup $hold $shift]
     if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0} {
         eco_write
