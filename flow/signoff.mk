@@ -61,14 +61,14 @@ endef
 .PHONY: signoff signoff-command signoff-own signoff-summary
 
 # Rebuild, then sign off and run the own checks on the routed database
-# A failed build stops here, because the checks would judge an older database. Every check after it
-# runs, and only the summary decides.
+# A failed build stops here, because the checks would judge an older database. The sign-off command
+# and the own checks then run side by side, since each takes most of an hour. Every check runs, and
+# only the summary decides.
 signoff:
 	$(MAKE) --no-print-directory VARIANT=$(VARIANT) place
 	$(MAKE) --no-print-directory VARIANT=$(VARIANT) final
 	$(MAKE) --no-print-directory VARIANT=$(VARIANT) views
-	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-command
-	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-own
+	@$(MAKE) --no-print-directory -j2 VARIANT=$(VARIANT) signoff-command signoff-own
 	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-summary
 
 # Run the sign-off command and keep its output and exit status
