@@ -81,9 +81,11 @@ make ci
 ```
 
 It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,coverage,mutants`, the
-base revision's flow through global placement with its constraint checks in
-both modes, `signoff run --early` on the placed database, and the project's
-floorplan, scan and SLVT checks. `.ci/run` calls it.
+equivalence proofs of the surviving mutants (`make proofs`, about 12 minutes,
+see `tests/proofs/README.rst`), the base revision's flow through global
+placement with its constraint checks in both modes, `signoff run --early` on
+the placed database, and the project's floorplan, scan and SLVT checks.
+`.ci/run` calls it.
 
 ## Sign-off
 
@@ -100,11 +102,12 @@ four-state reset simulation (`scripts/reset_xcheck`), the idle-power ratio
 (`scripts/idle_power`), the SLVT share (`scripts/slvt_share.tcl`), and the
 floorplan, pin, region-density and chain rules (`scripts/check_floorplan.tcl`,
 on the routed database and, for the starting utilization, on the placed one).
-It fails on any miss that `signoff/pending` does not list. The constraints set
-no transition limit on clock paths, so no own check reads the slew at the
-clock-tree pins; the `clocks` check of sign-off reads it at the register clock
-pins. The routing stage runs on 8 threads and needs about 26 GB of memory;
-the build took about four hours on this machine and the sign-off another hour (run r11).
+The sign-off command and the own checks run side by side. It fails on any miss
+that `signoff/pending` does not list. The constraints set no transition limit
+on clock paths, so no own check reads the slew at the clock-tree pins; the
+`clocks` check of sign-off reads it at the register clock pins. The idle-power
+check also fails on any clock gate that passes a clock edge in the idle
+window. The routing stage runs on 12 threads and needs about 26 GB of memory.
 
 ## Tools
 
@@ -127,7 +130,7 @@ the four-state reset check and the scan shift simulation in Icarus Verilog.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, pictures |
 | `runs/` | table and records of the runs, and the recorded sign-off figures |
-| `tests/` | inputs of the project's own tests and the deliberate faults that each check must catch |
+| `tests/` | the deliberate faults that each check must catch, and the equivalence proofs of surviving mutants |
 
 ## Open items
 
@@ -139,6 +142,12 @@ the four-state reset check and the scan shift simulation in Icarus Verilog.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
   renames the nets, and the library keeps the names until the trees are built
   again.
-- Mutants 23 and 110 of run r07 survive and are not proved equivalent; the
-  clock-gate mutants are seen only by the idle-power check (run r10).
+- Of the mutant survivors, 7 and 110 are proved equivalent (`make proofs`).
+  Mutant 23 (the release unit's guard on the remaining draw count) is not
+  proved and no port sequence is known to reach it. Mutant 91 holds the
+  scanner's clock gate open, which the idle-power check catches on the same
+  change made in the routed netlist (ratio 16.9% and 1000 edges passed at
+  idle, on run r11's database); the RTL mutant itself was not built. Mutant
+  102 changes the scanner's gate for single cycles around a stop and a burst
+  start, which neither the ports nor the idle window show.
 - The final revision (least-recently-used victim choice) is not started.
