@@ -1,0 +1,78 @@
+Run r12: denser upper grid, hold swaps and one sign-off invocation
+==================================================================
+
+Run r11 missed three sign-off checks: the static drop (5.38% on VDD and 5.47%
+on VSS against 3%), hold (-0.12 ps in func and -2.6 ps in shift at FF) and
+the input slew of three pins (346.6 ps against 320 ps). Run r12 rebuilt the
+frozen RTL (commit ``12fd5aa``) from the floorplan with these changes:
+
+- The M7, M8 and M9 straps went from a 21.6 um to a 10.8 um pitch (commit
+  ``5acf4df``).
+- Repair at global route keeps 10 ps of hold margin and a 15% slew margin
+  (commits ``5acf4df`` and ``babe9fb``). Routing runs on 12 threads.
+- The ECO swaps LVT buffers and inverters on hold paths for their RVT twins,
+  and fill and GDS take the RVT cells (commit ``3ad7f55``).
+- ``make signoff`` runs the sign-off command and the own checks side by side
+  (commit ``3cdd858``), and the idle-power check counts the edges that each
+  clock gate passes at idle (commit ``97fd5b3``).
+
+Cause of the drop
+-----------------
+
+The drop analysis of run r11 fed the grid from its eleven M9 straps. Every
+pin under 97% of the supply lay between x = 227 and 240 um, around the east
+lookahead register file (``scanner.u_lookahead.g_bank[1]``, x 231.4 to
+239.7 um). The last M7 strap stood at x = 223.3 um, and M7 took its current
+from M8 only where the two crossed, every 21.6 um. Cells at x = 227 um, 4 um
+from that strap, already read 3.7%, so the loss was in the upper straps and
+their vias rather than in M5 and M6. The rest of the die read under 1.7%.
+
+The grid was rebuilt on r11's routed database in a separate OpenROAD session
+(its power grid removed, ``pdngen`` run again), and OpenROAD's drop analysis
+ran with sign-off's own script, instance powers and resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid on r11's routed database
+     - Feed points
+     - Worst VDD drop
+   * - 21.6 um pitch (r11 as built)
+     - 11 M9 straps
+     - 5.38%
+   * - 10.8 um pitch, M7 0.544 um wide
+     - r11's 11 M9 straps
+     - 1.80%
+   * - 10.8 um pitch, M7 1.088 um wide
+     - r11's 11 M9 straps
+     - 1.50%
+   * - 10.8 um pitch, M7 0.544 um wide
+     - its own 22 M9 straps
+     - 1.36%
+
+The narrower M7 strap was kept: signals used 0.5% of M7 on r11's global
+route, and the straps take about 12% of its tracks. On r12's placed database
+(identical to r11's: 79,038 cells, 51.8%, WNS +15.5 ps), with r11's instance
+powers, the same analysis read 1.36% on VDD and 1.60% on VSS.
+
+Hold margin at global route
+---------------------------
+
+A first attempt raised the hold margin at global route from 15 to 25 ps. Hold
+repair then found 9,104 endpoints under the margin, mostly scan-in pins that
+only the shift mode uses, and worked through them at about 74 a minute. It
+was stopped 47 minutes into global routing, with over 2,500 hold buffers
+added, since it would have taken over two hours. At that rate, the 3,610
+iterations of run r11's hold repair at 15 ps took most of its 44-minute
+repair step. Run r12 uses 10 ps there (1,270
+endpoints, global route 1,888 s) and leaves the last few ps of hold to the
+ECO's threshold swaps.
+
+The ECO's hold swaps were first tried on r11's routed database. 27 cells
+went to RVT in two rounds: func hold at FF rose from -0.1 to +2.5 ps, the
+scan_en paths from +0.5 to +12.0 ps, and setup stayed at +7.9 ps, all read in
+a fresh session on the written database. Right after each round, the timer
+of the ECO's own session read setup at -480 ps; a fresh session on the same
+database read +7.9 ps, so the ECO now reports once, after its last round.
+Fill and GDS of that database ran clean with the RVT cells streamed from the
+kit's RVT layout.
