@@ -29,8 +29,10 @@ ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
 # Fill the repaired database
 # The flow's fill step names 5_2_route.odb, but its loader keeps a database that is already open, so
-# OpenROAD opens the ECO's database first.
+# OpenROAD opens the ECO's database first. The GDS writer's technology file lists the LEFs that place
+# the cells, and make keeps an older one, so it is written again with this stage's list.
 FINAL_RUN = $(FINAL_ORFS) OR_ARGS="-db $(RESULTS)/5_2_eco.odb" do-5_3_fillcell && \
+	rm -f $(WORK)/objects/asap7/gerenuk_pps/$(VARIANT)/klayout.lyt && \
 	$(FINAL_ORFS) do-5_route do-5_route.sdc do-finish do-gds
 VIEWS_RUN = mkdir -p $(VIEWS) && \
 	$(FINAL_ORFS) CORNERS=slow PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=1 \

@@ -185,3 +185,28 @@ removal described above, added 6 hold buffers, rerouted 12 nets and reached
 40% of the router's first iteration with 58 violations and 24 GB after 13
 minutes on 4 threads; it was stopped when memory ran short beside the
 sign-off run, so it gives no figure.
+
+Sign-off in one invocation
+--------------------------
+
+Later, ``make signoff`` ran once end to end on a clean checkout of commit
+``868b8a8``, with the build folder of this run copied beside it. It kept
+every stage up to the route, ran the ECO again (its decap fix had changed
+the script; the figures stayed the same: setup +7.9 ps, hold -0.1 ps at FF),
+fill, GDS and the views, then the sign-off command and the own checks one
+after the other, in about two and a half hours. Since that checkout sat outside
+the project's folder, the sign-off command found no locked limits to compare
+(``lock`` not applicable); it judged the project's own copy of them. Its
+verdict and the summary::
+
+    PASS  faults       5 of 5 items passed, 3328 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN gerenuk_pps-base (not signed off): 25 passed; open: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    PASS scan_flush: 16 chains, 9401 flops, each in order and emerging after its length
+    PASS reset_xcheck: 21 control outputs known for 8 cycles after a 16-cycle reset
+    PASS idle_power: idle 2.670 mW is 12.4% of full load 21.592 mW (limit 15%, standard cells only)
+    PASS slvt_share: 0.3% of 81935 standard cells are SLVT (limit 35%, fill, decap and taps left out)
+    PASS check_floorplan: utilization 55.4%, macros, pins, layers, regions and 16 scan chains
+    PASS check_floorplan_placed: utilization 51.8%, macros, pins, layers, regions and 16 scan chains
+
+The failed items were the same as above, each under its pending row.

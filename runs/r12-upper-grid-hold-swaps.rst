@@ -76,3 +76,89 @@ of the ECO's own session read setup at -480 ps; a fresh session on the same
 database read +7.9 ps, so the ECO now reports once, after its last round.
 Fill and GDS of that database ran clean with the RVT cells streamed from the
 kit's RVT layout.
+
+Stages
+------
+
+Synthesis, placement and the clock trees kept their databases or came out
+identical to run r11's, since the upper grid does not reach the rows. Timing
+is the flow's own, on estimated parasitics up to global route and on the route
+stage's extraction after it. A setup figure of "met" means no negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corner
+     - Setup (ps)
+     - Worst hold (ps)
+     - Cells
+     - Cell area (um2)
+     - Time
+   * - placement, ideal clocks
+     - SS
+     - +15.5
+     - +24.9
+     - 79,038
+     - 9,966.0 (51.8%)
+     - 851 s with global placement
+   * - tree, after repair
+     - SS / FF
+     - met / met
+     - +7.2 / +1.2
+     - 78,405
+     - 10,263.0
+     - as r11 (database kept)
+   * - global route, after repair
+     - SS / FF
+     - met / met
+     - +21.1 / +9.5
+     - 79,614
+     - 10,352.7
+     - 1,888 s, overflow 0
+   * - detailed route, extracted
+     - SS / FF
+     - +7.3 / met
+     - +14.4 / +0.3
+     - 79,614
+     - 10,352.7
+     - 4,667 s, 28.0 GB
+   * - ECO, 64 RVT swaps
+     - SS / FF
+     - +7.3 / met
+     - +14.4 / +1.9
+     - 79,614
+     - 10,352.7
+     - 352 s
+   * - fill, GDS
+     -
+     -
+     -
+     -
+     -
+     - 678 s, views 194 s
+
+Global route reached setup closure this time (r11: -17.4 ps), with 2,176
+fewer cells than r11 after repair, since the lower hold margin added fewer
+buffers. The router's lines, one per iteration, on 12 threads::
+
+    [INFO DRT-0199]   Number of violations = 23471.
+    [INFO DRT-0199]   Number of violations = 3409.
+    [INFO DRT-0199]   Number of violations = 2362.
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:06:06, elapsed time = 01:05:02, memory = 22575.21 (MB), peak = 27346.69 (MB)
+
+The ECO's lines::
+
+    ECO: worst setup 7.3 ps, hold 0.3 ps, shift hold -0.9 ps
+    ECO: hold round 1, 64 cells swapped to RVT
+    ECO: hold round 2, 0 cells swapped to RVT
+    ECO: 64 cells swapped to RVT; worst setup 7.3 ps, hold 1.9 ps, shift hold 1.9 ps
+
+At FF the scan_en paths went from -0.9 to +10.6 ps and the scan_in paths from
++5.7 to +8.5 ps in the ECO's lifted case analysis. The worst hold left,
++1.9 ps, is a scan-in pin of ``store.pair_data_q[381]``, whose path has no LVT
+buffer or inverter to swap.

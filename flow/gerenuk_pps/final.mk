@@ -13,7 +13,10 @@ export PRE_FINAL_REPORT_TCL = $(PPS_BLOCK)/route_straps.tcl
 export POST_FINAL_REPORT_TCL = $(PPS_BLOCK)/final_report.tcl
 
 # Stream the RVT cells of the ECO's hold swaps
+# The GDS writer places each cell from the LEF list, so the RVT LEF must be on it as well as the layout.
+# Without it, the RVT cells of run r12 were left out of the GDS without an error.
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Stream the SRAMs as empty cells
 # Neither SRAM macro has a GDS.
