@@ -130,3 +130,13 @@ area without macros, fill and decap.
      - 0
      - 10,510.7
      - first full pass; hold, one slew and the drop at the register files pending (`r11 <r11-first-full-pass.rst>`_)
+   * - r12
+     - 48 entries, commit ``12fd5aa`` (frozen)
+     - GDS, full sign-off
+     - +7.3 (sign-off)
+     - 0.0
+     - +1.9 (FF, both modes)
+     - 0
+     - 0
+     - 10,352.7
+     - upper straps at 10.8 um, hold margin 10 ps at global route, RVT hold swaps in the ECO; one ``make signoff`` (`r12 <r12-upper-grid-hold-swaps.rst>`_)

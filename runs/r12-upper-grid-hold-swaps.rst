@@ -160,5 +160,43 @@ The ECO's lines::
 
 At FF the scan_en paths went from -0.9 to +10.6 ps and the scan_in paths from
 +5.7 to +8.5 ps in the ECO's lifted case analysis. The worst hold left,
-+1.9 ps, is a scan-in pin of ``store.pair_data_q[381]``, whose path has no LVT
-buffer or inverter to swap.
++1.9 ps, is a scan-in pin of ``store.pair_data_q[381]``, on which the
+second round found no buffer or inverter left to swap.
+
+Sign-off
+--------
+
+A first ``make signoff`` on this database found LVS failing: the GDS lacked
+the RVT cells (``_073128_ (INVx1_ASAP7_75t_R) is not at its place in the
+GDS`` and 573 more), because the GDS writer places cells from its LEF list,
+which did not hold the RVT LEF, and skips the others without an error. It
+was stopped; the final stage now puts that LEF on the list and writes the
+writer's technology file afresh (commit ``15f12ae``). ``make signoff``
+then ran once end to end: it kept every stage up to the ECO, ran fill, GDS
+and the views again, and ran the sign-off command and the own checks side by
+side. Before it, ``signoff run --only slack,electrical`` on the same routed
+database had passed both checks, apart from the pending rows that they no
+longer needed, so the pending list was emptied first.
+
+Worst slack per mode and corner, read from sign-off's timing reports (ns)::
+
+    func  SS setup 0.0073 hold 0.0144
+    func  TT setup 0.2192 hold 0.0088
+    func  FF setup 0.3203 hold 0.0019
+    shift SS setup 0.6839 hold 0.0144
+    shift TT setup 0.8195 hold 0.0088
+    shift FF setup 0.8985 hold 0.0019
+
+The worst input slew was 310.7 ps at ``_075215_/A`` (limit 320 ps). The drop
+analysis fed the grid over its 22 M9 strap pins per net::
+
+    PASS  ir           2 of 2 items passed, 1106 s
+            note: static, with ideal supplies: VDD over its 22 pin shapes on M9; VSS over its 22 pin shapes on M9
+    Worstcase IR drop: 9.52e-03 V    Percentage drop  : 1.36 %   (VDD)
+    Worstcase IR drop: 1.12e-02 V    Percentage drop  : 1.60 %   (VSS)
+
+DRC passed on the kit's deck, which ran on 65 of the die's 325 windows and
+left 38,389 markers in 15 rules that stock blocks break too unjudged (r11:
+26,249). LVS passed, traced through the GDS's metal and vias to the cells'
+pins, since the kit has no LVS deck; both took the SRAMs as black boxes of
+their LEF pins.
