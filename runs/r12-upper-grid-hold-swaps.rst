@@ -200,3 +200,27 @@ left 38,389 markers in 15 rules that stock blocks break too unjudged (r11:
 26,249). LVS passed, traced through the GDS's metal and vias to the cells'
 pins, since the kit has no LVS deck; both took the SRAMs as black boxes of
 their LEF pins.
+
+The own checks' verdicts::
+
+    PASS scan_flush: 16 chains, 9401 flops, each in order and emerging after its length
+    PASS reset_xcheck: 21 control outputs known for 8 cycles after a 16-cycle reset
+    PASS idle_power: idle 2.658 mW is 12.4% of full load 21.501 mW (limit 15%, standard cells only), all 10 clock gates closed in the idle window
+    PASS slvt_share: 0.2% of 79759 standard cells are SLVT (limit 35%, fill, decap and taps left out)
+    PASS check_floorplan: utilization 54.6%, macros, pins, layers, regions and 16 scan chains
+    PASS check_floorplan_placed: utilization 51.8%, macros, pins, layers, regions and 16 scan chains
+
+Region densities on the routed database: east 57.8%, north 57.9%, south
+52.8%, west 44.8%, channels 40.2 to 41.4%.
+
+The sign-off command's verdict::
+
+    PASS  faults       5 of 5 items passed, 4771 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Not done in this run: the ECO's routed repair (``ECO_ROUTED_REPAIR = 1``),
+so hold at FF keeps only the 1.9 ps that the threshold swaps reached. The
+gate-count part of the idle-power check was seen to fail on r11's database
+with the scanner's gates tied open (``tests/faults/scanner_gate_open.tcl``)
+in a separate run; that fault is not in the sign-off configuration's list.

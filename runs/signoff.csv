@@ -1,0 +1,22 @@
+name,figure,value
+gerenuk_pps-base,bench_cycles,26624
+gerenuk_pps-base,bench_fetch_latency_cycles,5
+gerenuk_pps-base,bench_fetch_reads_per_kcycle,4000
+gerenuk_pps-base,bench_full_end_ns,5310
+gerenuk_pps-base,bench_full_start_ns,2370
+gerenuk_pps-base,bench_hit_draws_per_kcycle,2000
+gerenuk_pps-base,bench_idle_end_ns,31247
+gerenuk_pps-base,bench_idle_start_ns,30071
+gerenuk_pps-base,cell_area_um2,10359
+gerenuk_pps-base,core_area_um2,28226.9
+gerenuk_pps-base,die_area_um2,29785.2
+gerenuk_pps-base,excepted_endpoints,24
+gerenuk_pps-base,exceptions,5
+gerenuk_pps-base,hold_slack_ns,0.001865
+gerenuk_pps-base,max_delays_ns,2.376
+gerenuk_pps-base,period_ns,1.176
+gerenuk_pps-base,power_mw,73.5849
+gerenuk_pps-base,setup_slack_ns,0.007333
+gerenuk_pps-base,synth_cells,74832
+gerenuk_pps-base,timed_endpoints,50335
+gerenuk_pps-base,wire_length_um,501920

@@ -11,64 +11,56 @@ block is implemented flat in ASAP7 at 850 MHz as the level `gerenuk_pps`, with
 DIR_ENTRIES = 48, six 256x128 store banks and two 128x64 lookahead register
 files.
 
-![Routed base revision (run r11), signal layers M2 to M7](doc/pictures/base_routed.png)
+![Routed base revision (run r12), signal layers M2 to M7](doc/pictures/base_routed.png)
 
-The picture shows the routed base revision of run r11, drawn from its GDS by
+The picture shows the routed base revision of run r12, drawn from its GDS by
 `make picture`: the six store banks in one row above the south band (the
 areas free of lower-layer wiring), the lookahead register files in the
-north-east corner, and the M6/M7 supply straps. The placement of run r05 is
-in [doc/pictures/base_placed.png](doc/pictures/base_placed.png).
+north-east corner, and the M6 and M7 supply straps, M7 every 10.8 um. The
+placement of run r05 is in [doc/pictures/base_placed.png](doc/pictures/base_placed.png).
 
 ## Status
 
 The RTL of the base revision is frozen at commit `12fd5aa` (see the
-specification, RTL freeze). Run r11 took it from synthesis to GDS with a
-clean detailed route; its sign-off result is given below with its pending
-list. The base revision is **not signed off**: the verdict is not SIGNOFF
-PASS. The final revision (least-recently-used victim choice) is not started.
+specification, RTL freeze). Run r12 took it from synthesis to GDS with the
+flow of commit `15f12ae`, and `make signoff` ran once end to end on it:
 
-Run r11 ran the steps of `make signoff` with the flow of commit `2fd5174`:
-`make place`, `make final` (clock trees, routing, ECO, fill and GDS) and
-`make views`, then `make signoff-command` and `make signoff-own` side by side,
-and `make signoff-summary`. The target runs the same steps one after another;
-it has not yet run in a single invocation. The sign-off command had not
-finished its `faults` and `record` checks when this pass was recorded, so it
-gave no verdict line yet, and `runs/signoff.csv` is not committed; the other
-checks' results are below.
+```
+SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+```
 
-Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, drc, lvs,
-corners, parasitics, clocks, sdc, constrained, exceptions, goals;
-still running: faults, record;
-not applicable: antenna (the kit has no antenna rules), levels (flat),
-frozen and rebuilt (nothing listed). Every own check passed: scan shift
-through all 16 chains (9,401 flops), no control output unknown after reset,
-idle power 12.4% of full load, 0.3% SLVT, utilization 51.8% placed, and no
-region over 59.1% routed. The pending list, `signoff/pending`:
-
-| Check | Miss | Cause and remedy |
-|---|---|---|
-| slack | hold -0.12 ps func FF (1 endpoint); -2.6 ps shift FF, -1.1 ps shift TT (`scan_en` to SE, 13 and 6 endpoints) | 15 ps of hold margin at global route fell short after extraction; the ECO's routed hold repair is off in this pass |
-| electrical | input slew 346.6 ps against 320 ps at SS on 3 pins of two placement buffers | no buffer can be added without the routed repair |
-| ir | static drop 5.38% (VDD) and 5.47% (VSS) against 3%, at the lookahead register files in the north-east corner | the last M7 to M9 straps stand about 14 um from the east core edge; the grid needs an upper strap over the register files, a floorplan change |
+The base revision is signed off. Every check of the sign-off command passed, except those that had nothing to
+judge: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, goals and faults; not applicable: antenna (the kit has no
+antenna rules), levels (flat), frozen and rebuilt (nothing listed), and
+record (the first record, written to `runs/signoff.csv`). Every own check
+passed. The pending list, `signoff/pending`, is empty. DRC ran the kit's deck
+on 65 of the die's 325 windows and left 38,389 markers in 15 rules that stock
+blocks break too unjudged; LVS traced the GDS's metal and vias to the cells'
+pins, since the kit has no LVS deck, with the SRAMs as black boxes of their
+LEF pins. The final revision (least-recently-used victim choice) is not
+started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | +7.9 ps func SS (sign-off), after 85 threshold swaps in the ECO | r11 |
-| Hold at SS and FF | no violation | func: +14.7 ps SS, +4.6 ps TT, -0.1 ps FF; shift: +11.3 ps SS, -1.1 ps TT, -2.6 ps FF (sign-off); pending | r11 |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 81,790 routed | r11 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | +7.3 ps func SS; +219.2 ps TT, +320.3 ps FF (sign-off) | r12 |
+| Hold at SS and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF in both modes (sign-off), after 64 RVT swaps in the ECO | r12 |
+| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF; hold as above (sign-off) | r12 |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,614 routed | r12 |
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle | bench, workload |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle | bench, workload |
 | Read latency without conflict | at most 6 cycles | 5 cycles | bench, workload |
-| Outline | about 2:1, long edges north and south | die 241.92 x 123.12 um, core 237.6 x 118.8 um | r11 |
-| Utilization, base | 51% starting | 51.8% after placement, 55.4% routed | r11 |
-| SLVT share | at most 35% of cells | 0.3% of 81,935 cells (`scripts/slvt_share.tcl`) | r11 |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations | r11 |
-| Static IR drop | 3% per rail | 5.38% VDD, 5.47% VSS at the north-east register files (sign-off); pending | r11 |
-| Idle power | at most 15% of full load | 12.4%: 2.670 mW idle against 21.592 mW (`scripts/idle_power`) | r11 |
-| Scan | full scan, func and shift | 16 chains stitched by placement; all 16 shift through in order (`scripts/scan_flush`) | r11 |
+| Outline | about 2:1, long edges north and south | die 241.92 x 123.12 um, core 237.6 x 118.8 um | r12 |
+| Utilization, base | 51% starting | 51.8% after placement, 54.6% routed; regions at most 57.9% | r12 |
+| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`) | r12 |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations | r12 |
+| Static IR drop | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, fed at the 22 M9 straps of each rail) | r12 |
+| Idle power | at most 15% of full load | 12.4%: 2.658 mW idle against 21.501 mW, all 10 clock gates closed at idle (`scripts/idle_power`) | r12 |
+| Scan | full scan, func and shift | 16 chains stitched by placement, 9,401 flops; all 16 shift through in order (`scripts/scan_flush`) | r12 |
 | Coverage | 90% of lines and branches | 100% and 100% | r10 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | r10 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; survivors 7 and 110 proved equivalent | r10, r12 |
 
 Figures from the bench come from `signoff run signoff/gerenuk_pps.toml --only
 design,bench` on the RTL of commit `12fd5aa`. The run records are in
@@ -134,11 +126,14 @@ the four-state reset check and the scan shift simulation in Icarus Verilog.
 
 ## Open items
 
-- The three pending misses above. The hold and slew misses need the routed
-  repair of the ECO (`ECO_ROUTED_REPAIR = 1`), whose detailed route has run
-  end to end only on a small design; on the block it reached iteration 0 with
-  58 violations before it was stopped for memory. The drop needs an upper
-  strap near the east edge, which rebuilds the block from the floorplan.
+- Hold at FF has 1.9 ps left in both modes, on a scan-in path where the
+  ECO's second round found no buffer or inverter left to swap. A larger
+  margin needs the routed repair of the ECO (`ECO_ROUTED_REPAIR = 1`), whose
+  detailed route has run end to end only on a small design. The worst input
+  slew is 310.7 ps against 320 ps.
+- The ECO's hold swaps put 64 RVT buffers and inverters in the netlist, and
+  fill adds RVT filler beside them; every other cell is LVT or SLVT, and no
+  repair step may pick an RVT cell.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
   renames the nets, and the library keeps the names until the trees are built
   again.
