@@ -84,3 +84,9 @@ min = 4000
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 241.92 x 123.12 um die from the base netlist at 51% utilization;
+# the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 29786
