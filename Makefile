@@ -30,13 +30,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+DESIGN_JSON := $(ROOT)/$(if $(filter final,$(VARIANT)),design-final.json,design.json)
+RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 LIBRARY := $(wildcard $(ROOT)/flow/lib/*.tcl)
 BLOCK := $(ROOT)/flow/gerenuk_pps
 
 # Inputs of each stage
-SYNTH_INPUTS := $(RTL) $(ROOT)/design.json $(ROOT)/flow/config.mk $(BLOCK)/config.mk $(BLOCK)/synth.mk
+# Synthesis reads only the file list of the design description, so the bench's entries there never
+# rerun it.
+SYNTH_INPUTS := $(RTL) $(ROOT)/flow/config.mk $(BLOCK)/config.mk $(BLOCK)/synth.mk
 FLOORPLAN_INPUTS := $(addprefix $(BLOCK)/,floorplan.mk floorplan.tcl pdn.tcl) $(LIBRARY)
 GLOBAL_PLACE_INPUTS := $(addprefix $(BLOCK)/,place.mk scan.tcl) $(LIBRARY) $(CONSTRAINTS)
 PLACE_INPUTS := $(addprefix $(BLOCK)/,resize.tcl place_report.tcl) $(ROOT)/flow/lib/picture.py
@@ -76,7 +79,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 
-.PHONY: all synth floorplan global_place place ci-flow check clean
+.PHONY: all synth floorplan global_place place ci-flow check clean ci-function-base ci-function-final
 all: place
 
 # Synthesize, then count cells
@@ -129,10 +132,14 @@ ci-checks:
 proofs:
 	tests/proofs/run
 
+# Judge each revision's function
+ci-function-base ci-function-final: ci-function-%:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only lock,design,bench,coverage,mutants --out build/ci/function-$*
+
 # Judge the function, the constraints and the floorplan at every landing
 SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) --no-print-directory -j2 ci-function-base ci-function-final
 	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(CI_DB) --out build/ci/early

@@ -23,7 +23,8 @@ VIEWS_INPUTS := $(BLOCK)/views_model.tcl
 # Commands of each stage
 CTS_RUN = $(CTS_ORFS) do-4_1_cts do-4_cts
 GRT_RUN = $(ROUTE_ORFS) do-5_1_grt
-ROUTE_RUN = $(ROUTE_ORFS) do-5_2_route && \
+# Detailed routing takes 28 GB on 12 threads, so the two revisions' routes wait for each other.
+ROUTE_RUN = flock $(WORK)/route.lock $(ROUTE_ORFS) do-5_2_route && \
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(BLOCK)/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
@@ -103,4 +104,10 @@ backend: views
 picture: final
 	klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd image=$(REPORTS)/6_final.png -r $(ROOT)/flow/lib/routed_picture.py
 
-.PHONY: picture
+# Report the three worst setup paths of each class, with their levels and regions
+PATHS_DB ?= 6_final
+paths:
+	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) run RUN_SCRIPT=$(BLOCK)/worst_paths.tcl \
+	  RUN_LOG_NAME_STEM=worst_paths_$(PATHS_DB)
+
+.PHONY: picture paths

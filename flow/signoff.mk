@@ -10,10 +10,10 @@ OWN_TIMEOUT := 21600
 FINAL_DB := $(RESULTS)/6_final
 CHAINS := $(RESULTS)/scan_chains.txt
 
-# Record the figures when the project has no record yet
+# Record the figures when the project has no record of this revision yet
 # Later runs compare their figures with the committed record, and a change that moves them is recorded
 # by hand with SIGNOFF_FLAGS=--record.
-SIGNOFF_FLAGS ?= $(if $(wildcard $(ROOT)/runs/signoff.csv),,--record)
+SIGNOFF_FLAGS ?= $(if $(shell grep -s '^gerenuk_pps-$(VARIANT),' $(ROOT)/runs/signoff.csv),,--record)
 
 # Utilization windows, in percent
 # The specification's figure is a starting utilization (51% base, about 55% final), so it is held on the
@@ -30,8 +30,8 @@ REGION_MAX := 80
 # Commands of the own checks
 # The constraints set no transition limit on clock paths, so no slew is measured on the tree pins.
 SCAN_FLUSH_RUN = scripts/scan_flush $(FINAL_DB).v $(CHAINS) $(OWN)/scan_flush $(OWN_MODELS)
-RESET_XCHECK_RUN = scripts/reset_xcheck design.json $(OWN)/reset_xcheck $(OWN_MODELS) tb/cells/ICGx2_ASAP7_75t_L.sv
-IDLE_POWER_RUN = scripts/idle_power design.json $(FINAL_DB).odb constraints/gerenuk_pps.func.sdc $(FINAL_DB).spef \
+RESET_XCHECK_RUN = scripts/reset_xcheck $(notdir $(DESIGN_JSON)) $(OWN)/reset_xcheck $(OWN_MODELS) tb/cells/ICGx2_ASAP7_75t_L.sv
+IDLE_POWER_RUN = scripts/idle_power $(notdir $(DESIGN_JSON)) $(FINAL_DB).odb constraints/gerenuk_pps.func.sdc $(FINAL_DB).spef \
 	$(OWN)/idle_power $(OWN_MODELS)
 SLVT_SHARE_RUN = scripts/slvt_share.tcl $(FINAL_DB).odb
 CHECK_FLOORPLAN_RUN = scripts/check_floorplan.tcl $(FINAL_DB).odb $(ROUTED_UTILIZATION) $(REGION_MAX) flow/config.mk $(CHAINS)
@@ -58,18 +58,44 @@ define own_check
 	echo "$$verdict" | tee $(OWN)/$(1).verdict
 endef
 
-.PHONY: signoff signoff-command signoff-own signoff-summary
+.PHONY: signoff signoff-revision build-base build-final judge-base judge-final signoff-command signoff-own \
+	signoff-summary frozen-start
 
-# Rebuild, then sign off and run the own checks on the routed database
-# A failed build stops here, because the checks would judge an older database. The sign-off command
-# and the own checks then run side by side, since each takes most of an hour. Every check runs, and
-# only the summary decides.
+# Reduce the base revision's routed block to its macros and taps
+# The final revision's frozen check compares its outline, pins and these cells with this start.
+BASE_RESULTS := $(WORK)/results/asap7/gerenuk_pps/base
+FROZEN_START := $(WORK)/results/asap7/gerenuk_pps/final/frozen_start.odb
+frozen-start:
+	@test -f $(BASE_RESULTS)/6_final.odb || { echo "frozen-start: the base revision is not built"; exit 1; }
+	@mkdir -p $(dir $(FROZEN_START))
+	PPS_FROZEN_IN=$(BASE_RESULTS)/6_final.odb PPS_FROZEN_OUT=$(FROZEN_START) \
+	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
+
+# Build both revisions, then sign off both
+# The revisions build side by side, and their detailed routes take turns. A failed build stops here,
+# because the checks would judge an older database. The final's frozen check needs the base's routed
+# block, so the checks start once both are built.
 signoff:
-	$(MAKE) --no-print-directory VARIANT=$(VARIANT) place
-	$(MAKE) --no-print-directory VARIANT=$(VARIANT) final
-	$(MAKE) --no-print-directory VARIANT=$(VARIANT) views
-	@$(MAKE) --no-print-directory -j2 VARIANT=$(VARIANT) signoff-command signoff-own
-	@$(MAKE) --no-print-directory VARIANT=$(VARIANT) signoff-summary
+	@$(MAKE) --no-print-directory -j2 build-base build-final
+	@$(MAKE) --no-print-directory frozen-start
+	@$(MAKE) --no-print-directory -k -j2 judge-base judge-final
+
+build-base build-final: build-%:
+	$(MAKE) --no-print-directory VARIANT=$* place
+	$(MAKE) --no-print-directory VARIANT=$* final
+	$(MAKE) --no-print-directory VARIANT=$* views
+
+judge-base judge-final: judge-%:
+	@$(MAKE) --no-print-directory -j2 VARIANT=$* signoff-command signoff-own
+	@$(MAKE) --no-print-directory VARIANT=$* signoff-summary
+
+# Build and sign off one revision
+# The sign-off command and the own checks run side by side, since each takes most of an hour. Every
+# check runs, and only the summary decides.
+signoff-revision:
+	@$(MAKE) --no-print-directory build-$(VARIANT)
+	@$(if $(filter final,$(VARIANT)),$(MAKE) --no-print-directory frozen-start)
+	@$(MAKE) --no-print-directory judge-$(VARIANT)
 
 # Run the sign-off command and keep its output and exit status
 signoff-command:

@@ -441,6 +441,28 @@ module pps_directory
   end
 
   // Select victims
+  // The define PPS_FINAL builds the final revision's least-recently-used
+  // select. A parameter would need a generate block, whose scope would rename
+  // the base revision's registers and so change its frozen netlist.
+`ifdef PPS_FINAL
+  pps_victim_lru #(
+    .DIR_ENTRIES (DIR_ENTRIES)
+  ) u_victim (
+    .clk               (gclk),
+    .rst               (rst),
+    .slot_valid        (valid_q),
+    .slot_resident     (resident_q),
+    .slot_unreferenced (unreferenced_q),
+    .clear             (invalidate_q),
+    .ref_slots         (ref_vector),
+    .alloc_slots       (alloc_vector),
+    .lookup_hit        (lookup_hit),
+    .cand_take         (cand_take),
+    .cand_usable       (cand_usable),
+    .cand_slot         (cand_slot),
+    .cand_full         (cand_full)
+  );
+`else
   pps_victim #(
     .DIR_ENTRIES (DIR_ENTRIES)
   ) u_victim (
@@ -458,6 +480,7 @@ module pps_directory
     .cand_slot         (cand_slot),
     .cand_full         (cand_full)
   );
+`endif
 
   // Gate the bulk registers
   // Keep the gate open for 15 cycles after the last input, so that the

@@ -94,6 +94,7 @@ def prepare(design_path, work, netlist, models):
     with open(f"{work}/bench.args", "w") as handle:
         handle.write("\n".join([f"-y {directory}" for directory in directories]
                                + [f"+incdir+{path}" for path in includes]
+                               + [f"+define+{name}" for name in bench.get("defines", [])]
                                + packages + bench_files) + "\n")
     with open(f"{work}/plusargs", "w") as handle:
         handle.write(" ".join(bench.get("plusargs", [])) + "\n")

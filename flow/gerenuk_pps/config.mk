@@ -10,8 +10,15 @@ export DESIGN_NAME = gerenuk_pps
 export DESIGN_NICKNAME = gerenuk_pps
 export PLATFORM = asap7
 
-# Read the RTL in the order of the design description
-export VERILOG_FILES = $(addprefix $(PPS_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PPS_ROOT)/design.json))
+# Read the RTL in the order of the revision's design description
+# The final revision's define sets the top's LRU_VICTIM parameter.
+ifeq ($(FLOW_VARIANT),final)
+export PPS_DESIGN = $(PPS_ROOT)/design-final.json
+export VERILOG_DEFINES = -DPPS_FINAL
+else
+export PPS_DESIGN = $(PPS_ROOT)/design.json
+endif
+export VERILOG_FILES = $(addprefix $(PPS_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PPS_DESIGN)))
 
 # Read the mode constraints through a stub that keeps their own folder
 export SDC_FILE = $(WORK_HOME)/sdc/$(FLOW_VARIANT)/gerenuk_pps.func.sdc

@@ -1,0 +1,36 @@
+# Gerenuk-PPS sign-off, base revision
+design = "design.json"
+
+# deliberate faults that the project's own checks must catch
+[[fault]]
+patch = "tests/cases/faults/reset_xcheck_bvalid.patch"
+command = "scripts/reset_xcheck design.json build/checks/reset_xcheck tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv"
+says = "control outputs X or Z after reset: s_axil_bvalid"
+
+[[fault]]
+name = "slvt_flood"
+build = "tests/cases/faults/slvt_swap.tcl build/flow/results/asap7/gerenuk_pps/base/3_place.odb"
+command = "scripts/slvt_share.tcl build/flow/results/asap7/gerenuk_pps/base/3_place.odb"
+says = "standard cells are SLVT, over 35%"
+needs = ["build/flow/results/asap7/gerenuk_pps/base/3_place.odb"]
+
+[[fault]]
+name = "l2_pin_west"
+build = "tests/cases/faults/floorplan_pin_west.tcl build/flow/results/asap7/gerenuk_pps/base/3_3_place_gp.odb"
+command = "scripts/check_floorplan.tcl build/flow/results/asap7/gerenuk_pps/base/3_3_place_gp.odb 49 54 80 flow/config.mk build/flow/results/asap7/gerenuk_pps/base/scan_chains.txt"
+says = "port m_axi_arvalid is on the west edge, not north"
+needs = ["build/flow/results/asap7/gerenuk_pps/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "scan_open_input"
+build = "python3 tests/cases/faults/scan_open_input.py build/flow/results/asap7/gerenuk_pps/base/6_final.v build/flow/results/asap7/gerenuk_pps/base/scan_chains.txt"
+command = "scripts/scan_flush build/flow/results/asap7/gerenuk_pps/base/6_final.v build/flow/results/asap7/gerenuk_pps/base/scan_chains.txt build/checks/scan_flush tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv"
+says = "CHECK FAIL scan_flush: chain 3 position"
+needs = ["build/flow/results/asap7/gerenuk_pps/base/6_final.v"]
+
+[[fault]]
+name = "idle_gates_open"
+build = "tests/cases/faults/idle_gates_open.tcl build/flow/results/asap7/gerenuk_pps/base/6_final.odb"
+command = "scripts/idle_power design.json build/flow/results/asap7/gerenuk_pps/base/6_final.odb constraints/gerenuk_pps.func.sdc build/flow/results/asap7/gerenuk_pps/base/6_final.spef build/checks/idle_power tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv"
+says = "CHECK FAIL idle_power: idle"
+needs = ["build/flow/results/asap7/gerenuk_pps/base/6_final.odb", "build/flow/results/asap7/gerenuk_pps/base/6_final.spef"]

@@ -1,0 +1,8 @@
+# Gerenuk-PPS sign-off, final revision
+design = "design-final.json"
+
+# outline, pins and macros as the base revision placed them
+[frozen]
+start = "build/flow/results/asap7/gerenuk_pps/final/frozen_start.odb"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]
+reason = "the SoC floorplan and the neighbours' pin orders are frozen on the base revision, so the final keeps its outline, pins, macros and taps; the start is the base's routed database with only the macros and taps left"

@@ -29,11 +29,11 @@ flow of commit `15f12ae`, and `make signoff` ran once end to end on it:
 SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 ```
 
-The base revision is signed off. Every check of the sign-off command passed, except those that had nothing to
-judge: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+The base revision is signed off. These 29 checks of the sign-off command
+passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, goals and faults; not applicable: antenna (the kit has no
+exceptions, goals and faults. These were not applicable: antenna (the kit has no
 antenna rules), levels (flat), frozen and rebuilt (nothing listed), and
 record (the first record, written to `runs/signoff.csv`). Every own check
 passed. The pending list, `signoff/pending`, is empty. DRC ran the kit's deck
