@@ -87,10 +87,14 @@ synth:
 	@mkdir -p $(dir $(SDC_STUB))
 	@echo 'source $(ROOT)/constraints/gerenuk_pps.func.sdc' > $(SDC_STUB)
 	$(call stage,synth,,$(SYNTH_INPUTS),$(VARIANT) $(SYNTH_DONT_USE),$(RESULTS)/1_synth.odb,$(SYNTH_RUN))
+	@grep -v '(\* src = ' $(RESULTS)/1_2_yosys.v | cat - $(RESULTS)/1_2_yosys.sdc | sha256sum | cut -d' ' -f1 \
+	  > $(STAMPS)/netlist
 
 # Build the floorplan with scan flops, macros, pins and power grid
+# The floorplan follows the netlist's content, without its source-line attributes, so an edit of the
+# RTL or the synthesis settings that leaves the netlist as it was keeps the layout.
 floorplan: synth
-	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(DONT_USE),$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_RUN))
+	$(call stage,floorplan,netlist,$(FLOORPLAN_INPUTS),$(DONT_USE),$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_RUN))
 
 # Place globally, timing and routability driven, and stitch the chains
 global_place: floorplan

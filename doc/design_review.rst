@@ -6,7 +6,8 @@ working concrete cases through it step by step and recomputing its budgets.
 Only faults that could be shown with a failing case were kept. Each was fixed
 in the plan before design work began, and the fixes stand as rules in
 Gerenuk-PPS specification. A second reading of the fixed plan found DR-14 to
-DR-18. The table keeps the findings.
+DR-18. The table keeps the findings. The final revision's victim select was
+reviewed in the same way, and its findings F-1 to F-5 are in Final revision.
 
 In the last column, ``+test=NAME`` is a run of the top-level testbench, and the
 other entries are sign-off runs or project scripts. Timing and area figures in
@@ -191,3 +192,86 @@ the failing cases are estimates worked out from the plan, not measurements.
      - The tree's pick, the oldest eligible slot outside the list, displaces
        the youngest held entry when it is older, so the list stays current.
      - ``+test=directory``
+
+Final revision
+--------------
+
+The final revision's victim choice was read against the requirements and
+against the specification of the base revision. The cases use 48 entries and
+the base tree's groups of eight slots. In the last column, a ``victim_`` name
+is a scenario of the top-level testbench, and each one runs against both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The first design of the final revision aged slots as the base does
+       and cleared the age on a hit as well. Ages then rise only in cycles
+       that allocate. Slots 3 and 7 are unreferenced, 7 is hit at cycle 100
+       and 3 at cycle 5000, and nothing is allocated in between, so both ages
+       are zero when a miss arrives at cycle 6000. The miss takes slot 3 by
+       slot number, although slot 7 was used less recently. The 8-bit ages
+       also tie every slot left unused for 255 allocating cycles.
+     - high
+     - The final revision keeps the exact order of last use, in one flop for
+       each pair of slots, and records the hits and allocations of every
+       committed pair. Only slots used by the same pair tie, and the lower
+       one counts as used first. The base revision keeps its allocation
+       ages, in which hits do not count.
+     - ``victim_f1_lru_order``, ``victim_f1_long_idle``
+   * - F-2
+     - The base tree keeps a group's runner-up out of stage 1 while the
+       winner is still in the tree. The list holds 40 to 43, and the counts
+       of slots 0, 1 and 8 (ages 100, 50 and 90) reach zero at the end of
+       cycle 0. Slots 0 and 8 reach stage 1 first, slot 1 follows slot 0
+       through the tree, and slot 8 has to enter stage 1 again. A pair takes
+       40 to 43 in cycle 2, and misses in cycles 4 and 5 take 0 and then 1,
+       while the older slot 8 enters the list only at the end of cycle 5.
+     - high
+     - The final revision picks the least recently used eligible slot among
+       all slots in one cycle, without a tree. In the base revision, whose RTL
+       is frozen, this sequence is specified as its behaviour.
+     - ``victim_f2_group_runner_up``
+   * - F-3
+     - The base tree takes three cycles. A slot whose count reaches zero at
+       the end of cycle 0 enters the list at the end of cycle 3, so the first
+       miss that can take it is in cycle 4. The requirements let the final
+       revision's choice lag the directory by one cycle only.
+     - high
+     - The final revision's pick reads the state at the start of a cycle and
+       enters the list at its end, so the slot can be taken by a miss in
+       cycle 2. The base revision's lag is specified.
+     - ``victim_f3_release_lag``
+   * - F-4
+     - After a reset the list holds the free slots 4 to 7 and the frame runs
+       on hits. Every free pick from group 1 ties with the youngest entry and
+       is dropped, and the group's winner goes round slots 8 to 11. A pair
+       that then takes 4 to 7 can be followed by pick 11, and the next new
+       program takes slot 11 with 8, 9 and 10 free. That is three lower free
+       slots, one more than the interface allowed.
+     - medium
+     - Gerenuk-PPS interface, Program slots, allows three lower free slots in
+       the base revision. The final revision's one-cycle pick has no rotation,
+       and a new program takes exactly the lowest free slot.
+     - ``victim_f4_free_rotation``
+   * - F-5
+     - The 8% growth and the east region's density of 63.4% given for the
+       final revision were not derived from a design of it, and its first
+       design added far less than 8%. The fixes of F-1 to F-3 add logic in
+       the east region, which must fit the frozen base outline, and the base
+       revision meets setup at SS with little margin.
+     - medium
+     - The final revision's size is estimated from its design in
+       Gerenuk-PPS specification, Revisions. It is synthesized and placed in
+       the base outline, its pick stays off the directory's one-cycle loop,
+       and its region densities are reported.
+     - floorplan region report on the final revision's placement (run r13)
+
+The final revision's region densities from run r13 are to be filled in here.

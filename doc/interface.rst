@@ -436,10 +436,6 @@ draws, which sets IRQ_STATUS.DONE. A frame with DRAW_COUNT = 0 completes at
 once. With an odd count, the last beat's upper entry is ignored. A START
 written while a frame runs waits until the frame completes.
 
-After a reset or an invalidation the first four programs take slots 0 to 3.
-From then on, a new program takes the lowest free slot, except that the two
-stages of the victim tree may pass over at most two lower free slots.
-
 The directory keeps programs from one frame to the next, and a handle that
 hits is never read again. Before any program at the current PROG_BASE is
 changed in memory, write INVALIDATE. When START is taken with a PROG_BASE that
@@ -457,3 +453,82 @@ START that the core took in the last few cycles before a core reset can
 therefore run again after it. A configuration reset clears posted commands
 and the event bits, and an event that arrives while the configuration side
 is in reset is lost.
+
+Program slots
+-------------
+
+Each program that the draws name is held in one slot of the program store,
+and the renderer and the fetch ports see that slot number. A slot is free from
+a reset or an invalidation until a program is first loaded into it. A loaded
+program stays in its slot, and later draws that name it hit there, until a new
+program takes the slot.
+
+A program holds one reference for each draw position that names it, from the
+time the block looks the draw up until the draw's credit arrives. Draws are
+looked up before they are offered on ``ren_valid``, so a draw that has not yet
+been offered may already hold references. A slot whose program holds a
+reference is never given to another program. The slots that a new program can
+take are the candidates: the free slots, and the slots whose programs hold no
+references.
+
+The block looks the draws up in pairs, in draw-list order. A pair is the two
+draws of one beat of the draw list (entries ``2k`` and ``2k+1`` counted from
+DRAW_BASE), and with an odd DRAW_COUNT the last draw forms a pair alone. A
+pair uses every program that its draws name, whether the program hits or is
+new. Programs used by the same pair count as used together, and of these the
+one in the lower slot counts as used first. A pair with at least one new
+program is an allocating pair.
+
+.. list-table:: Slot of a new program
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Base revision
+     - Final revision
+   * - First four new programs after a reset or an invalidation
+     - Slots 0 to 3, in order.
+     - Slots 0 to 3, in order.
+   * - While free slots remain
+     - The lowest free slot, or a higher free slot with at most three lower
+       free slots passed over.
+     - Exactly the lowest free slot.
+   * - Order of the candidates
+     - Oldest allocation first. A free slot is older than any loaded program.
+       A program's age is the number of allocating pairs after the pair that
+       brought it in, counted up to 255, and hits do not change it. Of two
+       equal ages, the lower slot is older.
+     - Least recently used first, in the order of use above. A free slot is
+       older than any loaded program, and of two free slots the lower one is
+       older.
+
+The block takes its candidates from a ready list of four, which it refills one
+slot a cycle, so the choice lags the ports. A program whose last credit
+reaches the pins in cycle ``p`` is a candidate for every new program whose
+draw-list beat arrives in cycle ``p + 16`` or later, until a draw names it
+again. For a new program whose
+beat arrives earlier, it is free whether that program is among the
+candidates.
+
+When every draw of the frames started so far has been offered, and no credit
+has reached the pins in the last 16 cycles, the ready list holds the four
+oldest candidates of the revision's order. The next four new programs then
+take these four, oldest first, except a candidate that a pair hits before it
+is taken.
+
+In the final revision the choice is exact beyond these four. Every new
+program takes the least recently used candidate, except that a program freed
+less than 16 cycles before the new program's beat arrives may be taken first
+if it was used earlier. In particular, of two programs that are both
+candidates, the one whose last use lies further back in the draw list is
+taken first, however long ago either was used.
+
+In the base revision, a new program after those four may take a younger
+candidate while an older one is still held in the victim tree (see
+Gerenuk-PPS specification, Victim select), so beyond the four the order
+among candidates is free, and only the free-slot rule above holds. The three
+lower free slots are reached in this sequence: after a reset, a pair with four
+new programs takes slots 0 to 3, and the frame goes on with hits while the
+block refills the list with slots 4 to 7. A pair with four new programs then
+takes 4 to 7, and the next new program can take slot 11 while slots 8, 9 and
+10 are still free.

@@ -83,9 +83,10 @@ Units
      - ``DIR_ENTRIES`` entries in flops. Looks up four handles a cycle,
        allocates on a miss and keeps the reference counts.
    * - Victim select
-     - ``pps_victim``
+     - ``pps_victim`` (base), ``pps_victim_lru`` (final)
      - ``clk``
-     - Keeps the ages and a ready list of four allocation candidates.
+     - Keeps the victim order and a ready list of four allocation
+       candidates.
    * - Release unit
      - ``pps_release``
      - ``clk``
@@ -210,7 +211,7 @@ against all entries at once.
      - References held by looked-up draws that are not yet credited.
    * - age
      - 8
-     - Victim order, kept by ``pps_victim``.
+     - Allocation age, kept by ``pps_victim`` in the base revision only.
 
 The directory takes one pair a cycle from the scanner when the release unit
 has room for it. Its four handle positions are taken in this order: entry 0
@@ -224,7 +225,7 @@ an ordinary hit, and release waits for the load.
 The result is registered. From that register, the counts are updated, the
 pair is written into the release queue with its slots, and the new slots are
 sent to the fetch sequencer, one position per new slot in first-use order. An
-allocated slot is marked valid and not resident, and its age clears. Its tag
+allocated slot is marked valid and not resident. Its tag
 is written from the same register one cycle later. Until then, a four-entry
 bypass holds the last cycle's allocations and takes part in the match, and
 the old tags of the slots that it names are masked out. The next pair
@@ -239,40 +240,193 @@ need it.
 Victim select
 -------------
 
-``pps_victim`` keeps an 8-bit saturating age per slot and a ready list of four
-allocation candidates. A slot is eligible when it is free, or resident with a
-count of zero. Free slots count as older than any valid slot, and ties go to
-the lower slot number.
+A miss takes its slot from a ready list of four candidates, which the victim
+select keeps filled. The base revision builds it in ``pps_victim`` and ranks
+the candidates by the age of their allocation. The final revision builds it in
+``pps_victim_lru`` and ranks them by their last use. Both modules have the
+same ports and the same list rules, and only one of them is built (see
+Revisions).
 
-The oldest eligible slot is found by a comparator tree that is pipelined over
-two cycles, and the tree delivers at most one pick a cycle. The ready list
-follows these rules:
+The cycles below are counted from the lookup of one pair in cycle ``c``.
 
-1. A slot that is held in the list, or that is in either stage of the tree,
-   is not eligible, so the tree never picks a slot twice.
-2. A pick is cancelled if its slot is hit or allocated in any cycle up to and
-   including the cycle in which it would enter the list, counted from the
-   oldest cycle that the tree's inputs may not yet show. A cancelled pick
-   does not enter, and the list takes no candidate in that cycle.
-3. The list stays current. The pick, which is the oldest eligible slot
-   outside the list, fills a free entry. When the list is full, it displaces
-   the youngest held entry if the pick is older, and is dropped otherwise.
-4. The directory takes entries oldest first.
-5. An entry whose slot is hit in the current cycle is skipped by the
-   directory and dropped from the list at the same edge.
+.. list-table:: Timing of one lookup
+   :header-rows: 1
+   :widths: 12 88
 
-A pair whose misses outnumber the usable entries waits. One candidate a cycle
-is enough, because a miss is followed by a 32-beat load. After a reset, the
-tree fills the list with slots 0 to 3, one a cycle.
+   * - Cycle
+     - Directory
+   * - ``c``
+     - The pair is looked up. Its misses take list entries, and the list
+       entries whose slots it hits are skipped.
+   * - ``c+1``
+     - The registered hit and allocation vectors hold the pair's four slots.
+       The counts and valid bits are updated at the end of the cycle.
+   * - ``c+2``
+     - The counts include the pair.
 
-In the base revision, the victim is the slot with the oldest allocation. Every
-valid slot ages by one in each cycle with at least one allocation, and an
-allocated slot's age clears. In the final revision, slots age in the same
-way and a hit also clears the slot's age, so the victim is the least recently
-used slot. The ages are written
-from the registered hit and allocation vectors, so they lag the directory by
-at most one cycle, and rules 2 and 5 keep a slot that is hit or allocated in
-the current cycle from being taken.
+A credit that is at the pins in cycle ``p`` is registered twice and lowers
+the count at the end of cycle ``p+2``. When this section says that a count
+reaches zero at the end of cycle 0, the slot reads as unreferenced from
+cycle 1.
+
+Rules of the list
+~~~~~~~~~~~~~~~~~
+
+Both revisions follow these rules:
+
+1. A slot is eligible when it is free (not valid), or resident with a count
+   of zero, and it is not held in the list. Each revision excludes more slots,
+   as given below.
+2. The list entries are ranked oldest first in the revision's order. The
+   misses of the pair under lookup take the usable entries oldest first, one
+   per miss. An entry whose slot the pair hits is not usable, and it is
+   emptied at the end of the cycle whether the pair commits or waits. A pair
+   whose misses outnumber the usable entries takes nothing and waits.
+3. At most one pick enters the list a cycle. It goes into the lowest entry
+   that is empty at the start of the cycle. When all four entries are held at
+   the start of the cycle, the pick replaces the youngest entry if it is
+   older than that entry, and it is dropped otherwise. Entries that are taken
+   or hit are emptied at the end of the cycle, so they are not refilled in
+   that cycle.
+4. A free slot ranks older than any valid slot, and of two free slots the
+   lower slot number is older. After a reset or an invalidation the list
+   fills with slots 0 to 3, one a cycle, so the first four new programs take
+   slots 0 to 3.
+
+One candidate a cycle is enough, because every miss is followed by a 32-beat
+load.
+
+Base revision
+~~~~~~~~~~~~~
+
+Each slot has an 8-bit age. In every cycle in which the registered allocation
+vector holds a slot, which is the cycle after a lookup with a miss, the age of
+every valid slot rises by one up to 255 and the ages of the allocated slots
+clear to zero. A reset or an invalidation clears every age. Hits do not change
+the ages. The order is therefore the order of allocation, counted in cycles
+that allocate. A free slot is older than a valid one, a higher age is older,
+and of two equal ages the lower slot number is older, so slots whose ages have
+both reached 255 are taken lowest first.
+
+The oldest eligible slot is found by a comparator tree in two stages over
+eight groups of eight slots, the group being the slot number divided by 8.
+With 48 entries, groups 6 and 7 are empty. Stage 1 registers the oldest
+eligible slot of each group, stage 2 registers the oldest of the eight group
+winners as the pick, and the pick enters the list under rule 3 in the next
+cycle. The ages of the pick and of the list entries move on with the
+allocating cycles in between, so rule 3 compares current ages.
+
+Besides rule 1, stage 1 does not see these slots:
+
+* the slots held in the list or in the pick register in the previous cycle,
+* the slots now held in a stage-1 register or in the pick register, so a
+  group's runner-up waits until the winner has left the tree, and
+* the slots of the registered hit and allocation vectors of the previous
+  cycle, which belong to the pair looked up two cycles earlier.
+
+When a pick reaches the list, the counts that stage 1 read do not yet show
+the pairs looked up since. A pick is therefore cancelled when its slot is hit
+by the pair under lookup, or was hit or allocated by one of the pairs looked
+up in the three cycles before. A cancelled pick leaves the tree, and the list
+takes no pick in that cycle.
+
+The base revision's RTL is frozen, and its behaviour in the following cases is
+part of its specification.
+
+.. list-table:: Cases of the base revision
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Behaviour
+   * - Release lag
+     - A slot whose count reaches zero at the end of cycle 0 reaches stage 1
+       in cycle 1 and stage 2 in cycle 2, and enters the list at the end of
+       cycle 3. The earliest miss that can take it is in cycle 4. With slot 5
+       older than the list's slots 20 to 23, misses in cycles 2 and 3 take 20
+       and 21, and a miss in cycle 4 takes 5.
+   * - Group runner-up
+     - The list holds the free slots 40 to 43. The counts of slots 0, 1 and 8
+       (ages 100, 50 and 90) reach zero at the end of cycle 0. Stage 1
+       registers 0 and 8 at the end of cycle 1. In cycle 2, stage 2 picks 0,
+       stage 1 registers 1 because 0 and 8 are still in the tree, and a pair
+       takes 40 to 43. Slots 0, 1 and 8 enter the list at the ends of cycles
+       3, 4 and 5. Misses in cycles 4 and 5 take 0 and 1, so slot 1 is taken
+       before the older slot 8.
+   * - Free rotation
+     - After a reset, a pair takes slots 0 to 3 and the list refills with 4
+       to 7. While the frame runs on hits, every pick from group 1 ties with
+       the youngest entry and is dropped, and because each pick is also kept
+       out of stage 1 in the next cycle, the group's winner goes round slots
+       8 to 11. When a pair takes 4 to 7 in cycle ``t``, pick 11 can enter
+       the empty list at the end of ``t+1``, and a miss in ``t+2`` then takes
+       slot 11 with slots 8, 9 and 10 still free. A new program passes over at most
+       three lower free slots.
+   * - Hits
+     - Hits do not change the order. Of two unreferenced slots, a miss takes
+       the one allocated longer ago, or the lower one if both ages have
+       reached 255, however recently either was hit.
+
+Final revision
+~~~~~~~~~~~~~~
+
+A slot is used when a pair that the directory commits hits it or allocates it.
+The order of last use is kept exactly, in one flop for each pair of slots
+(1,128 flops at 48 entries), so it holds however long a slot stays unused. The
+uses of a pair are recorded together at the end of the cycle after its lookup,
+from the registered hit and allocation vectors. Of the slots that one pair
+uses, the lower slot number counts as used first. A reset or an invalidation
+orders every slot by slot number, lower first. A free slot has not been used
+since then, so free slots are the oldest, lowest first, which is rule 4.
+
+In every cycle, the pick is the least recently used eligible slot. It is
+found in one cycle from the state at the start of the cycle, without a
+pipeline, so no slot waits behind another. Besides rule 1 the pick excludes
+the slots that the pair under lookup hit or took from the list in the
+previous cycle, which the victim select registers itself. These cover the
+pair that committed then, whose counts and residency are not yet updated, and
+a pair that waits: without them a waiting pair that hits the least recently
+used slot would drop the same pick in every cycle and never get a candidate.
+The pick enters the list at the end of the same cycle under rule 3. It is
+dropped when the pair under lookup hits it, whether the pair commits or
+waits. Each list entry keeps the set of slots used before its own,
+and every recorded use takes the used slots out of these sets, so the pick is
+compared exactly with every entry.
+
+It follows that:
+
+* a slot whose count reaches zero at the end of cycle 0 is picked in cycle 1
+  and can be taken by a miss in cycle 2, when it is the least recently used
+  eligible slot and the list has an empty or a younger entry,
+* no slot that is hit or allocated in the current cycle is taken, and no slot
+  is given to two programs,
+* while free slots remain, a new program takes exactly the lowest free slot,
+  and
+* slots that become eligible in the same cycle are picked one a cycle,
+  oldest first.
+
+The table compares the two revisions for a slot that wins every comparison on
+its way, so its cycles are the earliest.
+
+.. list-table:: Slot whose count reaches zero at the end of cycle 0
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Base revision
+     - Final revision
+   * - 1
+     - Stage 1 registers it as its group's winner.
+     - It is picked and enters the list at the end of the cycle.
+   * - 2
+     - Stage 2 registers it as the pick.
+     - A miss can take it.
+   * - 3
+     - It enters the list at the end of the cycle.
+     -
+   * - 4
+     - A miss can take it.
+     -
 
 Reference counts
 ----------------
@@ -431,7 +585,7 @@ Memories
      - One write and one read a cycle each
    * - Program store
      - ``fakeram_256x128``
-     - 8 (6 to 12)
+     - 6 (6 to 12 by size)
      - 16.72 x 84.0
      - One access a cycle each
 
@@ -722,137 +876,203 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area, with taps, ties and buffers and
-without fill and decap, over the core area less the macro footprints. It
-starts at 51% on the base netlist and reaches about 55% with the final
-revision. The outline is a rectangle of about 2:1 with the long edges north
-and south.
+without fill and decap, over the core area less the macro footprints. The
+outline is a rectangle of about 2:1 with the long edges north and south. The
+drawing shows the floorplan as built, with 48 entries and six store banks.
 
 .. code-block:: text
 
-                     north: m_axi_ (AR, R)
-    +-------------------------------------------------------------+
-    |cfg | scanner, fetch sequencer, fill bus          | LA0 LA1  |
-    |    +---------------------------------------------+          |
-    |    | B0 |ch| B1 B2 |ch| B3 B4 |ch| B5 B6 |ch| B7 | directory|
-    |    | MY     R0 MY     R0 MY     R0 MY     R0    | victim   |
-    |    |                                             | release  |  east: ren_
-    |    +---------------------------------------------+          |
-    |    | crossbar tail, port registers               |          |
-    +-------------------------------------------------------------+
-           south: fp0_   fp1_   fp2_   fp3_
+                      north: m_axi_ (AR, R) on M5, above the store row
+    +----------------------------------------------------------------+
+    |   | scanner, fetch sequencer, fill bus            | LA0 ch LA1 |
+    |   |                                               | MY     R0  |
+    |   +-------------------------------------+         +------------|
+    |cfg| B0 |ch| B1 B2 |ch| B3 B4 |ch| B5    |                      |
+    |   | MY      R0 MY      R0 MY      R0    | directory, victim    |
+    |   |                                     | select, release      |  east: ren_ on M4
+    |   +-------------------------------------+                      |
+    |    crossbar tail, port registers                               |
+    +----------------------------------------------------------------+
+           fp0_     fp1_      fp2_     fp3_
+         south: on M5, in four equal segments under the store row
+    west: s_axil_, irq, clocks, resets and scan on M4
 
-The store banks stand in one row just above the south band, in mirrored pairs
-(MY and R0) whose pin edges face a shared channel and whose back edges abut.
-With 8 banks and 8 um channels the row is about 166 um wide. Each channel
-holds its pair's address and data registers, the first crossbar stage and
-room for the hold buffers that the SRAM pins need. The crossbar tail and the
-512 output registers sit in the south band, with each port's pins under one
-bank pair. Wide buses cross the banks on M5 to M7, above the macros' M1 to M4
-obstructions. The bank row is 84 um tall, so the north and south bands share
-what is left of the core height, about 29 um at the estimated outline.
+The six store banks stand in one row on top of the south band, in three
+mirrored pairs. The first bank of each pair is placed MY and the second R0,
+so their pin edges face a shared channel, and the back of each pair abuts the
+back of the next. Each channel holds its pair's address and data registers,
+the first crossbar stage and room for the hold buffers that the SRAM pins
+need. The crossbar tail and the 512 output registers sit in the south band.
+There are three bank pairs for four fetch ports, so the south pins are spread
+in four equal segments under the row rather than one under each pair. Wide
+buses cross the banks on M5 to M7, above the macros' M1 to M4 obstructions.
 
-The directory, victim select and release unit fill the east region next to
-the renderer pins, with the lookahead SRAMs in its north-east corner near the
-scanner. The scanner and fetch sequencer sit in the north band under the AXI4
-pins, and the fill bus runs along it with a drop into each channel. The
-registers sit in a narrow west strip by their pins. With 10 or 12 banks the
-row takes nearly the whole width, so the channels narrow to about 5 um, keep
-only the pin escape and hold buffers, and the directory moves to the east end
-of the north band next to the lookahead SRAMs. The macros stay in one row,
-placed R0 or MY only, so the south band and the pin plan do not change.
+The two lookahead register files stand in the north-east corner, with their
+pins facing each other across a channel. The scanner and fetch sequencer sit
+in the north band under the AXI4 pins, and the fill bus runs along it with a
+drop into each channel. The directory, victim select and release unit fill
+the east region between the store row and the renderer pins. The
+configuration registers sit in the west strip by their pins.
+
+.. list-table:: Floorplan as built
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Core
+     - 237.6 x 118.8 um (28,227 um2), 2.16 um inside the die
+   * - Die
+     - 241.92 x 123.12 um
+   * - South band, under the store row
+     - 8.64 um high
+   * - West strip
+     - 10.8 um wide
+   * - Store row
+     - 124.4 x 84.0 um, from 10.8 um east of the core's west edge
+   * - Channel in each bank pair
+     - 8.032 um (8.036 um in the first pair, whose second bank snaps to the
+       tracks)
+   * - North band, over the store row
+     - 26.16 um high
+   * - Lookahead register files
+     - In the top corner, 6.024 um apart, the east one 0.048 um from the
+       core's east edge
+   * - East region, from the store row to the east edge
+     - 102.4 um wide
 
 .. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 14 70 16
+   :widths: 12 40 10 26 12
 
    * - Edge
      - Ports
+     - Layer
+     - Place
      - Pins
    * - North
      - ``m_axi_`` AR and R channels
+     - M5
+     - Over the store row
      - 185
    * - South
-     - ``fp0_`` to ``fp3_``, each port under one bank pair
+     - ``fp0_`` to ``fp3_``
+     - M5
+     - Under the store row, one quarter of its width for each port, ``fp0_``
+       at the west end
      - 572
    * - East
      - ``ren_``
+     - M4
+     - From the south edge up to the lookahead register files
      - 93
    * - West
      - ``s_axil_``, ``irq``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 144
+       ``scan_en``, ``scan_in[0]``, ``scan_out[0]``
+     - M4
+     - Between 15% and 85% of the core height
+     - 114
+   * - West
+     - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - M4
+     - Each chain's pair of pins at the height of the chain's band
+     - 30
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps that also feed the SRAM supply pins on M4, and M7 to M9 straps with
 the block's supply pins on the top straps. The static IR drop limit is 3% per
 rail, with 4 mW for each store bank and 2 mW for each lookahead bank.
 
-The outline is fixed from the measured area of the base netlist after scan
-insertion, and the final revision reuses it. Until then, the figures below are
-estimates from the architecture, at 50,000 cells of about 0.14 um2 each and 8
-banks. Before you fix the outline, check each region's density at the final
-revision's size, because its extra logic lands in the directory and victim
-select.
+The outline was derived in two steps. Before synthesis, the plan's 64 entries
+gave eight banks, and the estimate was 50,000 cells of about 0.14 um2 each,
+so about 7,000 um2 of standard cells and 11,798 um2 of macros. At 51% this
+asked for a core of about 25,500 um2, or 226 x 113 um at 2:1, with a bank row
+of about 166 um at 8 um channels. With 12 banks it would have been about
+30,000 um2, or 245 x 123 um. Trial synthesis then chose 48 entries (see
+Sizing), and the outline was fixed from the base netlist (run r03). Its cells
+after the scan swap, taps and ties included, cover 9,769 um2, and the six
+banks and two register files 8,989 um2. At 51% this asks for 28,144 um2, or
+237.2 x 118.6 um at 2:1, which the floorplan rounds up to the site, track and
+row pitches. The numbers are frozen in the floorplan script, which builds
+both revisions.
 
-.. list-table:: Floorplan estimate
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Quantity (estimate)
-     - Base
-     - Final
-   * - Cells
-     - 50,000
-     - 54,000
-   * - Standard-cell area
-     - 7,000 um2
-     - 7,560 um2
-   * - Macro area, from the macro sizes
-     - 11,798 um2
-     - 11,798 um2
-   * - Core area
-     - 25,500 um2
-     - 25,500 um2
-   * - Core outline
-     - 226 x 113 um
-     - 226 x 113 um
-   * - Utilization
-     - 51%
-     - 55%
-
-The outline was then fixed from the base netlist at 48 entries (run r03).
-The cells after the scan swap, taps and ties included, cover 9,769 um2, and
-the macros 8,989 um2. At 51% this asks for 28,144 um2, or 237.2 x 118.6 um at
-2:1, which the floorplan rounds to the row and track pitches.
-
-.. list-table:: Outline of the base revision
+.. list-table:: Base revision after placement
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
-   * - Core
-     - 237.6 x 118.8 um (28,227 um2)
-   * - Die
-     - 241.92 x 123.12 um
    * - Utilization after placement (run r05)
      - 51.8%
-   * - East region after placement, base and final estimate
-     - 56.1% and 63.4%
+   * - East region after placement (run r05)
+     - 56.1%
 
-With 6 banks there are three bank pairs for four fetch ports, so the south
-pins are spread in four equal segments under the store row.
+With 10 or 12 banks the row would take nearly the whole width, so the
+channels would narrow to about 5 um and keep only the pin escape and hold
+buffers, and the directory would move to the east end of the north band next
+to the lookahead register files. The macros would stay in one row, placed R0
+or MY only, so that the south band and the pin plan do not change.
 
 Revisions
 ---------
 
-The two revisions differ only in the victim choice. The base revision picks
-the oldest allocation, and the final revision picks the least recently used
-slot, as described in Victim select.
-The final revision adds about 8% logic (estimate), all on the allocation path.
-It keeps the base revision's outline, pin placement and macro placement
-exactly, because the SoC floorplan and the neighbors' pin orders are frozen on
-the base. Both revisions are delivered and signed off.
+The two revisions differ only in the victim select, as described in Victim
+select. The base revision ranks candidates by the age of their allocation in
+``pps_victim``, and the final revision ranks them by their last use in
+``pps_victim_lru``. The define ``PPS_FINAL`` selects the final revision: with
+it, ``pps_directory`` instantiates ``pps_victim_lru`` in place of
+``pps_victim``, and without it you get the base revision. The choice is made
+by a define rather than a parameter, because the scope of a generate block
+would rename the base revision's registers and so change its frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - Victim select
+     - ``pps_victim``, oldest allocation
+     - ``pps_victim_lru``, least recently used
+   * - Define, for the RTL and the testbench
+     - none
+     - ``PPS_FINAL``
+   * - Design description
+     - ``design.json``
+     - the final revision's design description, ``design-final.json``, with
+       the base's files and ``pps_victim_lru.sv``
+   * - Build
+     - ``make`` (``VARIANT=base``)
+     - ``make VARIANT=final``
+   * - Sign-off
+     - ``signoff run signoff/gerenuk_pps.toml -D variant=base``
+     - ``signoff run signoff/gerenuk_pps.toml -D variant=final``
+
+Both revisions share everything else: the other units, the ports and
+registers, the constraints, the testbench and its model, and the flow. The
+final revision is built with the same floorplan script, whose numbers are
+frozen, so it has the base revision's outline, pin placement, macro placement
+and power grid. This is required because the SoC floorplan and the
+neighbours' pin orders are frozen on the base. The final revision's sign-off
+compares its outline, pins, pin order, macros and taps with those of the base
+revision's routed database. Both revisions are delivered, and each must pass
+sign-off at the same targets.
+
+The final revision's size is an estimate until it is synthesized. Its victim
+select holds 1,128 order flops and 192 flops of used-before sets, where the
+base holds 384 age flops, and its pick compares every pair of the 48 slots in
+one cycle. Mapped alone to ASAP7 LVT cells at the typical corner without
+timing, the final's select takes about 8,500 cells (1,100 um2) and the
+base's about 5,900 cells (680 um2). The final revision is therefore estimated
+at about 2,600 cells and 420 um2 more than the base, or 3.4% of the cells. If
+all of it lands in the east region, the placed utilization and the east
+region's density given in Floorplan rise to about 54% and 60% (estimates).
+The final's pick runs from registers to the list within one cycle, and the
+directory's one-cycle loop sees the list exactly as in the base revision.
+
+The final revision's cell count after synthesis is to be filled in from run
+r13.
 
 RTL freeze
 ----------
@@ -861,8 +1081,10 @@ The RTL of the base revision is frozen at commit ``12fd5aa``, the RTL that
 the first full pass (run r11) takes from synthesis to GDS and sign-off. A
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit and in the run record that rebuilds it.
-The bench, the model and the flow may still change; the final revision's
-victim choice is added behind the same interface, as Revisions describes.
+The final revision adds ``pps_victim_lru.sv`` and, in ``pps_directory.sv``,
+the branch under ``PPS_FINAL`` that instantiates it, so without the define the
+base revision's logic is unchanged. The bench, the model and the flow may
+still change.
 
 Sizing
 ------

@@ -158,13 +158,35 @@ module pps_victim_lru
   assign cand_full = &list_valid_q;
 
   // Find the oldest eligible slot outside the list
-  // The state is that of the previous cycle. Slots that the previous pair
-  // used are not yet counted as referenced, so they are masked here.
+  // The state is that of the previous cycle, whose pair is not yet counted:
+  // its hits leave the counts at zero and its victims resident for one more
+  // cycle. So the slots that the pair under lookup hit or took in the
+  // previous cycle are masked, from registers that keep the decoders of the
+  // committed pair off this path. The hits are masked whether the pair
+  // committed or waited, because a waiting pair would otherwise drop the same
+  // pick in every cycle and never get a candidate.
+  slots_t taken;
+  slots_t prior_q;
   slots_t eligible;
   slots_t pick_hot;
   logic   pick_valid;
 
-  assign eligible = (~slot_valid | (slot_resident & slot_unreferenced)) & ~listed & ~used;
+  always_comb begin
+    taken = '0;
+    for (int w = 0; w < LIST; w++) begin
+      taken = taken | (entry_take[w] ? list_hot[w] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      prior_q <= '0;
+    end else begin
+      prior_q <= lookup_hit | taken;
+    end
+  end
+
+  assign eligible = (~slot_valid | (slot_resident & slot_unreferenced)) & ~listed & ~prior_q;
 
   always_comb begin
     for (int i = 0; i < DIR_ENTRIES; i++) begin

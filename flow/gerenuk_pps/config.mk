@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = gerenuk_pps
 export PLATFORM = asap7
 
 # Read the RTL in the order of the revision's design description
-# The final revision's define sets the top's LRU_VICTIM parameter.
+# The final revision's define selects its victim select in the directory.
 ifeq ($(FLOW_VARIANT),final)
 export PPS_DESIGN = $(PPS_ROOT)/design-final.json
 export VERILOG_DEFINES = -DPPS_FINAL
