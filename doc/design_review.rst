@@ -275,3 +275,95 @@ revisions.
      - floorplan region report on the final revision's placement (run r13)
 
 The final revision's region densities from run r13 are to be filled in here.
+
+Second reading of the final revision
+------------------------------------
+
+A second reading took only the statement of work and the specification, and
+worked cases through the rules of Victim select and Revisions as written.
+F-6 came from a module-level test of the first final RTL against those
+rules. Where the last column says open, the finding stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-6
+     - A pair waits for candidates while it hits the least recently used
+       eligible slot. The first final RTL dropped a pick that the pair under
+       lookup hit, whether the pair committed or waited, and the next pick
+       was the same slot, so the list never refilled and the pair waited
+       for good (over 500 cycles in a directory-level test).
+     - high
+     - The final's pick also excludes the slots that the pair under lookup
+       hit or took in the previous cycle, from its own registers.
+     - TESTS_F6
+   * - R-1
+     - Slots that become eligible in the same cycle enter the list one a
+       cycle. A credit releases slots 5 and 6, older than every list entry,
+       at the end of cycle 0. Slot 5 enters in cycle 1 and 6 in cycle 2, so
+       a pair in cycle 2 with two misses takes 5 and 20 although 6 is older
+       than 20. With four slots released together the last can be taken
+       only from cycle 5, against a lag of one cycle in the statement of
+       work.
+     - high
+     - Open. The specification states the bound (the k-th slot released
+       together from cycle k+1). Rebuilding the list every cycle as the four
+       least recently used eligible slots, or comparing up to four released
+       slots with the list in one cycle, would meet the one-cycle lag.
+     - TESTS_R1
+   * - R-2
+     - Rule 3 did not say which wins when the pick replaces the youngest
+       entry and that entry is taken or hit in the same cycle.
+     - medium
+     - The pick is written (rule 3), in both revisions' RTL.
+     - TESTS_R2
+   * - R-3
+     - In the base, a waiting pair that hits two of three eligible slots in
+       three groups can keep the third out of the list, because the two hit
+       slots take turns in the tree and are cancelled.
+     - medium
+     - The base RTL is frozen; the case is specified as the base's behaviour
+       (Cases of the base revision, Waiting pair). The final does not have
+       it (F-6).
+     - not reproduced in the testbench
+   * - R-4
+     - The base's Hits case said a miss takes the unreferenced slot
+       allocated longer ago, which the runner-up and rotation cases
+       contradict, and the rotation case called a higher free slot a tie.
+     - low
+     - Reworded: the ages order the list entries, and a free pick of equal
+       age loses on its slot number.
+     - ``victim_f2_group_runner_up``, ``victim_f4_free_rotation``
+   * - R-5
+     - What a reset or an invalidation does to the list and to the select's
+       pipeline was not stated.
+     - low
+     - Rule 4 states it, with the cycle in which slot 0 first enters.
+     - ``+test=directory`` (first programs after an invalidation)
+   * - R-6
+     - The statement of work describes an age per slot updated by every
+       hit, and the specification kept a pairwise order without saying why.
+     - low
+     - Revisions gives the reason: a saturating age ties slots unused for
+       255 cycles of use.
+     - ``victim_f1_long_idle``
+   * - R-7
+     - The size figures of the final were an estimate from a mapping of the
+       select alone, and one percentage was wrong.
+     - low
+     - Revisions gives run r13's synthesized figures.
+     - run r13
+   * - R-8
+     - The final must record hits even when nothing is allocated, and the
+       enable of the select's clock gate was not stated.
+     - low
+     - Not a fault: the directory's gate, which clocks the select, is open
+       while a pair is under lookup and for 15 cycles after (rule 5).
+     - ``victim_f1_lru_order`` (hits in a frame without misses)
+

@@ -287,11 +287,18 @@ Both revisions follow these rules:
    the start of the cycle, the pick replaces the youngest entry if it is
    older than that entry, and it is dropped otherwise. Entries that are taken
    or hit are emptied at the end of the cycle, so they are not refilled in
-   that cycle.
+   that cycle, except that a pick which replaces the youngest entry is
+   written even when that entry is taken or hit in the same cycle.
 4. A free slot ranks older than any valid slot, and of two free slots the
-   lower slot number is older. After a reset or an invalidation the list
-   fills with slots 0 to 3, one a cycle, so the first four new programs take
-   slots 0 to 3.
+   lower slot number is older. A reset or an invalidation empties the list,
+   clears the pipeline registers of the select (the base's stage 1 and pick
+   registers, the final's registered exclusions) and restarts the order. The
+   list then fills with slots 0 to 3, one a cycle, starting at the end of the
+   first cycle after the reset or invalidation in the final revision and the
+   third in the base, so the first four new programs take slots 0 to 3.
+5. The select runs on the directory's gated clock, which stays open while a
+   pair is under lookup and for 15 cycles after, so every use and every
+   change of a count reaches it.
 
 One candidate a cycle is enough, because every miss is followed by a 32-beat
 load.
@@ -355,17 +362,27 @@ part of its specification.
        before the older slot 8.
    * - Free rotation
      - After a reset, a pair takes slots 0 to 3 and the list refills with 4
-       to 7. While the frame runs on hits, every pick from group 1 ties with
-       the youngest entry and is dropped, and because each pick is also kept
+       to 7. While the frame runs on hits, every pick from group 1 has the
+       same age (zero) as the youngest entry and a higher slot number, so it
+       is dropped, and because each pick is also kept
        out of stage 1 in the next cycle, the group's winner goes round slots
        8 to 11. When a pair takes 4 to 7 in cycle ``t``, pick 11 can enter
        the empty list at the end of ``t+1``, and a miss in ``t+2`` then takes
        slot 11 with slots 8, 9 and 10 still free. A new program passes over at most
        three lower free slots.
    * - Hits
-     - Hits do not change the order. Of two unreferenced slots, a miss takes
-       the one allocated longer ago, or the lower one if both ages have
-       reached 255, however recently either was hit.
+     - Hits do not change the ages. Of two list entries, a miss takes the
+       one allocated longer ago, or the lower one if both ages have reached
+       255, however recently either was hit. Which slots reach the list
+       follows the tree as above.
+   * - Waiting pair
+     - A pair that waits for a candidate can keep hitting the picks that the
+       tree delivers, which are then cancelled. With three eligible slots in
+       three groups, two of them hit by the waiting pair, the two hit slots
+       can take turns in the tree so that the third never reaches the list.
+       The pair then waits until a credit or a load changes the eligible
+       slots. This case follows from the rules above by reading and is not
+       reproduced in the testbench.
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -381,7 +398,7 @@ since then, so free slots are the oldest, lowest first, which is rule 4.
 
 In every cycle, the pick is the least recently used eligible slot. It is
 found in one cycle from the state at the start of the cycle, without a
-pipeline, so no slot waits behind another. Besides rule 1 the pick excludes
+pipeline. Besides rule 1 the pick excludes
 the slots that the pair under lookup hit or took from the list in the
 previous cycle, which the victim select registers itself. These cover the
 pair that committed then, whose counts and residency are not yet updated, and
@@ -403,7 +420,11 @@ It follows that:
 * while free slots remain, a new program takes exactly the lowest free slot,
   and
 * slots that become eligible in the same cycle are picked one a cycle,
-  oldest first.
+  least recently used first. A credit can release up to four slots at once,
+  so the k-th of them can be taken from cycle k+1 at the earliest, which is
+  later than the one-cycle lag that Gerenuk-PPS statement of work, Final RTL
+  drop, allows for every slot but the first. This is open (design review,
+  R-1).
 
 The table compares the two revisions for a slot that wins every comparison on
 its way, so its cycles are the earliest.
@@ -1025,6 +1046,13 @@ it, ``pps_directory`` instantiates ``pps_victim_lru`` in place of
 by a define rather than a parameter, because the scope of a generate block
 would rename the base revision's registers and so change its frozen netlist.
 
+The statement of work describes the final revision's order as an age per
+slot that every hit updates. The final keeps the order of last use as one
+bit for each pair of slots instead, because an age of a few bits that clears
+on use and rises with every use saturates: at two draws a cycle nearly every
+cycle has a use, so an 8-bit age ties every slot unused for 255 cycles, and
+the choice among them would not be the least recently used.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -1059,20 +1087,19 @@ compares its outline, pins, pin order, macros and taps with those of the base
 revision's routed database. Both revisions are delivered, and each must pass
 sign-off at the same targets.
 
-The final revision's size is an estimate until it is synthesized. Its victim
-select holds 1,128 order flops and 192 flops of used-before sets, where the
-base holds 384 age flops, and its pick compares every pair of the 48 slots in
-one cycle. Mapped alone to ASAP7 LVT cells at the typical corner without
-timing, the final's select takes about 8,500 cells (1,100 um2) and the
-base's about 5,900 cells (680 um2). The final revision is therefore estimated
-at about 2,600 cells and 420 um2 more than the base, or 3.4% of the cells. If
-all of it lands in the east region, the placed utilization and the east
-region's density given in Floorplan rise to about 54% and 60% (estimates).
-The final's pick runs from registers to the list within one cycle, and the
-directory's one-cycle loop sees the list exactly as in the base revision.
-
-The final revision's cell count after synthesis is to be filled in from run
-r13.
+The final revision's victim select holds 1,128 order flops, 192 flops of
+used-before sets and 48 flops of registered exclusions, where the base holds
+384 age flops and its tree registers, and its pick compares every pair of the
+48 slots in one cycle. Synthesis in run r13 gave the final revision 77,427
+cells and 9,333 um2 of standard cells, against 74,832 cells and 8,997 um2 for
+the base (run r12): 2,595 cells (3.5%) and 336 um2 (3.7%) more, all of it in
+the directory. That is less than the 8% that the statement of work
+estimates, because the pick is one shallow comparison of registered order
+bits. Added to the base's placement, it gives an estimated placed
+utilization of 53.7% and an east region of 59.5% (with the placement growth of
+the base, 10.8%, applied to the added area). The final's pick runs from
+registers to the list within one cycle, and the directory's one-cycle loop
+sees the list exactly as in the base revision.
 
 RTL freeze
 ----------

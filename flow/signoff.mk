@@ -71,30 +71,29 @@ frozen-start:
 	PPS_FROZEN_IN=$(BASE_RESULTS)/6_final.odb PPS_FROZEN_OUT=$(FROZEN_START) \
 	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
 
-# Build both revisions, then sign off both
-# The revisions build side by side, and their detailed routes take turns. A failed build stops here,
-# because the checks would judge an older database. The final's frozen check needs the base's routed
-# block, so the checks start once both are built.
+# Build both revisions and sign off each as soon as it is built
+# The revisions build side by side, and their detailed routes take turns. The base is judged while
+# the final still builds; the final's frozen check needs the base's routed block. A failed build
+# stops its revision's checks, because they would judge an older database. Every check of a built
+# revision runs, and only its summary decides.
 signoff:
-	@$(MAKE) --no-print-directory -j2 build-base build-final
-	@$(MAKE) --no-print-directory frozen-start
-	@$(MAKE) --no-print-directory -k -j2 judge-base judge-final
+	@$(MAKE) --no-print-directory -k -j3 judge-base judge-final
 
 build-base build-final: build-%:
 	$(MAKE) --no-print-directory VARIANT=$* place
 	$(MAKE) --no-print-directory VARIANT=$* final
 	$(MAKE) --no-print-directory VARIANT=$* views
 
+judge-base: build-base
+judge-final: build-final frozen-start
+frozen-start: build-base
+
 judge-base judge-final: judge-%:
 	@$(MAKE) --no-print-directory -j2 VARIANT=$* signoff-command signoff-own
 	@$(MAKE) --no-print-directory VARIANT=$* signoff-summary
 
 # Build and sign off one revision
-# The sign-off command and the own checks run side by side, since each takes most of an hour. Every
-# check runs, and only the summary decides.
 signoff-revision:
-	@$(MAKE) --no-print-directory build-$(VARIANT)
-	@$(if $(filter final,$(VARIANT)),$(MAKE) --no-print-directory frozen-start)
 	@$(MAKE) --no-print-directory judge-$(VARIANT)
 
 # Run the sign-off command and keep its output and exit status
