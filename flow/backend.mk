@@ -18,7 +18,8 @@ GRT_INPUTS := $(addprefix $(BLOCK)/,route.mk route_layers.tcl route_global.tcl)
 ROUTE_INPUTS := $(addprefix $(BLOCK)/,route_decap.tcl route_straps.tcl route_report.tcl)
 ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk eco.tcl) $(addprefix $(ROOT)/flow/lib/,clock.tcl cells.tcl)
 FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl)
-VIEWS_INPUTS := $(BLOCK)/views_model.tcl
+VIEWS_INPUTS := $(addprefix $(BLOCK)/,views_liberty.tcl views_abstract.tcl views_model.tcl views_sdc.tcl) \
+	$(ROOT)/scripts/clock_tree_report.tcl $(CONSTRAINTS)
 
 # Commands of each stage
 CTS_RUN = $(CTS_ORFS) do-4_1_cts do-4_cts
@@ -35,17 +36,32 @@ ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 FINAL_RUN = $(FINAL_ORFS) OR_ARGS="-db $(RESULTS)/5_2_eco.odb" do-5_3_fillcell && \
 	rm -f $(WORK)/objects/asap7/gerenuk_pps/$(VARIANT)/klayout.lyt && \
 	$(FINAL_ORFS) do-5_route do-5_route.sdc do-finish do-gds
-VIEWS_RUN = mkdir -p $(VIEWS) && \
-	$(FINAL_ORFS) CORNERS=slow PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=1 \
-	run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_slow && \
-	$(FINAL_ORFS) CORNERS=fast PPS_VIEWS=$(VIEWS) PPS_VIEWS_LEF=0 \
-	run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_fast && \
+# Write the hand-off views
+# The abstract, netlists and GDS need no corner. Each corner's parasitics and timing model, each mode's
+# written constraints and each corner and mode's clock tree report come from a session of their own,
+# because a session with several corners mixes their clock latencies, and OpenSTA crashed when a second
+# mode was read into one session.
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+VIEWS_ORFS = $(FINAL_ORFS) PPS_VIEWS=$(VIEWS)
+VIEWS_CLOCK_LOGS := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(LOGS)/7_clock_tree_$(corner)_$(mode).log))
+VIEWS_RUN = rm -rf $(VIEWS) && mkdir -p $(VIEWS)/constraints && \
+	$(VIEWS_ORFS) CORNERS=slow run RUN_SCRIPT=$(BLOCK)/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract && \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) \
+	  run RUN_SCRIPT=$(BLOCK)/views_model.tcl RUN_LOG_NAME_STEM=7_views_$(corner) && ) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_ORFS) CORNERS="slow fast" PPS_VIEWS_MODE=$(mode) \
+	  run RUN_SCRIPT=$(BLOCK)/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc_$(mode) && ) \
+	$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_ORFS) CORNERS=$(corner) \
+	  PPS_CLOCK_MODE=$(mode) PPS_CLOCK_SPEF=$(VIEWS)/gerenuk_pps_$(corner).spef \
+	  run RUN_SCRIPT=$(ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=7_clock_tree_$(corner)_$(mode) && )) \
+	grep -h -e "^CLOCK" -e "^CHECK" $(VIEWS_CLOCK_LOGS) > $(VIEWS)/gerenuk_pps_clock_tree.txt && \
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gerenuk_pps.gds && \
-	cp $(RESULTS)/6_final.v $(VIEWS)/gerenuk_pps.v && \
-	cp $(RESULTS)/6_final.spef $(VIEWS)/gerenuk_pps.spef && \
-	cp $(CONSTRAINTS) $(VIEWS)/
-VIEWS_OUTPUTS := $(addprefix $(VIEWS)/gerenuk_pps,.gds .lef _slow.lib _fast.lib .v .spef) \
-	$(addprefix $(VIEWS)/,$(notdir $(CONSTRAINTS)))
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/gerenuk_pps_scan_chains.txt && \
+	cp $(CONSTRAINTS) $(VIEWS)/constraints/
+VIEWS_OUTPUTS := $(addprefix $(VIEWS)/gerenuk_pps,.gds .lef .v _physical.v _clock_tree.txt _scan_chains.txt) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gerenuk_pps_$(corner).lib $(VIEWS)/gerenuk_pps_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/gerenuk_pps_$(mode).sdc) \
+	$(addprefix $(VIEWS)/constraints/,$(notdir $(CONSTRAINTS)))
 
 # Find the total of the last congestion table of global routing
 OVERFLOW_LINE := ^Total +[0-9]+ +[0-9]+ +[0-9.]+%
@@ -59,7 +75,7 @@ define figures
 	@grep -h "^FIGURES" $(1) || true
 endef
 
-.PHONY: cts grt route eco final views backend
+.PHONY: cts grt route eco final views handoff backend
 
 # Build and balance the clock trees, then repair setup and hold
 # The back end starts from the placement's stamp and never reruns placement itself.
@@ -94,9 +110,17 @@ final: eco
 	$(call stage,final,eco,$(FINAL_INPUTS),$(DONT_USE),$(addprefix $(RESULTS)/6_final,.odb .gds .v .spef),$(FINAL_RUN))
 	$(call figures,$(LOGS)/6_report.log)
 
-# Write the hand-off views, each corner's timing model in a session of its own
+# Write the hand-off views and report the clock trees
 views: final
-	$(call stage,views,final,$(VIEWS_INPUTS),$(DONT_USE),$(VIEWS_OUTPUTS),$(VIEWS_RUN))
+	$(call stage,views,final,$(VIEWS_INPUTS),$(DONT_USE) $(VIEWS_CORNERS) $(VIEWS_MODES),$(VIEWS_OUTPUTS),$(VIEWS_RUN))
+	@grep -h "^CLOCK .* registers " $(VIEWS)/gerenuk_pps_clock_tree.txt
+
+# Write the views of both revisions and compare the final abstract with the base's
+# The final revision must keep the base's outline, site and every pin exactly.
+handoff:
+	$(MAKE) --no-print-directory VARIANT=base views
+	$(MAKE) --no-print-directory VARIANT=final views
+	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/final/gerenuk_pps.lef
 
 backend: views
 

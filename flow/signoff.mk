@@ -58,8 +58,8 @@ define own_check
 	echo "$$verdict" | tee $(OWN)/$(1).verdict
 endef
 
-.PHONY: signoff signoff-revision build-base build-final judge-base judge-final signoff-command signoff-own \
-	signoff-summary frozen-start
+.PHONY: signoff signoff-revision build-base build-final views-base views-final judge-base judge-final \
+	signoff-command signoff-own signoff-summary frozen-start
 
 # Reduce the base revision's routed block to its macros and taps
 # The final revision's frozen check compares its outline, pins and these cells with this start.
@@ -76,12 +76,15 @@ frozen-start:
 # the final still builds; the final's frozen check needs the base's routed block. A failed build
 # stops its revision's checks, because they would judge an older database. Every check of a built
 # revision runs, and only its summary decides.
+# The hand-off views of each revision are written beside its checks, which do not read them.
 signoff:
-	@$(MAKE) --no-print-directory -k -j3 judge-base judge-final
+	@$(MAKE) --no-print-directory -k -j4 judge-base judge-final views-base views-final
 
 build-base build-final: build-%:
 	$(MAKE) --no-print-directory VARIANT=$* place
 	$(MAKE) --no-print-directory VARIANT=$* final
+
+views-base views-final: views-%: build-%
 	$(MAKE) --no-print-directory VARIANT=$* views
 
 judge-base: build-base
