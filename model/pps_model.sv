@@ -63,10 +63,23 @@ module pps_model (
   // Cycles of port and fill history
   localparam int HISTORY = 64;
 
-  // Ready list entries, which a reset fills with slots 0 to 3, and free slots that the two stages of the
-  // victim tree can hold back behind a higher one
+  // Ready list entries, which a reset fills with slots 0 to 3, and lower free slots that a new program may
+  // pass over, three in the base through its two-stage tree and none in the final
   localparam int READY_LIST = 4;
-  localparam int READY_SPAN = 2;
+  localparam int READY_SPAN = LRU_VICTIM ? 0 : 3;
+
+  // Cycles from a credit at the pins to an unreferenced slot
+  localparam int FREE_LAG = 4;
+
+  // Quiet cycles that settle the ready list
+  // The final needs eight after a slot is free, at any time before the pair. The base needs more, and
+  // only just before the pair, because its tree refills the list out of age order after a take.
+  localparam int SETTLE_FINAL = 16;
+  localparam int SETTLE_BASE = 40;
+
+  // Base age limit, near which two ages are not compared
+  localparam int AGE_LIMIT = 255;
+  localparam int AGE_DOUBT = 4;
 
   typedef struct {
     bit              invalidation;
@@ -146,6 +159,37 @@ module pps_model (
   int unsigned     reset_order [logic [39:0]];
   int              reset_slot [DIR_ENTRIES];
   bit              reset_order_open = 0;
+
+  // Victim order since the last clear: the pair that last used each slot, the allocating pair that last
+  // filled it, and the cycle from which it holds no reference
+  longint          slot_use [128];
+  longint unsigned slot_fill [128];
+  longint unsigned slot_free_cycle [128];
+  bit              slot_filled [128];
+  logic [39:0]     slot_tag [128];
+  int unsigned     tag_slot [logic [39:0]];
+  longint unsigned pairs_used = 0;
+  longint unsigned filling_pairs = 0;
+  longint unsigned clear_bound = 0;
+  bit              clear_bound_open = 0;
+  bit              victim_exact = 0;
+
+  // Pairs of the running frame: beat arrival, first offer seen, the quiet time before the beat, the slots
+  longint unsigned pair_arrival [int unsigned];
+  bit              pair_offered [int unsigned];
+  longint          pair_quiet [int unsigned];
+  logic [6:0]      draw_vslot [int unsigned];
+  logic [6:0]      draw_fslot [int unsigned];
+  int unsigned     pairs_offered = 0;
+  longint unsigned last_offer = 0;
+
+  // Quiet times without a pair in flight, as first and last cycle
+  longint unsigned quiet_first [$];
+  longint unsigned quiet_end [$];
+
+  // New programs judged, and unreferenced slots judged against them
+  int unsigned     victim_judged = 0;
+  int unsigned     victim_pairs = 0;
 
   // Program loads
   load_t           loads [$];
@@ -369,6 +413,196 @@ module pps_model (
     expected_loads.delete();
     exact = 1'b1;
     fresh_directory = 1'b1;
+    clear_victim_order();
+  endfunction
+
+  // Clear the victim order
+  function automatic void clear_victim_order();
+    for (int slot = 0; slot < 128; slot++) begin
+      slot_use[slot] = -1;
+      slot_fill[slot] = 0;
+      slot_filled[slot] = 1'b0;
+      slot_free_cycle[slot] = 0;
+    end
+    tag_slot.delete();
+    pairs_used = 0;
+    filling_pairs = 0;
+    clear_bound_open = 1'b1;
+    victim_exact = 1'b1;
+  endfunction
+
+  // Order two slots where certain
+  function automatic bit victim_older(int unsigned a, int unsigned b);
+    longint unsigned age_a;
+    longint unsigned age_b;
+    if (LRU_VICTIM) begin
+      return slot_use[a] < slot_use[b] || (slot_use[a] == slot_use[b] && a < b);
+    end
+
+    // Free slots rank oldest
+    if (!slot_filled[a] || !slot_filled[b]) begin
+      return !slot_filled[a] && (slot_filled[b] || a < b);
+    end
+
+    // Skip pairs of ages that may both have reached the limit
+    age_a = filling_pairs - slot_fill[a];
+    age_b = filling_pairs - slot_fill[b];
+    if (age_a >= AGE_LIMIT - AGE_DOUBT && age_b >= AGE_LIMIT - AGE_DOUBT) begin
+      return 1'b0;
+    end
+    return age_a > age_b || (age_a == age_b && a < b);
+  endfunction
+
+  // Rank a slot in victim order
+  function automatic int unsigned victim_rank(int unsigned slot);
+    int unsigned rank;
+    rank = 0;
+    for (int other = 0; other < DIR_ENTRIES; other++) begin
+      if (other != slot && victim_older(other, slot)) begin
+        rank++;
+      end
+    end
+    return rank;
+  endfunction
+
+  // Check that the list has settled
+  function automatic bit victim_settled(int unsigned pair, longint unsigned free_from);
+    longint unsigned arrival;
+    arrival = pair_arrival[pair];
+    if (!LRU_VICTIM) begin
+      longint unsigned start;
+      if (pair_quiet[pair] < 0) begin
+        return 1'b0;
+      end
+      start = (longint'(free_from) > pair_quiet[pair]) ? free_from : longint'(pair_quiet[pair]);
+      return arrival >= start + SETTLE_BASE;
+    end
+    for (int index = quiet_end.size() - 1; index >= 0; index--) begin
+      longint unsigned start;
+      if (quiet_end[index] > arrival) begin
+        continue;
+      end
+      if (quiet_end[index] < free_from + SETTLE_FINAL) begin
+        break;
+      end
+      start = (free_from > quiet_first[index]) ? free_from : quiet_first[index];
+      if (quiet_end[index] >= start + SETTLE_FINAL) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Judge a new program's slot
+  function automatic void judge_victim(int unsigned pair, logic [6:0] taken, bit used [int unsigned]);
+    string order;
+    order = "allocated";
+    if (LRU_VICTIM) begin
+      order = "used";
+    end
+    for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+      longint unsigned free_from;
+      if (used.exists(slot) || slot_count[slot] != 0) begin
+        continue;
+      end
+      free_from = slot_filled[slot] ? slot_free_cycle[slot] + FREE_LAG : clear_bound;
+      if (free_from > pair_arrival[pair] || !victim_settled(pair, free_from)) begin
+        continue;
+      end
+      victim_judged++;
+      if (victim_older(slot, taken)) begin
+        fail($sformatf("pair %0d of the frame took slot %0d for a new program before slot %0d, %s earlier, free from %0d",
+                       pair, taken, slot, order, free_from));
+      end
+    end
+  endfunction
+
+  // Follow the lookups of a pair
+  function automatic void follow_pair(int unsigned pair);
+    logic [39:0] address [4];
+    logic [6:0]  slot [4];
+    int          positions;
+    int          news [$];
+    bit          used [int unsigned];
+    bit          taken [int unsigned];
+
+    // List the handle positions in lookup order
+    positions = 0;
+    for (int draw = 0; draw < 2; draw++) begin
+      int unsigned position;
+      logic [63:0] entry;
+      position = 2 * pair + draw;
+      if (position >= frames[0].count || !draw_vslot.exists(position)) begin
+        break;
+      end
+      entry = draw_entry(frames[0].draw_base + 40'(position * 8));
+      address[positions] = program_address(frames[0].prog_base, entry[39:16]);
+      slot[positions] = draw_vslot[position];
+      address[positions + 1] = program_address(frames[0].prog_base, entry[63:40]);
+      slot[positions + 1] = draw_fslot[position];
+      positions += 2;
+    end
+
+    // Find the new programs
+    for (int index = 0; index < positions; index++) begin
+      int unsigned own;
+      own = slot[index];
+      used[own] = 1'b1;
+      if (own >= DIR_ENTRIES || taken.exists(own) || (slot_filled[own] && slot_tag[own] == address[index])) begin
+        continue;
+      end
+      taken[own] = 1'b1;
+      news.push_back(index);
+      if (tag_slot.exists(address[index]) && slot_filled[tag_slot[address[index]]] &&
+          slot_tag[tag_slot[address[index]]] == address[index]) begin
+        fail($sformatf("program %010h loaded into slot %0d while slot %0d still holds it", address[index], own,
+                       tag_slot[address[index]]));
+      end
+    end
+
+    // Judge with the order as it stood before the pair
+    if (victim_exact && !stopped && pair_arrival.exists(pair)) begin
+      foreach (news[index]) begin
+        victim_pairs++;
+        judge_victim(pair, slot[news[index]], used);
+      end
+    end
+
+    // Record the uses and the allocations
+    pairs_used++;
+    if (news.size() != 0) begin
+      filling_pairs++;
+    end
+    foreach (used[own]) begin
+      if (own < DIR_ENTRIES) begin
+        slot_use[own] = longint'(pairs_used);
+      end
+    end
+    foreach (news[index]) begin
+      int unsigned own;
+      own = slot[news[index]];
+      slot_tag[own] = address[news[index]];
+      slot_filled[own] = 1'b1;
+      slot_fill[own] = filling_pairs;
+      tag_slot[address[news[index]]] = own;
+    end
+  endfunction
+
+  // Note a pair's beat and quiet time
+  function automatic void note_pair_arrival(int unsigned pair);
+    pair_arrival[pair] = cycle;
+    pair_quiet[pair] = -1;
+    if (pairs_offered == pair && cycle > last_offer) begin
+      pair_quiet[pair] = longint'(last_offer);
+      if (cycle >= last_offer + SETTLE_FINAL) begin
+        quiet_first.push_back(last_offer);
+        quiet_end.push_back(cycle);
+        if (quiet_end.size() > 64) begin
+          void'(quiet_first.pop_front());
+          void'(quiet_end.pop_front());
+        end
+      end
+    end
   endfunction
 
   // Start the head frame or invalidation
@@ -385,6 +619,12 @@ module pps_model (
     loads_in_frame = 0;
     frame_activated = cycle;
     frame_read_seen = 1'b0;
+    pair_arrival.delete();
+    pair_offered.delete();
+    pair_quiet.delete();
+    draw_vslot.delete();
+    draw_fslot.delete();
+    pairs_offered = 0;
     if (frame.invalidation) begin
       invalidate_directory();
       reset_order_open = 1'b0;
@@ -571,9 +811,19 @@ module pps_model (
       $display("[trace] %0d %s lane %0d draw %04h slots %0d/%0d expected position %0d", cycle,
                take ? "take" : "offer", lane, draw, vslot, fslot, position);
     end
+    if (!pair_offered.exists(position / 2)) begin
+      pair_offered[position / 2] = 1'b1;
+      pairs_offered = position / 2 + 1;
+      last_offer = cycle;
+    end
     if (take) begin
       take_slot(vslot, vertex, draw);
       take_slot(fslot, fragment, draw);
+      draw_vslot[position] = vslot;
+      draw_fslot[position] = fslot;
+      if (position % 2 == 1 || position + 1 == frames[0].count) begin
+        follow_pair(position / 2);
+      end
       uncredited++;
       takes_total++;
       if (uncredited > uncredited_peak) begin
@@ -676,6 +926,7 @@ module pps_model (
         set_event(EVENT_CREDIT_ERROR);
         credit_errors_expected++;
       end else if (positions[slot] > slot_count[slot]) begin
+        victim_exact = 1'b0;
         if (quiet) begin
           set_event(EVENT_CREDIT_ERROR);
           credit_errors_expected++;
@@ -695,6 +946,7 @@ module pps_model (
   function automatic void release_slot(int unsigned slot, int unsigned count);
     slot_count[slot] -= count;
     if (slot_count[slot] == 0 && count != 0) begin
+      slot_free_cycle[slot] = cycle;
       if (held_slot_of.exists(slot_program[slot])) begin
         held_slot_of.delete(slot_program[slot]);
       end
@@ -728,6 +980,10 @@ module pps_model (
           fail($sformatf("draw-list read at %010h len %0d, expected %010h len %0d", address, length,
                          frames[0].draw_base + 40'(scan_beat * 16), due - 1));
         end
+      end
+      if (clear_bound_open) begin
+        clear_bound = cycle;
+        clear_bound_open = 1'b0;
       end
       if (!frame_read_seen) begin
         frame_read_seen = 1'b1;
@@ -806,6 +1062,7 @@ module pps_model (
       list_outstanding--;
       if (!stopped && !error) begin
         list_ok_at_stop = list_received + 1;
+        note_pair_arrival(list_received);
       end
       list_received++;
     end else begin
@@ -827,6 +1084,7 @@ module pps_model (
     end
     if (error && !stopped) begin
       stopped = 1'b1;
+      victim_exact = 1'b0;
       stop_cycle = cycle;
       stop_stamp = cycle;
       set_event(EVENT_READ_ERROR);
@@ -1008,6 +1266,8 @@ module pps_model (
     end
     held_slot_of.delete();
     uncredited = 0;
+    pairs_offered = 0;
+    last_offer = cycle;
     for (int port = 0; port < 4; port++) begin
       reads[port].delete();
       last_win[port] = 0;

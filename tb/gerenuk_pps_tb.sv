@@ -82,6 +82,7 @@ module gerenuk_pps_tb;
   longint unsigned watchdog_cycles = 0;
   logic [63:0]     random_state;
   longint unsigned list_beat_cycle = 0;
+  longint unsigned list_request_cycle = 0;
   longint unsigned write_data_cycle = 0;
   int unsigned     next_index = 0;
 
@@ -311,6 +312,9 @@ module gerenuk_pps_tb;
     cycle <= cycle + 1;
     if (m_axi_rvalid && m_axi_rready && m_axi_rid) begin
       list_beat_cycle <= cycle;
+    end
+    if (m_axi_arvalid && m_axi_arready && m_axi_arid && list_request_cycle == 0) begin
+      list_request_cycle <= cycle;
     end
     if (cycle == watchdog_cycles) begin
       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
@@ -1157,6 +1161,17 @@ module gerenuk_pps_tb;
           u_renderer.release_index(holders[group][draw]);
         end
         wait_credits_except(2 * (DIR_ENTRIES - GROUP));
+
+        // Use the members once more in member order, one pair each, so that the final's use order
+        // matches the base's allocation order
+        for (int member = 0; member < GROUP; member++) begin
+          put_draw(LIST_A, 2 * member, first + 24'(GROUP * group + member), first + 24'(GROUP * group + member));
+          put_draw(LIST_A, 2 * member + 1, first + 24'(GROUP * group + member), first + 24'(GROUP * group + member));
+        end
+        start_frame(LIST_A, 2 * GROUP, PROGRAMS_A);
+        wait_frames(4000, "eviction chain order");
+        wait_credits_except(2 * (DIR_ENTRIES - GROUP));
+        check_frame("eviction chain order");
         cycles(100);
         put_draw(LIST_B, 0, fresh, fresh);
         put_draw(LIST_B, 1, fresh, fresh);
@@ -1264,6 +1279,564 @@ module gerenuk_pps_tb;
                        slot));
       end
     end
+  endtask
+
+  // Start a case from a core reset
+  task automatic fresh_core(string what);
+    probe_ports();
+    core_reset(16, 1'b0, 1'b1);
+    check_after_core_reset(what);
+    clusters(MODE_RANDOM, 50);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    renderer(100, 10, 40);
+  endtask
+
+  // Find the slot of a program
+  function automatic int handle_slot(logic [23:0] handle);
+    return u_model.slot_of(u_model.program_address(PROGRAMS_A, handle));
+  endfunction
+
+  // Find the program in a slot
+  function automatic int program_in_slot(logic [23:0] first, int unsigned count, int slot);
+    for (int number = 0; number < int'(count); number++) begin
+      if (handle_slot(first + 24'(number)) == slot) begin
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Count draw indices on
+  function automatic int unsigned draw_after(int unsigned first_index, int unsigned offset);
+    return (first_index + offset) % 32768;
+  endfunction
+
+  // Load programs and hold their draws
+  task automatic fill_held(logic [23:0] first, int unsigned count, output int unsigned first_index);
+    first_index = index_ahead(0);
+    for (int unsigned number = 0; number < count; number++) begin
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      put_draw(LIST_B, number, first + 24'(number), first + 24'(number));
+    end
+    start_frame(LIST_B, count, PROGRAMS_A);
+    wait_frames(20000, "victim fill");
+    check_frame("victim fill");
+  endtask
+
+  // Run a frame beside held draws
+  task automatic run_held(int unsigned count, int unsigned held, string what);
+    start_frame(LIST_A, count, PROGRAMS_A);
+    wait_frames(30000, what);
+    wait_credits_except(held);
+    check_frame(what);
+  endtask
+
+  // Start a frame and wait past its request
+  task automatic start_and_wait(int unsigned count, int unsigned offset);
+    list_request_cycle = 0;
+    start_frame(LIST_A, count, PROGRAMS_A);
+    while (list_request_cycle == 0) begin
+      @(posedge clk);
+    end
+    while (cycle < list_request_cycle + offset) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Credit a slot ahead of a pair that uses it
+  // A credit of two that arrives before the pair's lookup cycle finds one reference and is short, so the
+  // error marks the lookup cycle at the ports.
+  task automatic credit_meets_count(int unsigned offset, output bit error);
+    logic [31:0] data;
+    int own;
+    fresh_core("credit against lookup");
+    u_renderer.hold_index[index_ahead(0)] = 1'b1;
+    put_draw(LIST_B, 0, 24'h0E0F00, 24'h0E0F01);
+    start_frame(LIST_B, 1, PROGRAMS_A);
+    wait_frames(4000, "credit against lookup");
+    check_frame("credit against lookup");
+    own = handle_slot(24'h0E0F00);
+    cycles(50);
+    u_renderer.hold_index[index_ahead(0)] = 1'b1;
+    put_draw(LIST_A, 0, 24'h0E0F00, 24'h0E0F00);
+    start_and_wait(1, offset);
+    u_renderer.force_credit(7'(own), 7'(own), 0);
+    wait_frames(4000, "credit against lookup");
+    cycles(40);
+    reg_read(REG_IRQ_STATUS, data);
+    error = data[EVENT_CREDIT_ERROR];
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Find the lookup offset
+  task automatic find_lookup_offset(output int unsigned last_error);
+    int unsigned low;
+    int unsigned high;
+    bit error;
+    low = 20;
+    high = 90;
+    credit_meets_count(low, error);
+    if (!error) begin
+      fail($sformatf("credit against lookup: a credit %0d cycles after the request missed the lookup", low));
+    end
+    credit_meets_count(high, error);
+    if (error) begin
+      fail($sformatf("credit against lookup: a credit %0d cycles after the request came before the lookup", high));
+    end
+    while (high - low > 1) begin
+      int unsigned middle;
+      middle = (low + high) / 2;
+      credit_meets_count(middle, error);
+      if (error) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    last_error = low;
+    $display("[bench] credit against lookup: credits up to %0d cycles after the draw-list request come first", low);
+  endtask
+
+  // Hit slots 7 and 3, then miss
+  task automatic victim_lru_order();
+    localparam logic [23:0] FIRST = 24'h0E1000;
+    localparam logic [23:0] FRESH = 24'h0E10FF;
+    int unsigned first_index;
+    int late_use;
+    int early_use;
+    int taken;
+    int expected;
+
+    $display("[bench] victim_f1_lru_order");
+    fresh_core("victim_f1_lru_order");
+    fill_held(FIRST, DIR_ENTRIES, first_index);
+    early_use = program_in_slot(FIRST, DIR_ENTRIES, 7);
+    late_use = program_in_slot(FIRST, DIR_ENTRIES, 3);
+    if (early_use < 0 || late_use < 0) begin
+      fail("victim_f1_lru_order: slots 3 and 7 not filled");
+      return;
+    end
+    u_renderer.release_index(draw_after(first_index, early_use));
+    u_renderer.release_index(draw_after(first_index, late_use));
+    wait_credits_except(DIR_ENTRIES - 2);
+
+    // Hit slot 7, then slot 3
+    put_draw(LIST_A, 0, FIRST + 24'(early_use), FIRST + 24'(early_use));
+    run_held(1, DIR_ENTRIES - 2, "victim_f1_lru_order hit on slot 7");
+    cycles(4900);
+    put_draw(LIST_A, 0, FIRST + 24'(late_use), FIRST + 24'(late_use));
+    run_held(1, DIR_ENTRIES - 2, "victim_f1_lru_order hit on slot 3");
+    cycles(1000);
+
+    // Miss once
+    put_draw(LIST_A, 0, FRESH, FRESH);
+    run_held(1, DIR_ENTRIES - 2, "victim_f1_lru_order miss");
+    taken = handle_slot(FRESH);
+    expected = LRU_VICTIM ? 7 : ((late_use < early_use) ? 3 : 7);
+    $display("[bench] victim_f1_lru_order: the new program took slot %0d, expected %0d", taken, expected);
+    if (taken != expected) begin
+      fail($sformatf("victim_f1_lru_order: the new program took slot %0d, not slot %0d", taken, expected));
+    end
+    u_renderer.release_all();
+    wait_credits(4000, "victim_f1_lru_order");
+  endtask
+
+  // Hit the turning slots
+  task automatic use_spares(logic [23:0] last, int unsigned spares, int unsigned pairs, int unsigned held,
+                            string what);
+    for (int unsigned pair = 0; pair < pairs; pair++) begin
+      logic [23:0] handle;
+      handle = last - 24'(pair % spares);
+      put_draw(LIST_A, 2 * pair, handle, handle);
+      put_draw(LIST_A, 2 * pair + 1, handle, handle);
+    end
+    run_held(2 * pairs, held, what);
+  endtask
+
+  // Hit two slots far apart, then miss
+  task automatic victim_long_idle();
+    localparam logic [23:0] FIRST = 24'h0E2000;
+    localparam logic [23:0] LATE = 24'h0E20F0;
+    localparam logic [23:0] TURNING = 24'h0E2100;
+    localparam logic [23:0] FRESH = 24'h0E2FFF;
+    localparam int STEPS = 256;
+    localparam int USES = 300;
+    localparam int SPARES = 6;
+    localparam int HIGH = 40;
+    localparam int LOW = 1;
+    int unsigned first_index;
+    int unsigned late_index;
+    int early;
+    int reloaded;
+    int taken;
+    int expected;
+    int unsigned held;
+
+    $display("[bench] victim_f1_long_idle");
+    fresh_core("victim_f1_long_idle");
+    fill_held(FIRST, DIR_ENTRIES, first_index);
+    early = program_in_slot(FIRST, DIR_ENTRIES, HIGH);
+    reloaded = program_in_slot(FIRST, DIR_ENTRIES, LOW);
+    if (early < 0 || reloaded < 0) begin
+      fail("victim_f1_long_idle: slots not filled");
+      return;
+    end
+
+    // Reload the low slot last
+    u_renderer.release_index(draw_after(first_index, reloaded));
+    wait_credits_except(DIR_ENTRIES - 1);
+    late_index = index_ahead(0);
+    u_renderer.hold_index[late_index] = 1'b1;
+    put_draw(LIST_A, 0, LATE, LATE);
+    run_held(1, DIR_ENTRIES, "victim_f1_long_idle reload");
+    if (handle_slot(LATE) != LOW) begin
+      fail($sformatf("victim_f1_long_idle: the only free slot was %0d, the new program took %0d", LOW,
+                     handle_slot(LATE)));
+    end
+
+    // Free six slots to turn over
+    held = DIR_ENTRIES;
+    for (int slot = DIR_ENTRIES - 1; slot >= 0 && held > DIR_ENTRIES - SPARES; slot--) begin
+      int number;
+      number = program_in_slot(FIRST, DIR_ENTRIES, slot);
+      if (slot != HIGH && slot != LOW && number >= 0) begin
+        u_renderer.release_index(draw_after(first_index, number));
+        held--;
+      end
+    end
+    wait_credits_except(held);
+
+    // Saturate the base ages
+    $display("[bench] victim_f1_long_idle: %0d allocating pairs", STEPS);
+    for (int unsigned pair = 0; pair < STEPS; pair++) begin
+      put_draw(LIST_A, 2 * pair, TURNING + 24'(pair), TURNING + 24'(pair));
+      put_draw(LIST_A, 2 * pair + 1, TURNING + 24'(pair), TURNING + 24'(pair));
+    end
+    run_held(2 * STEPS, held, "victim_f1_long_idle allocations");
+
+    // Hit both slots far apart
+    $display("[bench] victim_f1_long_idle: hits %0d use cycles apart", USES);
+    put_draw(LIST_A, 0, FIRST + 24'(early), FIRST + 24'(early));
+    run_held(1, held, "victim_f1_long_idle early hit");
+    use_spares(TURNING + 24'(STEPS - 1), SPARES, USES, held, "victim_f1_long_idle uses");
+    put_draw(LIST_A, 0, LATE, LATE);
+    run_held(1, held, "victim_f1_long_idle late hit");
+    use_spares(TURNING + 24'(STEPS - 1), SPARES, USES, held, "victim_f1_long_idle uses");
+
+    // Free both and miss
+    u_renderer.release_index(draw_after(first_index, early));
+    u_renderer.release_index(late_index);
+    wait_credits_except(held - 2);
+    cycles(100);
+    put_draw(LIST_A, 0, FRESH, FRESH);
+    run_held(1, held - 2, "victim_f1_long_idle miss");
+    taken = handle_slot(FRESH);
+    expected = LRU_VICTIM ? HIGH : LOW;
+    $display("[bench] victim_f1_long_idle: the new program took slot %0d, expected %0d", taken, expected);
+    if (taken != expected) begin
+      fail($sformatf("victim_f1_long_idle: the new program took slot %0d, not slot %0d", taken, expected));
+    end
+    u_renderer.release_all();
+    wait_credits(4000, "victim_f1_long_idle");
+  endtask
+
+  // Free three slots as the list empties
+  task automatic victim_group_runner_up(int unsigned lookup_offset);
+    localparam logic [23:0] FIRST = 24'h0E3000;
+    localparam logic [23:0] PARK = 24'h0E30FF;
+    localparam logic [23:0] LATE = 24'h0E30F0;
+    localparam logic [23:0] FRESH = 24'h0E3100;
+    localparam int OLDEST = 5;
+    localparam int OTHER_GROUP = 8;
+    localparam int YOUNGEST = 6;
+    int list_slots [4];
+    int younger_taken;
+    int unsigned sweep;
+
+    // Sweep the credit over the first pair's lookup
+    // The ports do not show when the three slots meet the base tree's stages, so the base's case is
+    // required at one offset at least and any two of the three slots are accepted at the others.
+    $display("[bench] victim_f2_group_runner_up");
+    list_slots = '{0, 2, 3, 4};
+    younger_taken = 0;
+    sweep = 0;
+    for (int offset = int'(lookup_offset) - 7; offset <= int'(lookup_offset) - 1; offset++) begin
+      int unsigned first_index;
+      int unsigned late_index;
+      int park;
+      int number [3];
+      int taken [2];
+      int among;
+
+      // Fill beside a parking program
+      fresh_core("victim_f2_group_runner_up");
+      first_index = index_ahead(0);
+      for (int unsigned position = 0; position < DIR_ENTRIES - 1; position++) begin
+        u_renderer.hold_index[index_ahead(0)] = 1'b1;
+        put_draw(LIST_B, position, FIRST + 24'(position), PARK);
+      end
+      start_frame(LIST_B, DIR_ENTRIES - 1, PROGRAMS_A);
+      wait_frames(20000, "victim_f2_group_runner_up fill");
+      check_frame("victim_f2_group_runner_up fill");
+      park = handle_slot(PARK);
+      number[0] = program_in_slot(FIRST, DIR_ENTRIES - 1, OLDEST);
+      number[1] = program_in_slot(FIRST, DIR_ENTRIES - 1, OTHER_GROUP);
+      number[2] = program_in_slot(FIRST, DIR_ENTRIES - 1, YOUNGEST);
+      if (park == OLDEST || park == OTHER_GROUP || park == YOUNGEST || park == list_slots[0] ||
+          park == list_slots[1] || park == list_slots[2] || park == list_slots[3] || number[0] < 0 ||
+          number[1] < 0 || number[2] < 0) begin
+        fail($sformatf("victim_f2_group_runner_up: the parking program took slot %0d", park));
+        return;
+      end
+
+      // Reload slot 6 last
+      u_renderer.release_index(draw_after(first_index, number[2]));
+      wait_credits_except(DIR_ENTRIES - 2);
+      late_index = index_ahead(0);
+      u_renderer.hold_index[late_index] = 1'b1;
+      put_draw(LIST_A, 0, LATE, PARK);
+      run_held(1, DIR_ENTRIES - 1, "victim_f2_group_runner_up reload");
+      if (handle_slot(LATE) != YOUNGEST) begin
+        fail($sformatf("victim_f2_group_runner_up: the only free slot was %0d, the new program took %0d", YOUNGEST,
+                       handle_slot(LATE)));
+      end
+
+      // Fill the ready list
+      foreach (list_slots[index]) begin
+        u_renderer.release_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES - 1, list_slots[index])));
+      end
+      wait_credits_except(DIR_ENTRIES - 5);
+      cycles(100);
+      if (!u_model.victim_older(list_slots[3], OLDEST) || !u_model.victim_older(OLDEST, OTHER_GROUP) ||
+          !u_model.victim_older(OTHER_GROUP, YOUNGEST)) begin
+        fail("victim_f2_group_runner_up: the slots are not in the order of the case");
+      end
+
+      // Empty the list, then miss twice
+      put_draw(LIST_A, 0, FRESH + 24'(8 * sweep), FRESH + 24'(8 * sweep + 1));
+      put_draw(LIST_A, 1, FRESH + 24'(8 * sweep + 2), FRESH + 24'(8 * sweep + 3));
+      put_draw(LIST_A, 2, FRESH + 24'(8 * sweep + 4), FRESH + 24'(8 * sweep + 5));
+      put_draw(LIST_A, 3, FRESH + 24'(8 * sweep + 4), FRESH + 24'(8 * sweep + 5));
+      start_and_wait(4, offset);
+      u_renderer.force_credit(7'(OLDEST), 7'(OTHER_GROUP));
+      u_renderer.force_credit(7'(YOUNGEST), 7'(park));
+      u_renderer.forget_index(draw_after(first_index, number[0]));
+      u_renderer.forget_index(draw_after(first_index, number[1]));
+      u_renderer.forget_index(late_index);
+      wait_frames(4000, "victim_f2_group_runner_up");
+
+      // Return the parking references
+      u_renderer.force_credit(7'(park), 7'(park));
+      wait_credits_except(DIR_ENTRIES - 8);
+      check_frame("victim_f2_group_runner_up");
+      taken[0] = handle_slot(FRESH + 24'(8 * sweep + 4));
+      taken[1] = handle_slot(FRESH + 24'(8 * sweep + 5));
+      $display("[bench] victim_f2_group_runner_up: credit %0d cycles after the request, slots %0d and %0d", offset,
+               taken[0], taken[1]);
+
+      // Accept any two of the three in the base
+      among = 0;
+      foreach (taken[index]) begin
+        if (taken[index] == OLDEST || taken[index] == OTHER_GROUP || taken[index] == YOUNGEST) begin
+          among++;
+        end
+      end
+      if (!LRU_VICTIM && among == 2 && taken[0] != taken[1]) begin
+        if (taken[0] == OLDEST && taken[1] == YOUNGEST) begin
+          younger_taken++;
+        end
+      end else if (taken[0] != OLDEST || taken[1] != OTHER_GROUP) begin
+        fail($sformatf("victim_f2_group_runner_up: the second pair took slots %0d and %0d, not %0d and %0d", taken[0],
+                       taken[1], OLDEST, OTHER_GROUP));
+      end
+      u_renderer.release_all();
+      wait_credits(4000, "victim_f2_group_runner_up");
+      sweep++;
+    end
+
+    // Expect the younger slot once in the base
+    if (!LRU_VICTIM && younger_taken == 0) begin
+      fail($sformatf("victim_f2_group_runner_up: the base never took slots %0d and %0d over slot %0d", OLDEST, YOUNGEST,
+                     OTHER_GROUP));
+    end
+  endtask
+
+  // Free the oldest slot just before a miss
+  task automatic victim_release_lag(int unsigned lookup_offset);
+    localparam logic [23:0] FIRST = 24'h0E4000;
+    localparam logic [23:0] FRESH = 24'h0E4100;
+    localparam int OLDEST = 0;
+    int lag;
+
+    // A credit at lookup_offset arrives one cycle before the lookup. The count reads zero three cycles
+    // after a credit, and the slot enters the list at the end of that cycle in the final and two cycles
+    // later in the base. So the miss takes the slot for credits up to lookup_offset - 3 in the final and
+    // lookup_offset - 5 in the base. The ports show this offset, not the lookup cycle itself.
+    $display("[bench] victim_f3_release_lag");
+    lag = LRU_VICTIM ? 3 : 5;
+    for (int offset = int'(lookup_offset) - 6; offset <= int'(lookup_offset) - 2; offset++) begin
+      int unsigned first_index;
+      int oldest;
+      int taken;
+      bit expected;
+
+      // Fill the ready list with slots 1 to 4
+      fresh_core("victim_f3_release_lag");
+      fill_held(FIRST, DIR_ENTRIES, first_index);
+      oldest = program_in_slot(FIRST, DIR_ENTRIES, OLDEST);
+      for (int slot = 1; slot <= 4; slot++) begin
+        u_renderer.release_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES, slot)));
+      end
+      wait_credits_except(DIR_ENTRIES - 4);
+      cycles(100);
+
+      // Free slot 0 and miss
+      put_draw(LIST_A, 0, FRESH + 24'(offset), FRESH + 24'(offset));
+      start_and_wait(1, offset);
+      u_renderer.force_credit(7'(OLDEST), 7'(OLDEST), 0);
+      u_renderer.forget_index(draw_after(first_index, oldest));
+      wait_frames(4000, "victim_f3_release_lag");
+      wait_credits_except(DIR_ENTRIES - 5);
+      check_frame("victim_f3_release_lag");
+      taken = handle_slot(FRESH + 24'(offset));
+      expected = (offset <= int'(lookup_offset) - lag);
+      $display("[bench] victim_f3_release_lag: credit %0d cycles after the request, the miss took slot %0d", offset,
+               taken);
+      if (taken != OLDEST && expected) begin
+        fail($sformatf("victim_f3_release_lag: with a credit %0d cycles after the request, slot %0d came too late",
+                       offset, OLDEST));
+      end
+      if (taken == OLDEST && !expected) begin
+        fail($sformatf("victim_f3_release_lag: with a credit %0d cycles after the request, slot %0d came too early",
+                       offset, OLDEST));
+      end
+      u_renderer.release_all();
+      wait_credits(4000, "victim_f3_release_lag");
+    end
+  endtask
+
+  // Miss after a run of hits from reset
+  task automatic victim_free_rotation();
+    localparam logic [23:0] FIRST = 24'h0E5000;
+    int most;
+
+    // Vary the run of hits, because the ports do not show the phase of the base tree's rotation
+    $display("[bench] victim_f4_free_rotation");
+    most = 0;
+    for (int extra = 0; extra < 8; extra++) begin
+      int unsigned position;
+      logic [23:0] base;
+      int taken;
+      int below;
+      bit used [int];
+
+      // Write four misses, hits, four misses and one
+      fresh_core("victim_f4_free_rotation");
+      base = FIRST + 24'(16 * extra);
+      put_draw(LIST_A, 0, base, base + 24'd1);
+      put_draw(LIST_A, 1, base + 24'd2, base + 24'd3);
+      position = 2;
+      for (int hit = 0; hit < 12 + extra; hit++) begin
+        put_draw(LIST_A, position, base + 24'(hit % 4), base + 24'((hit + 1) % 4));
+        put_draw(LIST_A, position + 1, base + 24'((hit + 2) % 4), base + 24'((hit + 3) % 4));
+        position += 2;
+      end
+      put_draw(LIST_A, position, base + 24'd4, base + 24'd5);
+      put_draw(LIST_A, position + 1, base + 24'd6, base + 24'd7);
+      put_draw(LIST_A, position + 2, base + 24'd8, base + 24'd8);
+      put_draw(LIST_A, position + 3, base + 24'd8, base + 24'd8);
+      run_frame(LIST_A, position + 4, PROGRAMS_A, "victim_f4_free_rotation");
+
+      // Count the free slots below the last new program
+      for (int number = 0; number < 8; number++) begin
+        used[handle_slot(base + 24'(number))] = 1'b1;
+      end
+      taken = handle_slot(base + 24'd8);
+      below = 0;
+      for (int slot = 0; slot < taken; slot++) begin
+        if (!used.exists(slot)) begin
+          below++;
+        end
+      end
+      $display("[bench] victim_f4_free_rotation: %0d hit pairs, the last new program took slot %0d over %0d free slots",
+               12 + extra, taken, below);
+      if (below > (LRU_VICTIM ? 0 : 3)) begin
+        fail($sformatf("victim_f4_free_rotation: the new program passed over %0d lower free slots", below));
+      end
+      most = (below > most) ? below : most;
+    end
+
+    // Expect three in the base once
+    if (!LRU_VICTIM && most != 3) begin
+      fail($sformatf("victim_f4_free_rotation: the base passed over at most %0d free slots, the case gives 3", most));
+    end
+  endtask
+
+  // Hit the next pick while missing
+  task automatic victim_hit_pick_wait();
+    localparam logic [23:0] FIRST = 24'h0E6000;
+    localparam logic [23:0] FRESH = 24'h0E6100;
+    int next;
+    int after;
+    int next_number;
+    int taken;
+
+    $display("[bench] victim_hit_pick_wait");
+    fresh_core("victim_hit_pick_wait");
+    for (int unsigned number = 0; number < DIR_ENTRIES; number++) begin
+      put_draw(LIST_B, number, FIRST + 24'(number), FIRST + 24'(number));
+    end
+    run_frame(LIST_B, DIR_ENTRIES, PROGRAMS_A, "victim_hit_pick_wait fill");
+    cycles(100);
+
+    // Find the fifth and sixth slot in the victim order
+    next = -1;
+    after = -1;
+    for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+      if (u_model.victim_rank(slot) == 4) begin
+        next = slot;
+      end
+      if (u_model.victim_rank(slot) == 5) begin
+        after = slot;
+      end
+    end
+    next_number = program_in_slot(FIRST, DIR_ENTRIES, next);
+    if (next < 0 || after < 0 || next_number < 0) begin
+      fail("victim_hit_pick_wait: victim order unknown");
+      return;
+    end
+
+    // Empty the list, then hit and miss
+    put_draw(LIST_A, 0, FRESH, FRESH + 24'd1);
+    put_draw(LIST_A, 1, FRESH + 24'd2, FRESH + 24'd3);
+    put_draw(LIST_A, 2, FIRST + 24'(next_number), FRESH + 24'd4);
+    put_draw(LIST_A, 3, FIRST + 24'(next_number), FRESH + 24'd4);
+    start_frame(LIST_A, 4, PROGRAMS_A);
+    wait_frames(4000, "victim_hit_pick_wait");
+    if (!u_model.idle()) begin
+      fail("victim_hit_pick_wait: the pair waits for ever, because the only pick it could take is the slot it hits");
+      fresh_core("victim_hit_pick_wait recovery");
+      return;
+    end
+    wait_credits(4000, "victim_hit_pick_wait");
+    check_frame("victim_hit_pick_wait");
+    taken = handle_slot(FRESH + 24'd4);
+    $display("[bench] victim_hit_pick_wait: the new program took slot %0d beside the hit on slot %0d", taken, next);
+    if (LRU_VICTIM && taken != after) begin
+      fail($sformatf("victim_hit_pick_wait: the new program took slot %0d, not slot %0d", taken, after));
+    end
+  endtask
+
+  // Run the victim cases
+  task automatic test_victim_cases();
+    int unsigned lookup_offset;
+    victim_lru_order();
+    victim_long_idle();
+    find_lookup_offset(lookup_offset);
+    victim_group_runner_up(lookup_offset);
+    victim_release_lag(lookup_offset);
+    victim_free_rotation();
+    victim_hit_pick_wait();
   endtask
 
   // Wait for the credits of all draws but a known number that stay held
@@ -1418,6 +1991,8 @@ module gerenuk_pps_tb;
     // One frame more to show that the block still runs
     list_random(LIST_B, 300, 24'h053000, 40, 30);
     run_frame(LIST_B, 300, PROGRAMS_A, "after credit errors");
+
+    test_victim_cases();
   endtask
 
   // Run the fetch port cases
@@ -2299,6 +2874,8 @@ module gerenuk_pps_tb;
     $display("[bench] %0d frames, %0d draws taken, %0d program loads, %0d reads checked, %0d register reads",
              u_model.frames_completed, u_model.takes_total, u_model.loads_total, u_model.checked_reads,
              u_model.reads_checked);
+    $display("[bench] victim order: %0d new programs judged against %0d unreferenced slots", u_model.victim_pairs,
+             u_model.victim_judged);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -25,6 +25,13 @@ package pps_bench_pkg;
   localparam int STATUS_STOPPED     = 1;
   localparam int STATUS_CORE_RESET  = 2;
 
+  // Victim order of the revision under test: least recently used in the final, oldest allocation in the base
+`ifdef PPS_FINAL
+  localparam bit LRU_VICTIM = 1'b1;
+`else
+  localparam bit LRU_VICTIM = 1'b0;
+`endif
+
   // Size of the block as built, checked against CONFIG at the start of every run
   localparam int DIR_ENTRIES = 48;
   localparam int BANKS       = DIR_ENTRIES / 8;
