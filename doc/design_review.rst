@@ -274,7 +274,11 @@ revisions.
        and its region densities are reported.
      - floorplan region report on the final revision's placement (run r13)
 
-The final revision's region densities from run r13 are to be filled in here.
+On the final revision's placement (run r13), utilization is 54.0% (base
+51.8%), and the regions read east 57.6%, north 57.9%, south 52.6%, west
+47.1% and the store channels 36.1% (base: east 56.1%, north 54.8%). The
+estimate from the synthesized netlist had given 53.7% and an east region of
+59.5%.
 
 Second reading of the final revision
 ------------------------------------
@@ -302,7 +306,7 @@ rules. Where the last column says open, the finding stands.
      - high
      - The final's pick also excludes the slots that the pair under lookup
        hit or took in the previous cycle, from its own registers.
-     - TESTS_F6
+     - ``victim_hit_pick_wait``
    * - R-1
      - Slots that become eligible in the same cycle enter the list one a
        cycle. A credit releases slots 5 and 6, older than every list entry,
@@ -316,13 +320,13 @@ rules. Where the last column says open, the finding stands.
        together from cycle k+1). Rebuilding the list every cycle as the four
        least recently used eligible slots, or comparing up to four released
        slots with the list in one cycle, would meet the one-cycle lag.
-     - TESTS_R1
+     - ``victim_r1_release_together`` (checks the stated bound)
    * - R-2
      - Rule 3 did not say which wins when the pick replaces the youngest
        entry and that entry is taken or hit in the same cycle.
      - medium
      - The pick is written (rule 3), in both revisions' RTL.
-     - TESTS_R2
+     - ``victim_r2_replace_taken``
    * - R-3
      - In the base, a waiting pair that hits two of three eligible slots in
        three groups can keep the third out of the list, because the two hit

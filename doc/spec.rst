@@ -359,7 +359,9 @@ part of its specification.
        stage 1 registers 1 because 0 and 8 are still in the tree, and a pair
        takes 40 to 43. Slots 0, 1 and 8 enter the list at the ends of cycles
        3, 4 and 5. Misses in cycles 4 and 5 take 0 and 1, so slot 1 is taken
-       before the older slot 8.
+       before the older slot 8. With other alignments of the releases
+       against the tree's stages, the two misses can take any two of the
+       three slots, the oldest included or not.
    * - Free rotation
      - After a reset, a pair takes slots 0 to 3 and the list refills with 4
        to 7. While the frame runs on hits, every pick from group 1 has the

@@ -1345,8 +1345,9 @@ module gerenuk_pps_tb;
 
   // Credit a slot ahead of a pair that uses it
   // A credit of two that arrives before the pair's lookup cycle finds one reference and is short, so the
-  // error marks the lookup cycle at the ports.
-  task automatic credit_meets_count(int unsigned offset, output bit error);
+  // error marks the lookup cycle at the ports. The other draws of the frame hit a second resident program.
+  task automatic credit_meets_count(int unsigned offset, output bit error, input int unsigned count = 1,
+                                    input int unsigned pair = 0);
     logic [31:0] data;
     int own;
     fresh_core("credit against lookup");
@@ -1357,9 +1358,15 @@ module gerenuk_pps_tb;
     check_frame("credit against lookup");
     own = handle_slot(24'h0E0F00);
     cycles(50);
-    u_renderer.hold_index[index_ahead(0)] = 1'b1;
-    put_draw(LIST_A, 0, 24'h0E0F00, 24'h0E0F00);
-    start_and_wait(1, offset);
+    for (int unsigned position = 0; position < count; position++) begin
+      if (position == 2 * pair) begin
+        u_renderer.hold_index[index_ahead(0)] = 1'b1;
+        put_draw(LIST_A, position, 24'h0E0F00, 24'h0E0F00);
+      end else begin
+        put_draw(LIST_A, position, 24'h0E0F01, 24'h0E0F01);
+      end
+    end
+    start_and_wait(count, offset);
     u_renderer.force_credit(7'(own), 7'(own), 0);
     wait_frames(4000, "credit against lookup");
     cycles(40);
@@ -1368,25 +1375,23 @@ module gerenuk_pps_tb;
     reg_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
-  // Find the lookup offset
-  task automatic find_lookup_offset(output int unsigned last_error);
-    int unsigned low;
-    int unsigned high;
+  // Find the lookup offset of one pair in a frame
+  task automatic find_lookup_offset(output int unsigned last_error, input int unsigned count = 1,
+                                    input int unsigned pair = 0, input int unsigned low = 20,
+                                    input int unsigned high = 90);
     bit error;
-    low = 20;
-    high = 90;
-    credit_meets_count(low, error);
+    credit_meets_count(low, error, count, pair);
     if (!error) begin
       fail($sformatf("credit against lookup: a credit %0d cycles after the request missed the lookup", low));
     end
-    credit_meets_count(high, error);
+    credit_meets_count(high, error, count, pair);
     if (error) begin
       fail($sformatf("credit against lookup: a credit %0d cycles after the request came before the lookup", high));
     end
     while (high - low > 1) begin
       int unsigned middle;
       middle = (low + high) / 2;
-      credit_meets_count(middle, error);
+      credit_meets_count(middle, error, count, pair);
       if (error) begin
         low = middle;
       end else begin
@@ -1394,7 +1399,8 @@ module gerenuk_pps_tb;
       end
     end
     last_error = low;
-    $display("[bench] credit against lookup: credits up to %0d cycles after the draw-list request come first", low);
+    $display("[bench] credit against lookup: credits up to %0d cycles after the draw-list request come first (pair %0d of %0d draws)",
+             low, pair, count);
   endtask
 
   // Hit slots 7 and 3, then miss
@@ -1827,9 +1833,193 @@ module gerenuk_pps_tb;
     end
   endtask
 
+  // Fill every slot and free four younger ones into the ready list
+  task automatic fill_list_younger(string what, logic [23:0] first, output int unsigned first_index,
+                                   output int entries [4], output int freed [2]);
+    entries = '{20, 21, 22, 23};
+    freed = '{5, 6};
+    fresh_core(what);
+    fill_held(first, DIR_ENTRIES, first_index);
+    foreach (entries[index]) begin
+      u_renderer.release_index(draw_after(first_index, program_in_slot(first, DIR_ENTRIES, entries[index])));
+    end
+    wait_credits_except(DIR_ENTRIES - 4);
+    cycles(100);
+
+    // Sort the list oldest first
+    for (int index = 1; index < 4; index++) begin
+      for (int other = index; other > 0 && u_model.victim_older(entries[other], entries[other - 1]); other--) begin
+        int slot;
+        slot = entries[other];
+        entries[other] = entries[other - 1];
+        entries[other - 1] = slot;
+      end
+    end
+
+    // Order slots 5 and 6 oldest first
+    // The base's tree can allocate slot 6 before slot 5 during the fill.
+    if (u_model.victim_older(freed[1], freed[0])) begin
+      freed = '{6, 5};
+    end
+    if (!u_model.victim_older(freed[1], entries[0])) begin
+      fail($sformatf("%s: slot %0d is not older than the list", what, freed[1]));
+    end
+  endtask
+
+  // Free two old slots in one cycle while the list is full
+  task automatic victim_release_together(int unsigned pair_offset);
+    localparam logic [23:0] FIRST = 24'h0E7000;
+    localparam logic [23:0] FRESH = 24'h0E7100;
+    int delay;
+
+    // Step the first pair's lookup over the cycles after both counts reach zero
+    // Counted from the cycle at whose end the counts reach zero, step s looks the first pair up in cycle s
+    // in the final and in cycle s + 2 in the base, whose tree adds two cycles to every pick. The second
+    // pair follows a cycle later, and a credit at pair_offset reaches the pins a cycle before the lookup.
+    $display("[bench] victim_r1_release_together");
+    delay = LRU_VICTIM ? 0 : 2;
+    for (int step = 0; step <= 3; step++) begin
+      int unsigned first_index;
+      int entries [4];
+      int freed [2];
+      logic [23:0] base;
+      int offset;
+      int taken [4];
+      int expected [4];
+
+      fill_list_younger("victim_r1_release_together", FIRST, first_index, entries, freed);
+
+      // Write two pairs of two misses
+      base = FRESH + 24'(4 * step);
+      for (int position = 0; position < 4; position++) begin
+        put_draw(LIST_A, position, base + 24'(position), base + 24'(position));
+      end
+
+      // Credit both draws in one cycle
+      offset = int'(pair_offset) - 1 - step - delay;
+      start_and_wait(4, offset);
+      foreach (freed[index]) begin
+        u_renderer.force_credit(7'(freed[index]), 7'(freed[index]));
+        u_renderer.forget_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES, freed[index])));
+      end
+      wait_frames(4000, "victim_r1_release_together");
+      wait_credits_except(DIR_ENTRIES - 6);
+      check_frame("victim_r1_release_together");
+      foreach (taken[index]) begin
+        taken[index] = handle_slot(base + 24'(index));
+      end
+
+      // Expect one freed slot a cycle, oldest first
+      case (step)
+        0: expected = '{entries[0], entries[1], entries[2], entries[3]};
+        1: expected = '{entries[0], entries[1], freed[0], entries[2]};
+        2: expected = '{freed[0], entries[0], freed[1], entries[1]};
+        default: expected = '{freed[0], freed[1], entries[0], entries[1]};
+      endcase
+      $display("[bench] victim_r1_release_together: step %0d, credit %0d cycles after the request, pairs took %0d %0d and %0d %0d",
+               step, offset, taken[0], taken[1], taken[2], taken[3]);
+      if (taken != expected) begin
+        fail($sformatf("victim_r1_release_together: step %0d, the pairs took %0d %0d and %0d %0d, not %0d %0d and %0d %0d",
+                       step, taken[0], taken[1], taken[2], taken[3], expected[0], expected[1], expected[2],
+                       expected[3]));
+      end
+      u_renderer.release_all();
+      wait_credits(4000, "victim_r1_release_together");
+    end
+  endtask
+
+  // Replace the youngest entry in the cycle that a pair takes or hits it
+  task automatic victim_replace_taken(int unsigned pair_offset);
+    localparam logic [23:0] FIRST = 24'h0E8000;
+    localparam logic [23:0] FRESH = 24'h0E8100;
+    int delay;
+
+    // Step the first pair's lookup as in victim_r1_release_together
+    // The younger of slots 5 and 6 reaches a count of zero at the end of cycle 0, and the older one a cycle
+    // later. At step 1 the younger one's pick replaces the youngest entry while the first pair takes or hits
+    // it. If that pick were lost, the second pair would wait a cycle and take the older slot or the oldest
+    // entry instead.
+    $display("[bench] victim_r2_replace_taken");
+    delay = LRU_VICTIM ? 0 : 2;
+    for (int hit = 0; hit < 2; hit++) begin
+      for (int step = 0; step <= (hit ? 2 : 3); step++) begin
+        int unsigned first_index;
+        int entries [4];
+        int freed [2];
+        int later;
+        int picked;
+        logic [23:0] base;
+        int offset;
+        int taken [5];
+        int expected [5];
+        string how;
+
+        how = hit ? "hit" : "taken";
+        fill_list_younger("victim_r2_replace_taken", FIRST, first_index, entries, freed);
+        later = freed[0];
+        picked = freed[1];
+
+        // Write four misses or four hits on the youngest entry, then one miss
+        // The hit case never loads the first four fresh programs, so their slots read -1.
+        base = FRESH + 24'(8 * (4 * hit + step));
+        for (int position = 0; position < 2; position++) begin
+          if (hit) begin
+            logic [23:0] youngest;
+            youngest = FIRST + 24'(program_in_slot(FIRST, DIR_ENTRIES, entries[3]));
+            put_draw(LIST_A, position, youngest, youngest);
+          end else begin
+            put_draw(LIST_A, position, base + 24'(2 * position), base + 24'(2 * position + 1));
+          end
+        end
+        put_draw(LIST_A, 2, base + 24'd4, base + 24'd4);
+        put_draw(LIST_A, 3, base + 24'd4, base + 24'd4);
+
+        // Free the younger slot, and the older one a cycle later when the first pair takes
+        offset = int'(pair_offset) - 1 - step - delay;
+        start_and_wait(4, offset);
+        u_renderer.force_credit(7'(picked), 7'(picked));
+        u_renderer.forget_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES, picked)));
+        if (!hit) begin
+          @(posedge clk);
+          u_renderer.force_credit(7'(later), 7'(later));
+          u_renderer.forget_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES, later)));
+        end
+        wait_frames(4000, "victim_r2_replace_taken");
+        wait_credits_except(DIR_ENTRIES - (hit ? 5 : 6));
+        check_frame("victim_r2_replace_taken");
+        foreach (taken[index]) begin
+          taken[index] = handle_slot(base + 24'(index));
+        end
+
+        // Expect the written pick at step 1
+        // At step 3 the base's tree brings the youngest entry back before the second youngest, because a
+        // slot replaced in the list stays out of stage 1 for a cycle and the second youngest leaves later.
+        if (hit) begin
+          expected = '{-1, -1, -1, -1, (step == 0) ? entries[0] : picked};
+        end else begin
+          case (step)
+            0, 1: expected = '{entries[0], entries[1], entries[2], entries[3], picked};
+            2: expected = '{picked, entries[0], entries[1], entries[2], later};
+            default: expected = '{later, picked, entries[0], entries[1], LRU_VICTIM ? entries[2] : entries[3]};
+          endcase
+        end
+        $display("[bench] victim_r2_replace_taken: youngest entry %s, step %0d, credit %0d cycles after the request, the second pair took slot %0d",
+                 how, step, offset, taken[4]);
+        if (taken != expected) begin
+          fail($sformatf("victim_r2_replace_taken: youngest entry %s, step %0d, the pairs took %0d %0d %0d %0d and %0d, not %0d %0d %0d %0d and %0d",
+                         how, step, taken[0], taken[1], taken[2], taken[3], taken[4], expected[0], expected[1],
+                         expected[2], expected[3], expected[4]));
+        end
+        u_renderer.release_all();
+        wait_credits(4000, "victim_r2_replace_taken");
+      end
+    end
+  endtask
+
   // Run the victim cases
   task automatic test_victim_cases();
     int unsigned lookup_offset;
+    int unsigned pair_offset [2];
     victim_lru_order();
     victim_long_idle();
     find_lookup_offset(lookup_offset);
@@ -1837,6 +2027,17 @@ module gerenuk_pps_tb;
     victim_release_lag(lookup_offset);
     victim_free_rotation();
     victim_hit_pick_wait();
+
+    // Find both lookups of a frame of two pairs
+    for (int pair = 0; pair < 2; pair++) begin
+      find_lookup_offset(pair_offset[pair], 4, pair, lookup_offset - 6, lookup_offset + 6);
+    end
+    if (pair_offset[1] != pair_offset[0] + 1) begin
+      fail($sformatf("credit against lookup: the pairs of a four-draw frame are looked up %0d cycles apart, not 1",
+                     int'(pair_offset[1]) - int'(pair_offset[0])));
+    end
+    victim_release_together(pair_offset[0]);
+    victim_replace_taken(pair_offset[0]);
   endtask
 
   // Wait for the credits of all draws but a known number that stay held
