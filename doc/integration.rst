@@ -32,7 +32,7 @@ placement exactly, so both drop into the same place in the floorplan.
    * - ``final``
      - Least recently used
      - r13
-     - Run r13, to be filled
+     - Sign-off open (r13): one input slew pending
 
 Take the base revision for floorplanning and for every check that you run
 now. The final revision replaces it once it is signed off and its victim
@@ -173,11 +173,11 @@ within what the block leaves.
    * - The block's own drop (run r12)
      - 1.36% (9.52 mV)
      - 1.60% (11.2 mV)
-     - Run r13, to be filled
+     - 1.36% VDD, 1.60% VSS (r13)
    * - Left for the SoC grid
      - 1.64% (11.5 mV)
      - 1.40% (9.8 mV)
-     - Run r13, to be filled
+     - 1.64% VDD, 1.40% VSS (r13)
 
 Clocks
 ------
@@ -220,42 +220,42 @@ port driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. The
      - 399.1
      - 371.1
      - 46.7
-     - Run r13, to be filled
+     - 342.7 to 387.1, mean 362.2, skew 44.4 (r13)
    * - ``clk``
      - TT
      - 262.1
      - 307.6
      - 277.6
      - 45.6
-     - Run r13, to be filled
+     - 258.4 to 292.4, mean 270.2, skew 34.0 (r13)
    * - ``clk``
      - FF
      - 211.5
      - 256.0
      - 225.3
      - 44.5
-     - Run r13, to be filled
+     - 207.3 to 239.2, mean 218.9, skew 31.9 (r13)
    * - ``cfg_clk``
      - SS
      - 400.8
      - 409.7
      - 405.2
      - 8.8
-     - Run r13, to be filled
+     - 380.0 to 388.8, mean 384.0, skew 8.8 (r13)
    * - ``cfg_clk``
      - TT
      - 293.3
      - 301.4
      - 297.3
      - 8.1
-     - Run r13, to be filled
+     - 278.6 to 285.3, mean 281.9, skew 6.7 (r13)
    * - ``cfg_clk``
      - FF
      - 230.9
      - 238.8
      - 234.7
      - 7.9
-     - Run r13, to be filled
+     - 220.0 to 226.6, mean 222.9, skew 6.6 (r13)
 
 The ``clk`` figures cover 9,121 flops and the 10 clock pins of the SRAMs, and
 the ``cfg_clk`` figures 284 flops. The mean arrivals equal the clock-arrival
@@ -330,19 +330,19 @@ inverts the data, and ``scan_out`` gives the last position's output.
    * - 0
      - ``cfg_clk``
      - 282
-     - Run r13, to be filled
+     - 282
    * - 1
      - ``clk``
      - 607
-     - Run r13, to be filled
+     - 650
    * - 2 to 15
      - ``clk``
      - 608 each
-     - Run r13, to be filled
+     - 651 each, except 650 in chain 8
    * - Total
      -
      - 9,401
-     - Run r13, to be filled
+     - 10,045
 
 Shift both clocks at 100 MHz in phase, with ``scan_en`` high, which also opens
 every clock gate. The shift constraints time both the scan and the
@@ -427,10 +427,10 @@ model of ``fakeregfile_128x64`` has the wrong ports and its model of
 What is not checked
 -------------------
 
-- The final revision's views and its comparison with the base abstract are
-  not built yet (run r13, to be filled). The comparison has run on the base
-  abstract against itself, which passed, and against a copy with one pin
-  moved by one track, which failed.
+- The final revision's abstract of run r13 equals the base's of run r12 in
+  size, site and every pin (``scripts/compare_lef.py``, run by hand on the
+  two views; ``make handoff`` as one command has not run). The comparison
+  was also seen to fail on a copy with one pin moved by one track.
 - The timing models were not compared with flat timing of the netlist and
   parasitics. They cover the ``func`` mode only, so time ``shift`` at the top
   from the netlist, the parasitics and ``gerenuk_pps_shift.sdc``.

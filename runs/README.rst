@@ -140,3 +140,13 @@ area without macros, fill and decap.
      - 0
      - 10,352.7
      - upper straps at 10.8 um, hold margin 10 ps at global route, RVT hold swaps in the ECO; one ``make signoff`` (`r12 <r12-upper-grid-hold-swaps.rst>`_)
+   * - r13
+     - final revision, commit ``4628b0e``
+     - GDS, full sign-off
+     - +9.3 (sign-off)
+     - 0.0
+     - +2.4 (FF, both modes)
+     - 0
+     - 0
+     - 10,791.3
+     - least-recently-used victim select in the base outline; 757 SLVT and 81 RVT swaps in the ECO; one input slew pending (`r13 <r13-final-revision.rst>`_)

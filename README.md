@@ -9,7 +9,10 @@ shader-cluster fetch ports read instructions out of the store through a
 128-bit crossbar, and an AXI4-Lite port on a half-rate clock controls it. The
 block is implemented flat in ASAP7 at 850 MHz as the level `gerenuk_pps`, with
 DIR_ENTRIES = 48, six 256x128 store banks and two 128x64 lookahead register
-files.
+files, in two revisions that differ only in the choice of a victim slot: the
+base revision takes the oldest allocation, and the final revision the least
+recently used slot (`pps_victim_lru`, selected by the define `PPS_FINAL`). The
+final keeps the base's outline, pins, macros and power grid.
 
 ![Routed base revision (run r12), signal layers M2 to M7](doc/pictures/base_routed.png)
 
@@ -21,50 +24,64 @@ placement of run r05 is in [doc/pictures/base_placed.png](doc/pictures/base_plac
 
 ## Status
 
-The RTL of the base revision is frozen at commit `12fd5aa` (see the
-specification, RTL freeze). Run r12 took it from synthesis to GDS with the
-flow of commit `15f12ae`, and `make signoff` ran once end to end on it:
+Both revisions were built and judged by the make rules of `make signoff`
+at the flow of this repository. The base revision (RTL frozen at commit
+`12fd5aa`; the base netlist synthesized from today's RTL equals run r12's
+apart from source-line attributes, so run r12's database stands) is signed
+off again, with its sign-off command at commit `2e6c24b`:
 
 ```
-SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS gerenuk_pps-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 ```
 
-The base revision is signed off. These 29 checks of the sign-off command
-passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, goals and faults. These were not applicable: antenna (the kit has no
-antenna rules), levels (flat), frozen and rebuilt (nothing listed), and
-record (the first record, written to `runs/signoff.csv`). Every own check
-passed. The pending list, `signoff/pending`, is empty. DRC ran the kit's deck
-on 65 of the die's 325 windows and left 38,389 markers in 15 rules that stock
-blocks break too unjudged; LVS traced the GDS's metal and vias to the cells'
-pins, since the kit has no LVS deck, with the SRAMs as black boxes of their
-LEF pins. The final revision (least-recently-used victim choice) is not
-started.
+The final revision (run r13, commit `6cc81ec`, whose RTL is that of commit
+`4628b0e`) passes every check but one: a single input pin has 343.4 ps of
+slew at SS against 320 ps, listed in `signoff/pending`, so it is not signed
+off yet. Its frozen check passes: outline, pins, pin order, ports, macros and
+taps equal the base's routed database.
 
-| Target | Specification | Measured | Run |
+```
+SIGNOFF FAIL gerenuk_pps-final (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+The sign-off command runs again on the final with the slew row pending, and the idle-power checks of both revisions run again on their own; their results are in the run record r13.
+
+DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
+in 15 rules that stock blocks break too unjudged; LVS traced the GDS's metal
+and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as
+black boxes of their LEF pins.
+
+![Routed final revision (run r13), signal layers M2 to M7](doc/pictures/final_routed.png)
+
+The pictures show the routed revisions, drawn from their GDS by `make
+picture`: the six store banks in one row above the south band, the lookahead
+register files in the north-east corner, and the M6 and M7 supply straps, M7
+every 10.8 um. The base revision of run r12 is in
+[doc/pictures/base_routed.png](doc/pictures/base_routed.png).
+
+
+| Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | +7.3 ps func SS; +219.2 ps TT, +320.3 ps FF (sign-off) | r12 |
-| Hold at SS and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF in both modes (sign-off), after 64 RVT swaps in the ECO | r12 |
-| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF; hold as above (sign-off) | r12 |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,614 routed | r12 |
-| Sustained draws on hits | 2 a cycle | 2000 per kcycle | bench, workload |
-| Fetch reads, different banks | 4 a cycle | 4000 per kcycle | bench, workload |
-| Read latency without conflict | at most 6 cycles | 5 cycles | bench, workload |
-| Outline | about 2:1, long edges north and south | die 241.92 x 123.12 um, core 237.6 x 118.8 um | r12 |
-| Utilization, base | 51% starting | 51.8% after placement, 54.6% routed; regions at most 57.9% | r12 |
-| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`) | r12 |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations | r12 |
-| Static IR drop | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, fed at the 22 M9 straps of each rail) | r12 |
-| Idle power | at most 15% of full load | 12.4%: 2.658 mW idle against 21.501 mW, all 10 clock gates closed at idle (`scripts/idle_power`) | r12 |
-| Scan | full scan, func and shift | 16 chains stitched by placement, 9,401 flops; all 16 shift through in order (`scripts/scan_flush`) | r12 |
-| Coverage | 90% of lines and branches | 100% and 100% | r10 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; survivors 7 and 110 proved equivalent | r10, r12 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | +7.3 ps func SS; +219.2 ps TT, +320.3 ps FF (sign-off, r12) | +9.3 ps func SS; +215.1 ps TT, +308.2 ps FF (sign-off, r13), after 757 SLVT swaps in the ECO |
+| Hold at SS and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF in both modes (sign-off, r12) | +13.1 ps SS, +7.3 ps TT, +2.4 ps FF in both modes (sign-off, r13), after 81 RVT swaps |
+| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off, r12) | setup +707.6 ps SS, +836.3 ps TT, +911.4 ps FF (sign-off, r13) |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,614 routed (r12) | 77,427 after synthesis, 3.5% over the base; 82,461 routed (r13) |
+| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench, workload) | 2000 per kcycle (bench, workload) |
+| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench, workload) | 4000 per kcycle (bench, workload) |
+| Read latency without conflict | at most 6 cycles | 5 cycles (bench, workload) | 5 cycles (bench, workload) |
+| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um, core 237.6 x 118.8 um (r12) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps passed (sign-off, r13) |
+| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed; regions at most 57.9% (r12) | 54.0% placed, 56.8% routed; regions at most 57.9% placed, 61.1% routed (north; east 59.2%) (r13) |
+| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r12) | 1.3% of 82,461 cells, after the ECO's SLVT swaps (`scripts/slvt_share.tcl`, r13) |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations (r12) | M2 to M7, 0 router violations (r13) |
+| Static IR drop | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, 22 M9 straps a rail, r12) | 1.36% VDD, 1.60% VSS (sign-off, r13) |
+| Idle power | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r12) | measured in the run record r13 (`scripts/idle_power`) |
+| Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`, r12) | 16 chains, 10,045 flops, all shift through in order (`scripts/scan_flush`, r13) |
+| Coverage | 90% of lines and branches | 100% and 100% (bench) | 100% and 100% (bench) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (r10); survivors 7, 23 and 110 proved equivalent (`make proofs`) | 28 of 30, 17 of 20 (CI at commit `6cc81ec`); the same five survivors as the base, none in `pps_victim_lru` |
 
-Figures from the bench come from `signoff run signoff/gerenuk_pps.toml --only
-design,bench` on the RTL of commit `12fd5aa`. The run records are in
-[runs/](runs/README.rst).
+Each figure names its run; the run records are in [runs/](runs/README.rst).
+Figures from the bench come from `signoff run signoff/gerenuk_pps.toml
+--only bench` of each revision.
 
 ## Test command
 
@@ -72,8 +89,9 @@ design,bench` on the RTL of commit `12fd5aa`. The run records are in
 make ci
 ```
 
-It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,coverage,mutants`, the
-equivalence proofs of the surviving mutants (`make proofs`, about 12 minutes,
+It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,coverage,mutants`
+for each revision (`-D variant=base` and `-D variant=final`, side by side), the
+equivalence proofs of the surviving mutants (`make proofs`, about 19 minutes,
 see `tests/proofs/README.rst`), the base revision's flow through global
 placement with its constraint checks in both modes, `signoff run --early` on
 the placed database, and the project's floorplan, scan and SLVT checks.
@@ -85,21 +103,31 @@ the placed database, and the project's floorplan, scan and SLVT checks.
 make signoff
 ```
 
-It builds the base revision through placement, clock trees, routing, the
-timing ECO, fill, GDS and the hand-off views (`make place`, `make final`,
-`make views`), runs `signoff run signoff/gerenuk_pps.toml` on it in both modes
-at the slow and fast corners, then the project's own checks on the routed
-database: the scan shift through every chain (`scripts/scan_flush`), the
-four-state reset simulation (`scripts/reset_xcheck`), the idle-power ratio
-(`scripts/idle_power`), the SLVT share (`scripts/slvt_share.tcl`), and the
-floorplan, pin, region-density and chain rules (`scripts/check_floorplan.tcl`,
-on the routed database and, for the starting utilization, on the placed one).
-The sign-off command and the own checks run side by side. It fails on any miss
-that `signoff/pending` does not list. The constraints set no transition limit
-on clock paths, so no own check reads the slew at the clock-tree pins; the
-`clocks` check of sign-off reads it at the register clock pins. The idle-power
-check also fails on any clock gate that passes a clock edge in the idle
-window. The routing stage runs on 12 threads and needs about 26 GB of memory.
+It builds both revisions side by side through placement, clock trees,
+routing (the two routes take turns), the timing ECO, fill and GDS (`make
+place`, `make final`, with `VARIANT=base` and `VARIANT=final`), and judges
+each as soon as it is built: `signoff run signoff/gerenuk_pps.toml -D
+variant=REVISION` in both modes at the slow, typical and fast corners, then the
+project's own checks on the routed database: the scan shift through every
+chain (`scripts/scan_flush`), the four-state reset simulation
+(`scripts/reset_xcheck`), the idle-power ratio (`scripts/idle_power`), the
+SLVT share (`scripts/slvt_share.tcl`), and the floorplan, pin, region-density
+and chain rules (`scripts/check_floorplan.tcl`, on the routed database and,
+for the starting utilization, on the placed one). The final's sign-off adds a
+frozen check of its outline, pins, pin order, ports, macros and taps against
+the base's routed database (`make frozen-start` reduces that database to its
+macros and taps). Beside the checks, `make views` writes each revision's
+hand-off views (GDS, abstract, Liberty and SPEF at SS, TT and FF, netlists,
+SDC by mode, and the clock-tree report of `scripts/clock_tree_report.tcl`),
+and `make handoff` compares the final abstract with the base's
+(`scripts/compare_lef.py`). It fails on any miss that `signoff/pending` does
+not list. `make signoff-revision VARIANT=REVISION` judges one revision. The
+constraints set no transition limit on clock paths, so no own check reads the
+slew at the clock-tree pins; the `clocks` check of sign-off reads it at the
+register clock pins. The idle-power check also fails on any clock gate that
+passes a clock edge in the idle window. Detailed routing runs on 12 threads
+and needs about 28 GB of memory. The integration notes for the person who
+places the block are in `doc/integration.rst`.
 
 ## Tools
 
@@ -118,31 +146,41 @@ the four-state reset check and the scan shift simulation in Icarus Verilog.
 | `tb/` | top-level bench, its L2, renderer and cluster models, the macro models and the clock-gate cell model |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the flow's settings by stage, its Tcl library, and the sign-off target |
-| `scripts/` | the project's own checks: reset four-state, scan shift, floorplan rules, SLVT share, idle power |
+| `scripts/` | the project's own checks: reset four-state, scan shift, floorplan rules, SLVT share, idle power, abstract comparison, clock-tree report |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, pictures |
+| `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | table and records of the runs, and the recorded sign-off figures |
-| `tests/` | the deliberate faults that each check must catch, and the equivalence proofs of surviving mutants |
+| `tests/` | `cases/`: the deliberate faults that each check must catch; `proofs/`: the equivalence proofs of surviving mutants |
 
 ## Open items
 
-- Hold at FF has 1.9 ps left in both modes, on a scan-in path where the
-  ECO's second round found no buffer or inverter left to swap. A larger
-  margin needs the routed repair of the ECO (`ECO_ROUTED_REPAIR = 1`), whose
-  detailed route has run end to end only on a small design. The worst input
-  slew is 310.7 ps against 320 ps.
-- The ECO's hold swaps put 64 RVT buffers and inverters in the netlist, and
-  fill adds RVT filler beside them; every other cell is LVT or SLVT, and no
-  repair step may pick an RVT cell.
+- The final revision has one input pin over the slew limit at SS (343.4 ps
+  against 320 ps at `store.xbar.rsp_data[487]`, the end of a 120 um route
+  from a BUFx2 in the south band), pending in `signoff/pending`. The ECO
+  swaps cells on setup and hold paths only; a slew round that swaps or
+  upsizes the driver (its SLVT twin gives 318.1 ps, a BUFx4 269.7 ps in
+  OpenSTA) is the fix. A change of the ECO script reruns the base's ECO too.
+- Review finding R-1 is open: slots released in the same cycle enter the
+  final's list one a cycle, so the k-th can be taken from cycle k+1, not
+  within the one cycle that the statement of work allows. The specification
+  states the bound and `victim_r1_release_together` checks it.
+- The base revision can stall a waiting pair while an eligible slot exists
+  (review R-3, found by reading, specified as the base's behaviour, not
+  reproduced in the bench); its RTL is frozen.
+- Hold at FF keeps 1.9 ps (base) and 2.4 ps (final) after the ECO's RVT
+  swaps; the ECO's routed repair (`ECO_ROUTED_REPAIR = 1`) has not run end to
+  end.
+- The ECO's hold swaps put RVT buffers and inverters in the netlist, and fill
+  adds RVT filler beside them; no repair step may pick an RVT cell.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
-  renames the nets, and the library keeps the names until the trees are built
-  again.
-- Of the mutant survivors, 7 and 110 are proved equivalent (`make proofs`).
-  Mutant 23 (the release unit's guard on the remaining draw count) is not
-  proved and no port sequence is known to reach it. Mutant 91 holds the
-  scanner's clock gate open, which the idle-power check catches on the same
-  change made in the routed netlist (ratio 16.9% and 1000 edges passed at
-  idle, on run r11's database); the RTL mutant itself was not built. Mutant
-  102 changes the scanner's gate for single cycles around a stop and a burst
-  start, which neither the ports nor the idle window show.
-- The final revision (least-recently-used victim choice) is not started.
+  renames the nets.
+- Mutant survivors (the same five in both revisions): 7, 23 (final 25) and
+  110 (final 105) are proved equivalent (`make proofs`; 23 under the AXI4
+  read rules). Mutant 91 holds the scanner's clock gate open, which the
+  idle-power check catches on the same change made in the routed netlist.
+  Mutant 102 (final 99) changes the scanner's gate only in the cycle after a
+  frame's first burst starts; an assertion of the clock-gating rule in a copy
+  of the RTL never fired with or without it in the 12 runs, so no test or
+  assertion kills it, and it is not proved.
+- The base revision's hand-off views are older than the views scripts, and
+  `make handoff` has not run as one command.
