@@ -274,6 +274,19 @@ pin (``scripts/compare_lef.py``)::
 
     CHECK PASS compare_lef: gerenuk_pps 241.92 x 123.12 um on site asap7sc7p5t, 994 signal pins and 2 supply pins (44 strap shapes) equal in name, direction, use, layer and shape
 
+With that row in ``signoff/pending``, the sign-off command ran again on the
+same database (``make signoff-command VARIANT=final``), now comparing its
+figures with the record of the first run, and ``make signoff-summary`` gave::
+
+    PASS scan_flush: 16 chains, 10045 flops, each in order and emerging after its length
+    PASS reset_xcheck: 21 control outputs known for 8 cycles after a 16-cycle reset
+    PASS idle_power: idle 2.569 mW is 11.5% of full load 22.381 mW (limit 15%, standard cells only), all 10 clock gates closed in the idle window
+    PASS slvt_share: 1.3% of 82461 standard cells are SLVT (limit 35%, fill, decap and taps left out)
+    PASS check_floorplan: utilization 56.8%, macros, pins, layers, regions and 16 scan chains
+    PASS check_floorplan_placed: utilization 54.0%, macros, pins, layers, regions and 16 scan chains
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN gerenuk_pps-final (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
 Base revision
 -------------
 
@@ -286,4 +299,13 @@ figures with the record of run r12::
 
 Its idle-power check failed the first time: Verilator's build of the netlist
 bench ran into the script's one-hour limit while detailed routing took 12 of
-the 15 cores. It was run again on its own afterwards (see below).
+the 15 cores. Run again on the same database with less beside it
+(``make signoff-own VARIANT=base``), it passed with the figures of run r12::
+
+    PASS idle_power: idle 2.658 mW is 12.4% of full load 21.501 mW (limit 15%, standard cells only), all 10 clock gates closed in the idle window
+
+Not done in this run: ``make signoff`` as one command on both revisions (its
+two halves ran as ``make judge-base`` and ``make judge-final``, at commits
+``2e6c24b`` and ``6cc81ec``, whose bench differs by the scenarios
+``victim_r1_release_together`` and ``victim_r2_replace_taken``), the ECO's
+slew round, and the base's views with the present views scripts.

@@ -26,7 +26,7 @@ placement of run r05 is in [doc/pictures/base_placed.png](doc/pictures/base_plac
 
 Both revisions were built and judged by the make rules of `make signoff`
 at the flow of this repository. The base revision (RTL frozen at commit
-`12fd5aa`; the base netlist synthesized from today's RTL equals run r12's
+`12fd5aa`; the base netlist synthesized from the present RTL equals run r12's
 apart from source-line attributes, so run r12's database stands) is signed
 off again, with its sign-off command at commit `2e6c24b`:
 
@@ -36,15 +36,17 @@ SIGNOFF PASS gerenuk_pps-base: 30 passed; not applicable: frozen, antenna, rebui
 
 The final revision (run r13, commit `6cc81ec`, whose RTL is that of commit
 `4628b0e`) passes every check but one: a single input pin has 343.4 ps of
-slew at SS against 320 ps, listed in `signoff/pending`, so it is not signed
-off yet. Its frozen check passes: outline, pins, pin order, ports, macros and
+slew at SS against 320 ps, listed in `signoff/pending`, so it is open and
+not signed off yet. Its frozen check passes: outline, pins, pin order, ports, macros and
 taps equal the base's routed database.
 
 ```
-SIGNOFF FAIL gerenuk_pps-final (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN gerenuk_pps-final (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The sign-off command runs again on the final with the slew row pending, and the idle-power checks of both revisions run again on their own; their results are in the run record r13.
+Every own check passed on both revisions. The base's idle-power check timed
+out in its first run, while the final routed beside it, and passed when run
+again on the same database.
 
 DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
 in 15 rules that stock blocks break too unjudged; LVS traced the GDS's metal
@@ -53,11 +55,8 @@ black boxes of their LEF pins.
 
 ![Routed final revision (run r13), signal layers M2 to M7](doc/pictures/final_routed.png)
 
-The pictures show the routed revisions, drawn from their GDS by `make
-picture`: the six store banks in one row above the south band, the lookahead
-register files in the north-east corner, and the M6 and M7 supply straps, M7
-every 10.8 um. The base revision of run r12 is in
-[doc/pictures/base_routed.png](doc/pictures/base_routed.png).
+The final revision of run r13, drawn the same way, has the same macros, pins
+and straps, with denser logic in the east region.
 
 
 | Target | Specification | Base revision | Final revision |
@@ -74,7 +73,7 @@ every 10.8 um. The base revision of run r12 is in
 | SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r12) | 1.3% of 82,461 cells, after the ECO's SLVT swaps (`scripts/slvt_share.tcl`, r13) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (r12) | M2 to M7, 0 router violations (r13) |
 | Static IR drop | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, 22 M9 straps a rail, r12) | 1.36% VDD, 1.60% VSS (sign-off, r13) |
-| Idle power | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r12) | measured in the run record r13 (`scripts/idle_power`) |
+| Idle power | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r12) | 11.5%: 2.569 of 22.381 mW, all 10 gates closed at idle (`scripts/idle_power`, r13) |
 | Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`, r12) | 16 chains, 10,045 flops, all shift through in order (`scripts/scan_flush`, r13) |
 | Coverage | 90% of lines and branches | 100% and 100% (bench) | 100% and 100% (bench) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (r10); survivors 7, 23 and 110 proved equivalent (`make proofs`) | 28 of 30, 17 of 20 (CI at commit `6cc81ec`); the same five survivors as the base, none in `pps_victim_lru` |
