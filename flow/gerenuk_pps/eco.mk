@@ -30,3 +30,10 @@ export ECO_ROUTE_TRIES = 4
 # for every cell, 20 minutes or more). The ECO keeps to threshold swaps, and any miss that remains
 # stands in the pending list of the sign-off.
 export ECO_ROUTED_REPAIR = 0
+
+# Swap the drivers of pins over the slew limit for their SLVT twins
+# The limit is the library's max_transition and the sign-off's at SS. The ECO reads the same extraction
+# as the sign-off and swaps touch no wire, so its slews are the sign-off's (run r13: 343.38 ps here,
+# 343.4 ps at sign-off on the one pin over), and no margin is kept.
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 0

@@ -99,10 +99,35 @@ eco_parasitics $::env(OBJECTS_DIR)/5_2_route.spef
 lassign [eco_report eco_start] setup hold shift
 puts [format "ECO: worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift]
 
+# List the pins over the slew limit
+# The limit is the library's max_transition at the slow corner, less a margin, set in this session
+# only; the written database carries no constraint. The report gives the worst corner's slew of each
+# pin, one line a pin, and every other line must be one of its headings.
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}] [current_design]
+proc eco_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {$line ni {{} {max slew}} && ![string match "Pin *Limit*Slew*Slack" $line] \
+            && ![regexp {^-+$} $line]} {
+            error "ECO: unparsed slew report line: $line"
+        }
+    }
+    return $pins
+}
+set slew_pins [eco_slew_pins]
+puts "ECO: [llength $slew_pins] pins over the slew limit less $::env(ECO_SLEW_MARGIN) ps: $slew_pins"
+
 # Copy the database when nothing is left to repair
 # Hold must keep its margins here, because the shift mode's own constraints at sign-off read the scan
 # paths a few ps worse than the lifted case analysis does.
-if {$setup >= 0.0 && $hold >= $::env(ECO_HOLD_MARGIN) && $shift >= $::env(ECO_SHIFT_HOLD_MARGIN)} {
+if {$setup >= 0.0 && $hold >= $::env(ECO_HOLD_MARGIN) && $shift >= $::env(ECO_SHIFT_HOLD_MARGIN) \
+    && ![llength $slew_pins]} {
     puts "ECO: no violation left, 5_2_route.odb written unchanged to 5_2_eco.odb"
     eco_write
     exit
@@ -162,6 +187,58 @@ if {$setup < 0.0} {
     lassign [eco_report eco_swap] setup hold shift
     puts [format "ECO: %d cells swapped to SLVT; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
         $swapped $setup $hold $shift]
+}
+
+# Swap the drivers of pins over the slew limit for their SLVT twins
+# A stronger cell of the same threshold is wider and would need new placement and wires; the SLVT twin
+# keeps the outline and pins, and its lower output resistance sharpens the edge at the end of the wire.
+# Clock-tree cells keep their threshold. A pin still over the limit after the swap stays a miss. The
+# hold rounds below run after the swaps and see any hold that they took.
+proc eco_driver {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        # The database keeps the brackets of a flattened name escaped
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: no net on pin $pin_name"
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "ECO: no driver for pin $pin_name"
+    }
+    return [list [$driver getInst] [[$iterm getNet] getSigType]]
+}
+if {[llength $slew_pins]} {
+    set swapped 0
+    foreach pin $slew_pins {
+        lassign [eco_driver $pin] inst sig_type
+        set master [[$inst getMaster] getName]
+        if {$sig_type eq "CLOCK" || ![string match *_ASAP7_75t_L $master] \
+            || [cells_kind [$inst getMaster]] eq "clock_gate"} {
+            puts "ECO: slew at $pin, driver [$inst getName] ($master) not swapped"
+            continue
+        }
+        set cells [get_lib_cells -quiet */[string map {_75t_L _75t_SL} $master]]
+        if {![llength $cells]} {
+            puts "ECO: slew at $pin, driver [$inst getName] ($master) has no SLVT twin"
+            continue
+        }
+        replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] [lindex $cells 0]
+        puts "ECO: slew at $pin, driver [$inst getName] swapped from $master to SLVT"
+        incr swapped
+    }
+    set slew_pins [eco_slew_pins]
+    lassign [eco_report eco_slew] setup hold shift
+    puts [format "ECO: %d drivers swapped to SLVT, %d pins over the slew limit left; worst setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
+        $swapped [llength $slew_pins] $setup $hold $shift]
 }
 
 # Slow the paths that miss hold with RVT buffers and inverters
@@ -243,8 +320,8 @@ if {$hold < $::env(ECO_HOLD_MARGIN) || $shift < $::env(ECO_SHIFT_HOLD_MARGIN)} {
 # Keep the swaps alone when the routed repair is off
 if {!$::env(ECO_ROUTED_REPAIR)} {
     eco_write
-    puts [format "ECO: routed repair off; misses left: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" \
-        $setup $hold $shift]
+    puts [format "ECO: routed repair off; misses left: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew pins" \
+        $setup $hold $shift [llength $slew_pins]]
     puts "FIGURES eco drc_violations not changed: no wire was touched"
     exit
 }
