@@ -26,7 +26,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # cell to SLVT.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run the flow's goals of a stage one at a time
+# They hand files to each other that the flow's Makefile does not name as prerequisites, so under
+# make -j (make signoff) they raced: synthesis read its canonical RTLIL before it was written.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 

@@ -2,8 +2,9 @@
 
 # Run ORFS with a stage's own settings
 # Each settings file includes the one of the stage before, so a change reruns its stage and every
-# later one. Routing runs on 12 threads, every other stage on 4.
-BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# later one. Routing runs on 12 threads, every other stage on 4. The flow's goals run one at a time
+# even under make -j, as in synthesis.
+BACKEND_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 CTS_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/cts.mk NUM_CORES=4
 ROUTE_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/route.mk NUM_CORES=12
