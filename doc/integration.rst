@@ -160,7 +160,9 @@ the SoC grid, because their drops add. Sign-off fed the block at all 22
 straps of each pin with an ideal supply, with the sustained full-load activity
 of the workload run and 4 mW for each store bank and 2 mW for each lookahead
 bank. Your grid must therefore keep its own drop, measured at the straps,
-within what the block leaves.
+within what the block leaves. The macro powers are assumed values, since the
+SRAM macros have estimated power only, so the drops and shares in the table
+are estimates.
 
 .. list-table:: Static IR drop, 0.70 V supply
    :header-rows: 1
@@ -258,9 +260,11 @@ port driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. The
      - 220.0 to 226.6, mean 222.9, skew 6.6 (r13)
 
 The ``clk`` figures cover 9,121 flops and the 10 clock pins of the SRAMs, and
-the ``cfg_clk`` figures 284 flops. The mean arrivals equal the clock-arrival
-figures of the sign-off command on run r12. The clock gates sit higher in the
-trees, at 139 to 280 ps on ``clk`` and 296 ps on ``cfg_clk`` at SS.
+the ``cfg_clk`` figures 284 flops. The ``clk`` figures are estimates, because
+they include the SRAM clock pins, whose models have typical views only. The
+mean arrivals equal the clock-arrival figures of the sign-off command on run
+r12. The clock gates sit higher in the trees, at 139 to 280 ps on ``clk`` and
+296 ps on ``cfg_clk`` at SS.
 
 With an ideal edge at the pin, which the timing models assume, every arrival
 at SS is 34.8 ps earlier on ``clk`` and 20.7 ps earlier on ``cfg_clk`` (run

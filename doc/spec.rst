@@ -1004,7 +1004,8 @@ configuration registers sit in the west strip by their pins.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps that also feed the SRAM supply pins on M4, and M7 to M9 straps with
 the block's supply pins on the top straps. The static IR drop limit is 3% per
-rail, with 4 mW for each store bank and 2 mW for each lookahead bank.
+rail, with 4 mW for each store bank and 2 mW for each lookahead bank
+(estimates, because the SRAM macros have estimated power only).
 
 The outline was derived in two steps. Before synthesis, the plan's 64 entries
 gave eight banks, and the estimate was 50,000 cells of about 0.14 um2 each,
