@@ -309,3 +309,39 @@ two halves ran as ``make judge-base`` and ``make judge-final``, at commits
 ``2e6c24b`` and ``6cc81ec``, whose bench differs by the scenarios
 ``victim_r1_release_together`` and ``victim_r2_replace_taken``), the ECO's
 slew round, and the base's views with the present views scripts.
+
+Slew round in the ECO
+---------------------
+
+Commit ``cfe7dc3`` gave the ECO a slew round: it lists the pins over the
+library's max_transition at the slow corner (320 ps, the sign-off's limit)
+from ``report_check_types`` on the routing step's extraction, and swaps each
+pin's LVT driver for its SLVT twin, which has the same outline and pins, so
+no wire changes. The hold rounds run after it. Both revisions' ECOs ran
+again on their routed databases of runs r12 and r13::
+
+    ECO: 1 pins over the slew limit less 0 ps: {store.xbar.rsp_data[487]$_DFF_P_/D}
+    ECO: slew at store.xbar.rsp_data[487]$_DFF_P_/D, driver place8647 swapped from BUFx2_ASAP7_75t_L to SLVT
+    ECO: 1 drivers swapped to SLVT, 0 pins over the slew limit left; worst setup 9.3 ps, hold -0.1 ps, shift hold -2.2 ps
+    ECO: 81 cells swapped to RVT; worst setup 9.3 ps, hold 2.4 ps, shift hold 2.4 ps
+
+The base's ECO found no pin over the limit and made its 64 RVT swaps as
+before. The pin ends at 318.1 ps, 1.9 ps under the limit, on the same
+extraction that the sign-off reads; a BUFx4 would leave 50 ps but needs new
+placement and wires, which the ECO does not do (``ECO_ROUTED_REPAIR = 0``).
+
+Fill and GDS ran again on the final, and ``make signoff-command
+signoff-own VARIANT=final`` judged it with an empty pending list::
+
+    PASS  electrical   13 of 13 items passed, 360 s
+    PASS  slack        36 of 36 items passed, 370 s
+    PASS  frozen       5 of 5 items passed, 323 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks gave scan flush, reset four-state check, SLVT share (1.3% of
+82,461 cells) and both floorplan checks passing with the figures above. The
+idle-power check printed ``CHECK PASS idle_power: idle 2.569 mW is 11.5% of
+full load 22.381 mW`` and then stopped on a shell syntax error, because its
+script was edited while it ran, so its verdict in this run is a failure.
+The release run judges both revisions again from a clean checkout.
