@@ -343,5 +343,9 @@ The own checks gave scan flush, reset four-state check, SLVT share (1.3% of
 82,461 cells) and both floorplan checks passing with the figures above. The
 idle-power check printed ``CHECK PASS idle_power: idle 2.569 mW is 11.5% of
 full load 22.381 mW`` and then stopped on a shell syntax error, because its
-script was edited while it ran, so its verdict in this run is a failure.
-The release run judges both revisions again from a clean checkout.
+script was edited while it ran. ``make signoff-own VARIANT=final`` at commit
+``02eabd0``, beside the release run's detailed route, then passed all six::
+
+    PASS idle_power: idle 2.569 mW is 11.5% of full load 22.381 mW (limit 15%, standard cells only), all 10 clock gates closed in the idle window
+    PASS check_floorplan: utilization 56.8%, macros, pins, layers, regions and 16 scan chains
+    PASS check_floorplan_placed: utilization 54.0%, macros, pins, layers, regions and 16 scan chains
