@@ -27,17 +27,20 @@ placement exactly, so both drop into the same place in the floorplan.
      - State
    * - ``base``
      - Oldest allocation
-     - r12
-     - Signed off (SIGNOFF PASS)
+     - r14 (release 1.0)
+     - Signed off (SIGNOFF PASS with the release bars)
    * - ``final``
      - Least recently used
-     - r13
-     - Sign-off open (r13): one input slew pending
+     - r14 (release 1.0)
+     - Signed off (SIGNOFF PASS with the release bars)
 
-Take the base revision for floorplanning and for every check that you run
-now. The final revision replaces it once it is signed off and its victim
-choice has been validated on application traces. Both are delivered, so keep
-the block's place and pin order as the base revision gives them.
+Both revisions are signed off in release 1.0, and run r14 rebuilt them from a
+clean checkout with the same databases as runs r12 (base) and r13 (final), so
+the figures of those runs below stand. The final revision is the one to take
+for new work. Note that its victim select makes slots released in the same
+cycle takeable one a cycle (Gerenuk-PPS specification, Victim select). Both
+revisions have the same place and pin order, so one can replace the other
+without a change to the floorplan.
 
 Views
 -----

@@ -149,4 +149,4 @@ area without macros, fill and decap.
      - 0
      - 0
      - 10,791.3
-     - least-recently-used victim select in the base outline; 757 SLVT and 81 RVT swaps in the ECO; one input slew pending (`r13 <r13-final-revision.rst>`_)
+     - least-recently-used victim select in the base outline; 757 SLVT and 81 RVT swaps in the ECO; one input slew, closed by the ECO's slew round (`r13 <r13-final-revision.rst>`_)
