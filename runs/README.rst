@@ -150,3 +150,13 @@ area without macros, fill and decap.
      - 0
      - 10,791.3
      - least-recently-used victim select in the base outline; 757 SLVT and 81 RVT swaps in the ECO; one input slew, closed by the ECO's slew round (`r13 <r13-final-revision.rst>`_)
+   * - r14
+     - both revisions, commit ``02eabd0``
+     - GDS, views, release sign-off
+     - +7.3 base, +9.3 final (sign-off)
+     - 0.0
+     - +1.9 base, +2.4 final (FF, both modes)
+     - 0
+     - 0
+     - 10,359.0 base, 10,791.3 final
+     - release 1.0: both revisions rebuilt from a clean checkout, SIGNOFF PASS with the release bars (`r14 <r14-release.rst>`_)

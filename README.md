@@ -14,73 +14,113 @@ base revision takes the oldest allocation, and the final revision the least
 recently used slot (`pps_victim_lru`, selected by the define `PPS_FINAL`). The
 final keeps the base's outline, pins, macros and power grid.
 
-![Routed base revision (run r12), signal layers M2 to M7](doc/pictures/base_routed.png)
+## Release 1.0
 
-The picture shows the routed base revision of run r12, drawn from its GDS by
-`make picture`: the six store banks in one row above the south band (the
-areas free of lower-layer wiring), the lookahead register files in the
-north-east corner, and the M6 and M7 supply straps, M7 every 10.8 um. The
-placement of run r05 is in [doc/pictures/base_placed.png](doc/pictures/base_placed.png).
-
-## Status
-
-Both revisions were built and judged by the make rules of `make signoff`
-at the flow of this repository. The base revision (RTL frozen at commit
-`12fd5aa`; the base netlist synthesized from the present RTL equals run r12's
-apart from source-line attributes, so run r12's database stands) is signed
-off again, with its sign-off command at commit `2e6c24b`:
+Release 1.0 is commit `02eabd0`. Both revisions were built from a clean
+checkout, with an empty build folder, by one
+`make signoff SIGNOFF_FLAGS=--release` (run r14, [runs/r14-release.rst](runs/r14-release.rst)),
+which runs `signoff run --release` and the project's own checks on each
+routed block. The machine ran out of memory while the final routed beside
+the base's checks, so the base's half (`make judge-base` and `make views`)
+ran again on the same databases once the route had ended:
 
 ```
-SIGNOFF PASS gerenuk_pps-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+SIGNOFF PASS gerenuk_pps-final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 ```
 
-The final revision (run r13, commit `6cc81ec`, whose RTL is that of commit
-`4628b0e`) passes every check but one: a single input pin has 343.4 ps of
-slew at SS against 320 ps, listed in `signoff/pending`, so it is open and
-not signed off yet. Its frozen check passes: outline, pins, pin order, ports, macros and
-taps equal the base's routed database.
+Every own check passed on both revisions, and the pending list
+(`signoff/pending`) is empty. The `lock` check has nothing to compare in a
+clone outside the project's folder; in the project's checkout it passed on
+the same limits. The final's abstract equals the base's in size, site and
+every pin (`make handoff`, run r14).
 
-```
-SIGNOFF OPEN gerenuk_pps-final (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
-```
+![Routed base revision (run r14), signal layers M2 to M7](doc/pictures/base_routed.png)
 
-Every own check passed on both revisions. The base's idle-power check timed
-out in its first run, while the final routed beside it, and passed when run
-again on the same database.
+The base revision, drawn from its GDS by `make picture`: the six store banks
+in one row above the south band (the areas free of lower-layer wiring), the
+lookahead register files in the north-east corner, and the M6 and M7 supply
+straps, M7 every 10.8 um. The placement of run r05 is in
+[doc/pictures/base_placed.png](doc/pictures/base_placed.png).
 
-DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
-in 15 rules that stock blocks break too unjudged; LVS traced the GDS's metal
-and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as
-black boxes of their LEF pins.
+![Routed final revision (run r14), signal layers M2 to M7](doc/pictures/final_routed.png)
 
-![Routed final revision (run r13), signal layers M2 to M7](doc/pictures/final_routed.png)
+The final revision has the same outline, macros, pins and straps, with
+denser logic in the east region.
 
-The final revision of run r13, drawn the same way, has the same macros, pins
-and straps, with denser logic in the east region.
+## Targets and results
 
+Every figure below is from run r14 at commit `02eabd0` unless it names
+another run or commit. Timing is the sign-off command's, in both modes at
+SS (0.63 V, 100 C), TT and FF. Figures of paths at the SRAM pins, and the
+power and drop, rest on the SRAM models' typical views and assumed power, so
+they are estimates.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | +7.3 ps func SS; +219.2 ps TT, +320.3 ps FF (sign-off, r12) | +9.3 ps func SS; +215.1 ps TT, +308.2 ps FF (sign-off, r13), after 757 SLVT swaps in the ECO |
-| Hold at SS and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF in both modes (sign-off, r12) | +13.1 ps SS, +7.3 ps TT, +2.4 ps FF in both modes (sign-off, r13), after 81 RVT swaps |
-| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off, r12) | setup +707.6 ps SS, +836.3 ps TT, +911.4 ps FF (sign-off, r13) |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,614 routed (r12) | 77,427 after synthesis, 3.5% over the base; 82,461 routed (r13) |
-| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench, workload) | 2000 per kcycle (bench, workload) |
-| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench, workload) | 4000 per kcycle (bench, workload) |
-| Read latency without conflict | at most 6 cycles | 5 cycles (bench, workload) | 5 cycles (bench, workload) |
-| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um, core 237.6 x 118.8 um (r12) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps passed (sign-off, r13) |
-| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed; regions at most 57.9% (r12) | 54.0% placed, 56.8% routed; regions at most 57.9% placed, 61.1% routed (north; east 59.2%) (r13) |
-| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r12) | 1.3% of 82,461 cells, after the ECO's SLVT swaps (`scripts/slvt_share.tcl`, r13) |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations (r12) | M2 to M7, 0 router violations (r13) |
-| Static IR drop | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, 22 M9 straps a rail, r12) | 1.36% VDD, 1.60% VSS (sign-off, r13) |
-| Idle power | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r12) | 11.5%: 2.569 of 22.381 mW, all 10 gates closed at idle (`scripts/idle_power`, r13) |
-| Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`, r12) | 16 chains, 10,045 flops, all shift through in order (`scripts/scan_flush`, r13) |
-| Coverage | 90% of lines and branches | 100% and 100% (bench) | 100% and 100% (bench) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (r10); survivors 7, 23 and 110 proved equivalent (`make proofs`) | 28 of 30, 17 of 20 (CI at commit `6cc81ec`); the same five survivors as the base, none in `pps_victim_lru` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +7.3 ps SS, +219.2 ps TT, +320.3 ps FF (sign-off, r14, `02eabd0`) | setup +9.3 ps SS, +215.1 ps TT, +308.2 ps FF (sign-off, r14, `02eabd0`), after 757 SLVT swaps in the ECO |
+| Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF, both modes (sign-off, r14, `02eabd0`) | +13.1 ps SS, +7.3 ps TT, +2.4 ps FF, both modes (sign-off, r14, `02eabd0`), after 81 RVT swaps |
+| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off, r14, `02eabd0`) | setup +707.6 ps SS, +836.3 ps TT, +911.4 ps FF (sign-off, r14, `02eabd0`) |
+| Input slew at SS | 320 ps | met, no pin over (sign-off, r14, `02eabd0`) | met; the one pin over after routing (343.4 ps) ends near 318 ps after its driver's SLVT swap in the ECO (sign-off, r14, `02eabd0`) |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,759 routed (sign-off, r14, `02eabd0`) | 77,427 after synthesis, 3.5% over the base; 82,461 routed (sign-off, r14, `02eabd0`) |
+| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench, r14, `02eabd0`) | 2000 per kcycle (bench, r14, `02eabd0`) |
+| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench, r14, `02eabd0`) | 4000 per kcycle (bench, r14, `02eabd0`) |
+| Read latency without conflict | at most 6 cycles | 5 cycles (bench, r14, `02eabd0`) | 5 cycles (bench, r14, `02eabd0`) |
+| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off, r14, `02eabd0`) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off, r14, `02eabd0`); abstracts equal (`make handoff`, r14) |
+| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) | 54.0% placed, 56.8% routed; east region 57.6% placed (r13), 59.2% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) |
+| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) | 1.3% of 82,461 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) |
+| Static IR drop, estimate | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) |
+| Idle power, estimate | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r14, `02eabd0`) | 11.5%: 2.569 of 22.381 mW, all 10 gates closed at idle (`scripts/idle_power`, r14, `02eabd0`) |
+| Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`, r14, `02eabd0`) | 16 chains, 10,045 flops, all shift through in order (`scripts/scan_flush`, r14, `02eabd0`) |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off, r14, `02eabd0`) | 100% and 100% (sign-off, r14, `02eabd0`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off, r14, `02eabd0`); survivors 7, 23 and 110 proved equivalent (`make proofs`) | 28 of 30, 17 of 20 (sign-off, r14, `02eabd0`); the same five survivors as the base, none in `pps_victim_lru` |
 
-Each figure names its run; the run records are in [runs/](runs/README.rst).
-Figures from the bench come from `signoff run signoff/gerenuk_pps.toml
---only bench` of each revision.
+The bench figures come from the sign-off command's bench check of each
+revision, and the run records are in [runs/](runs/README.rst).
+
+## Closed and open in 1.0
+
+Closed: both revisions signed off with `--release` from one clean build;
+the final revision inside the base's frozen outline, pins, pin order, ports,
+macros and taps (the sign-off command's frozen check); the hand-off views of
+both revisions and the abstract comparison; the integration notes
+(`doc/integration.rst`).
+
+Open, and listed here because no check fails on them:
+
+- `make signoff` runs the base's checks and views beside the final's
+  detailed route, which needed more than the machine's 47 GB in run r14;
+  the base's half ran again on its own once the route had ended.
+
+- Review finding R-1: slots released in the same cycle enter the final's
+  list one a cycle, so the k-th can be taken from cycle k+1, not within the
+  one cycle that the statement of work allows. The specification states the
+  bound and the bench scenario `victim_r1_release_together` checks it.
+- The base revision can stall a waiting pair while an eligible slot exists
+  (review R-3, found by reading, specified as the base's behaviour, not
+  reproduced in the bench); its RTL is frozen.
+- Margins are thin where the ECO closed them: hold at FF keeps 1.9 ps
+  (base) and 2.4 ps (final) after the RVT swaps, and the final's one pin
+  that was over the slew limit ends at about 318 ps against 320 ps after its
+  driver's SLVT swap. The ECO's routed repair (`ECO_ROUTED_REPAIR = 1`),
+  which could upsize that driver, has not run end to end.
+- The ECO's hold swaps put RVT buffers and inverters in the netlist, and
+  fill adds RVT filler beside them; no repair step may pick an RVT cell.
+- The clock library names each SRAM leaf buffer and its net alike; the ECO
+  renames the nets.
+- Mutant survivors (the same five in both revisions): 7, 23 (final 25) and
+  110 (final 105) are proved equivalent (`make proofs`; 23 under the AXI4
+  read rules). Mutant 91 holds the scanner's clock gate open, which the
+  idle-power check catches on the same change made in the routed netlist.
+  Mutant 102 (final 99) changes the scanner's gate only in the cycle after a
+  frame's first burst starts; an assertion of the clock-gating rule in a copy
+  of the RTL never fired with or without it in the 12 runs, so no test or
+  assertion kills it, and it is not proved.
+- DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
+  in 15 rules that stock blocks break too unjudged; LVS traced the GDS's
+  metal and vias to the cells' pins, since the kit has no LVS deck, with the
+  SRAMs as black boxes of their LEF pins.
 
 ## Test command
 
@@ -125,7 +165,11 @@ constraints set no transition limit on clock paths, so no own check reads the
 slew at the clock-tree pins; the `clocks` check of sign-off reads it at the
 register clock pins. The idle-power check also fails on any clock gate that
 passes a clock edge in the idle window. Detailed routing runs on 12 threads
-and needs about 28 GB of memory. The integration notes for the person who
+and needs up to 30 GB of memory. In run r14 the whole command took 4 h 39
+min, but the base's sign-off, own checks and views beside the final's
+detailed route needed more than the machine's 47 GB, and the base's half
+had to run again afterwards (`make judge-base SIGNOFF_FLAGS="--release -j 8"`,
+`make views VARIANT=base`); `make signoff` does not yet keep them apart. The integration notes for the person who
 places the block are in `doc/integration.rst`.
 
 ## Tools
@@ -150,36 +194,3 @@ the four-state reset check and the scan shift simulation in Icarus Verilog.
 | `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | table and records of the runs, and the recorded sign-off figures |
 | `tests/` | `cases/`: the deliberate faults that each check must catch; `proofs/`: the equivalence proofs of surviving mutants |
-
-## Open items
-
-- The final revision has one input pin over the slew limit at SS (343.4 ps
-  against 320 ps at `store.xbar.rsp_data[487]`, the end of a 120 um route
-  from a BUFx2 in the south band), pending in `signoff/pending`. The ECO
-  swaps cells on setup and hold paths only; a slew round that swaps or
-  upsizes the driver (its SLVT twin gives 318.1 ps, a BUFx4 269.7 ps in
-  OpenSTA) is the fix. A change of the ECO script reruns the base's ECO too.
-- Review finding R-1 is open: slots released in the same cycle enter the
-  final's list one a cycle, so the k-th can be taken from cycle k+1, not
-  within the one cycle that the statement of work allows. The specification
-  states the bound and `victim_r1_release_together` checks it.
-- The base revision can stall a waiting pair while an eligible slot exists
-  (review R-3, found by reading, specified as the base's behaviour, not
-  reproduced in the bench); its RTL is frozen.
-- Hold at FF keeps 1.9 ps (base) and 2.4 ps (final) after the ECO's RVT
-  swaps; the ECO's routed repair (`ECO_ROUTED_REPAIR = 1`) has not run end to
-  end.
-- The ECO's hold swaps put RVT buffers and inverters in the netlist, and fill
-  adds RVT filler beside them; no repair step may pick an RVT cell.
-- The clock library names each SRAM leaf buffer and its net alike; the ECO
-  renames the nets.
-- Mutant survivors (the same five in both revisions): 7, 23 (final 25) and
-  110 (final 105) are proved equivalent (`make proofs`; 23 under the AXI4
-  read rules). Mutant 91 holds the scanner's clock gate open, which the
-  idle-power check catches on the same change made in the routed netlist.
-  Mutant 102 (final 99) changes the scanner's gate only in the cycle after a
-  frame's first burst starts; an assertion of the clock-gating rule in a copy
-  of the RTL never fired with or without it in the 12 runs, so no test or
-  assertion kills it, and it is not proved.
-- The base revision's hand-off views are older than the views scripts, and
-  `make handoff` has not run as one command.
