@@ -35,8 +35,9 @@ placement exactly, so both drop into the same place in the floorplan.
      - Signed off (SIGNOFF PASS with the release bars)
 
 Both revisions are signed off in release 1.0, and run r14 rebuilt them from a
-clean checkout with the same databases as runs r12 (base) and r13 (final), so
-the figures of those runs below stand. The final revision is the one to take
+clean checkout with the same databases as runs r12 (base) and r13 (final),
+apart from one driver of the final that the ECO's slew round swapped to SLVT,
+so the figures of those runs below stand. The final revision is the one to take
 for new work. Note that its victim select makes slots released in the same
 cycle takeable one a cycle (Gerenuk-PPS specification, Victim select). Both
 revisions have the same place and pin order, so one can replace the other

@@ -61,13 +61,13 @@ they are estimates.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +7.3 ps SS, +219.2 ps TT, +320.3 ps FF (sign-off, r14, `02eabd0`) | setup +9.3 ps SS, +215.1 ps TT, +308.2 ps FF (sign-off, r14, `02eabd0`), after 757 SLVT swaps in the ECO |
 | Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF, both modes (sign-off, r14, `02eabd0`) | +13.1 ps SS, +7.3 ps TT, +2.4 ps FF, both modes (sign-off, r14, `02eabd0`), after 81 RVT swaps |
 | Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off, r14, `02eabd0`) | setup +707.6 ps SS, +836.3 ps TT, +911.4 ps FF (sign-off, r14, `02eabd0`) |
-| Input slew at SS | 320 ps | met, no pin over (sign-off, r14, `02eabd0`) | met; the one pin over after routing (343.4 ps) ends near 318 ps after its driver's SLVT swap in the ECO (sign-off, r14, `02eabd0`) |
+| Input slew at SS | 320 ps | met, no pin over (sign-off, r14, `02eabd0`) | met (sign-off, r14, `02eabd0`); the one pin over after routing (343.4 ps, r13) was cleared by its driver's SLVT swap in the ECO, to about 318 ps in OpenSTA on the same extraction |
 | Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,759 routed (sign-off, r14, `02eabd0`) | 77,427 after synthesis, 3.5% over the base; 82,461 routed (sign-off, r14, `02eabd0`) |
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench, r14, `02eabd0`) | 2000 per kcycle (bench, r14, `02eabd0`) |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench, r14, `02eabd0`) | 4000 per kcycle (bench, r14, `02eabd0`) |
 | Read latency without conflict | at most 6 cycles | 5 cycles (bench, r14, `02eabd0`) | 5 cycles (bench, r14, `02eabd0`) |
 | Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off, r14, `02eabd0`) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off, r14, `02eabd0`); abstracts equal (`make handoff`, r14) |
-| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) | 54.0% placed, 56.8% routed; east region 57.6% placed (r13), 59.2% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) |
+| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) | 54.0% placed, 56.8% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`); east region 57.6% placed, 59.2% routed (r13, the same placement) |
 | SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) | 1.3% of 82,461 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) |
 | Static IR drop, estimate | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) |
