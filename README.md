@@ -92,7 +92,6 @@ Open, and listed here because no check fails on them:
 - `make signoff` runs the base's checks and views beside the final's
   detailed route, which needed more than the machine's 47 GB in run r14;
   the base's half ran again on its own once the route had ended.
-
 - Review finding R-1: slots released in the same cycle enter the final's
   list one a cycle, so the k-th can be taken from cycle k+1, not within the
   one cycle that the statement of work allows. The specification states the
