@@ -286,7 +286,8 @@ Second reading of the final revision
 A second reading took only the statement of work and the specification, and
 worked cases through the rules of Victim select and Revisions as written.
 F-6 came from a module-level test of the first final RTL against those
-rules. Where the last column says open, the finding stands.
+rules. R-9 to R-15 come from a reading of the rebuilt list of Final revision,
+with the cases worked cycle by cycle at 48 entries. Where the last column says open, the finding stands.
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +317,17 @@ rules. Where the last column says open, the finding stands.
        only from cycle 5, against a lag of one cycle in the statement of
        work.
      - high
-     - Open. The specification states the bound (the k-th slot released
-       together from cycle k+1). Rebuilding the list every cycle as the four
-       least recently used eligible slots, or comparing up to four released
-       slots with the list in one cycle, would meet the one-cycle lag.
-     - ``victim_r1_release_together`` (checks the stated bound)
+     - The list is rebuilt in every cycle as the four least recently used
+       slots that were eligible as the directory stood in the previous cycle
+       (Final revision). Slots 5 and 6 are eligible in cycle 1, the list of
+       cycle 2 is 5, 6, 20 and 21, and a pair with two misses in cycle 2
+       takes 5 and 6. Four slots released together can all be taken from
+       cycle 2 when no other eligible slot is older than the youngest of
+       them. No slot that the pairs of cycles 1 and 2 hit or took is usable
+       in cycle 2. The text as written meets the statement of work, provided
+       that the select's clock is open for every change of a count (R-9).
+     - test: to be named (``victim_r1_release_together`` checks the old
+       bound)
    * - R-2
      - Rule 3 did not say which wins when the pick replaces the youngest
        entry and that entry is taken or hit in the same cycle.
@@ -348,7 +355,7 @@ rules. Where the last column says open, the finding stands.
      - What a reset or an invalidation does to the list and to the select's
        pipeline was not stated.
      - low
-     - Rule 4 states it, with the cycle in which slot 0 first enters.
+     - Rule 3 states it, with the cycle in which slot 0 first enters.
      - ``+test=directory`` (first programs after an invalidation)
    * - R-6
      - The statement of work describes an age per slot updated by every
@@ -368,6 +375,121 @@ rules. Where the last column says open, the finding stands.
        enable of the select's clock gate was not stated.
      - low
      - Not a fault: the directory's gate, which clocks the select, is open
-       while a pair is under lookup and for 15 cycles after (rule 5).
+       while a pair is under lookup and for 15 cycles after (rule 4).
      - ``victim_f1_lru_order`` (hits in a frame without misses)
-
+   * - R-9
+     - Rule 4 opens the select's clock while a pair is under lookup and for
+       15 cycles after, and says that every change of a count therefore
+       reaches it. The release queue is full from cycle 50, so the last pair
+       is looked up in cycle 50, and a credit brings slot 9 to zero at the
+       end of cycle 100. Clocked as rule 4 says, the select still holds in
+       cycle 200 the list of cycle 66, without slot 9. An invalidation in
+       cycle 1000, after a frame that ended in cycle 400, leaves the old list
+       (for example 17, 30, 2 and 9) and the old order, so the first new
+       program takes slot 17 and not slot 0. Clock gating and idle power says
+       only that an enable never drops while work remains.
+     - medium
+     - The text was incomplete, the gate was not: its enable also rises for
+       every credit, load completion and invalidation that arrives at the
+       directory and stays high for 15 cycles after, and while the list has
+       an empty entry. Rule 4 now names these events and says that the list
+       last built stays current while the gate is closed.
+     - test: to be named
+   * - R-10
+     - The directory as it stood in cycle ``c-1`` includes every pair looked
+       up before cycle ``c-1``, which also counts a pair that waited, and
+       every count change that reads from cycle ``c-1`` on, which reads as
+       including changes of later cycles. Taken literally, a credit that
+       brings slot 9 to zero at the end of cycle 5 puts slot 9 into the list
+       of cycle 3.
+     - low
+     - The definition reads: the counts, valid bits, resident bits and order
+       of use as read in cycle ``c-1``, with the hits and allocations of the
+       pair committed in cycle ``c-2`` added. A count lowered at the end of
+       cycle ``c-2`` or earlier is included, and a later one is not.
+     - test: to be named
+   * - R-11
+     - The select ranks every remaining eligible slot by the number of
+       eligible slots used before it, so the slots masked for the pair of
+       cycle ``c-2`` still count. Slots 20 to 24 are eligible in that order
+       of use, and the pair of cycle ``c-2`` hit slot 20, whose count rises
+       only at the end of cycle ``c-1``. Slots 21 to 24 get ranks 1 to 4, the
+       list of cycle ``c`` holds only 21, 22 and 23, and a pair with four
+       misses in cycle ``c`` waits, although rule 1 of Final revision lists
+       21 to 24.
+     - medium
+     - The select ranks every remaining eligible slot by the number of
+       remaining eligible slots used before it.
+     - test: to be named
+   * - R-12
+     - The select masks the slots that the pair of cycle ``c-2`` hit or took,
+       without saying whether a pair that waited is masked. The Waiting pair
+       case keeps the hit entries in the list, which holds only when the mask
+       covers committed pairs alone. With slots 20 to 24 eligible in that
+       order and a waiting pair that hits 20 and has three misses, the list
+       is 20 to 23 by the case and 21 to 24 with the mask. The pair takes 21,
+       22 and 23 either way, so the ports show no difference, but a test of
+       the select's own list does.
+     - low
+     - The select masks the hits of a waiting pair too, so that a pair which
+       keeps hitting the least recently used slots does not hold them in the
+       list. The definition of an eligible slot and the Waiting pair case
+       now say so: the hit slots leave the list and the next least recently
+       used slots take their places.
+     - test: to be named
+   * - R-13
+     - The List taken case says that a pair which takes all four entries in
+       cycle ``c-1`` leaves no usable entry in cycle ``c``, and that the next
+       pair takes the next four slots in cycle ``c+1``. The list of cycle
+       ``c-1`` is 20 to 23, slot 5 was used before 20 and its count reaches
+       zero at the end of cycle ``c-2``, and a pair takes 20 to 23 in cycle
+       ``c-1``. By rules 1 to 3 the list of cycle ``c`` is 5, 20, 21 and 22,
+       and a pair with one miss in cycle ``c`` takes slot 5. With fewer than
+       eight eligible slots, fewer than four are left for cycle ``c+1``.
+     - low
+     - The case reads: a pair that takes all four entries in cycle ``c-1``
+       leaves usable in cycle ``c`` only the slots that became eligible in
+       cycle ``c-1`` and rank among the four. A pair in cycle ``c`` with more
+       misses than those waits one cycle and takes the least recently used
+       of the remaining eligible slots in cycle ``c+1``.
+     - test: to be named
+   * - R-14
+     - Three cases of the final revision differ from its rules. Zero to four
+       eligible slots says that the list holds every eligible slot and no
+       other, but with slot 30 the only eligible slot, a pair that takes it
+       in cycle 10 leaves it in the list of cycle 11, where it is not usable,
+       and a slot released at the end of cycle 10 is listed only from cycle
+       12. Hit and release together gives no cycles and reads as if the slot
+       became usable later. A pair that hits slot 5 in cycle 0, while a
+       credit brings its count to zero at the end of cycle 0, adds its
+       reference at the end of cycle 1, so slot 5 is not listed until that
+       draw is credited. Release lag says that four slots released together
+       can all be taken from cycle 2, which holds only when they are the
+       least recently used.
+     - low
+     - Zero to four eligible slots: the list of cycle ``c`` holds every slot
+       that was eligible as the directory stood in cycle ``c-1``, oldest
+       first, and an empty entry is not usable. Hit and release together:
+       the slot is not listed until the draw that hit it is credited, and it
+       then ranks younger than every slot not used since. Release lag: all
+       four can be taken from cycle 2 when no other eligible slot is older
+       than the youngest of them.
+     - test: to be named
+   * - R-15
+     - Rule 3 and the select's paragraph say that a reset empties the list,
+       which is then empty for one cycle and holds slots 0 to 3 from the
+       second, without naming the reset or the first cycle. A reset of the
+       registers alone lets the running frame go on (Resets), so it must
+       leave the list as it is. For an invalidation, the first cycle can be
+       read as the cycle of the clear or the first cycle in which the
+       directory reads empty. An invalidation cannot meet traffic, because it
+       waits until no frame runs, every count is zero and no load is in
+       flight. A core reset in mid-traffic clears the directory, the select
+       and the credit registers in the same cycle, and is determined.
+     - low
+     - Rule 3 names the core reset (``rst_n``) and states that the reset of
+       the registers alone (``cfg_rst_n``) leaves the list unchanged. The
+       list is empty in the first cycle after the directory's reset ends, or
+       in the first cycle in which the directory reads empty after an
+       invalidation, and holds slots 0 to 3 from the next cycle.
+     - test: to be named

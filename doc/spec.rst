@@ -275,33 +275,29 @@ Rules of the list
 Both revisions follow these rules:
 
 1. A slot is eligible when it is free (not valid), or resident with a count
-   of zero, and it is not held in the list. Each revision excludes more slots,
-   as given below.
+   of zero. Each revision excludes more slots, as given below.
 2. The list entries are ranked oldest first in the revision's order. The
    misses of the pair under lookup take the usable entries oldest first, one
-   per miss. An entry whose slot the pair hits is not usable, and it is
-   emptied at the end of the cycle whether the pair commits or waits. A pair
-   whose misses outnumber the usable entries takes nothing and waits.
-3. At most one pick enters the list a cycle. It goes into the lowest entry
-   that is empty at the start of the cycle. When all four entries are held at
-   the start of the cycle, the pick replaces the youngest entry if it is
-   older than that entry, and it is dropped otherwise. Entries that are taken
-   or hit are emptied at the end of the cycle, so they are not refilled in
-   that cycle, except that a pick which replaces the youngest entry is
-   written even when that entry is taken or hit in the same cycle.
-4. A free slot ranks older than any valid slot, and of two free slots the
-   lower slot number is older. A reset or an invalidation empties the list,
-   clears the pipeline registers of the select (the base's stage 1 and pick
-   registers, the final's registered exclusions) and restarts the order. The
-   list then fills with slots 0 to 3, one a cycle, starting at the end of the
-   first cycle after the reset or invalidation in the final revision and the
-   third in the base, so the first four new programs take slots 0 to 3.
-5. The select runs on the directory's gated clock, which stays open while a
-   pair is under lookup and for 15 cycles after, so every use and every
-   change of a count reaches it.
+   per miss. An entry whose slot the pair hits is not usable, whether the
+   pair commits or waits. A pair whose misses outnumber the usable entries
+   takes nothing and waits.
+3. A free slot ranks older than any valid slot, and of two free slots the
+   lower slot number is older. A core reset (``rst_n``) or an invalidation
+   empties the list, clears the select's registered exclusions and restarts
+   the order, so the first four new programs take slots 0 to 3. The reset of
+   the registers alone (``cfg_rst_n``) leaves the list as it is.
+4. The select runs on the directory's gated clock. The gate is open while a
+   pair waits or is under lookup, in every cycle in which a pair, a credit, a
+   load completion or an invalidation arrives at the directory, for 15 cycles
+   after the last of these, and while the list has an empty entry. Every
+   use and every change of a count or a valid bit therefore reaches the
+   select, and the list that it last built stays current while the gate is
+   closed.
 
-One candidate a cycle is enough, because every miss is followed by a 32-beat
-load.
+The base revision fills the list with one pick a cycle, which is enough for
+its order because every miss is followed by a 32-beat load. The final
+revision rebuilds the whole list in every cycle, so that every slot reaches
+it one cycle after it becomes eligible.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -315,13 +311,24 @@ that allocate. A free slot is older than a valid one, a higher age is older,
 and of two equal ages the lower slot number is older, so slots whose ages have
 both reached 255 are taken lowest first.
 
+The base revision keeps the list entries in registers and adds at most one
+pick a cycle. A slot held in the list is not eligible. An entry that is taken
+or hit is emptied at the end of the cycle. The pick goes into the lowest
+entry that is empty at the start of the cycle. When all four entries are held
+at the start of the cycle, the pick replaces the youngest entry if it is
+older than that entry, and it is dropped otherwise. Entries that are taken or
+hit are not refilled in the cycle in which they are emptied, except that a
+pick which replaces the youngest entry is written even when that entry is
+taken or hit in the same cycle. After a reset or an invalidation the list
+fills with slots 0 to 3, one a cycle, starting at the end of the third cycle.
+
 The oldest eligible slot is found by a comparator tree in two stages over
 eight groups of eight slots, the group being the slot number divided by 8.
 With 48 entries, groups 6 and 7 are empty. Stage 1 registers the oldest
 eligible slot of each group, stage 2 registers the oldest of the eight group
-winners as the pick, and the pick enters the list under rule 3 in the next
+winners as the pick, and the pick enters the list as above in the next
 cycle. The ages of the pick and of the list entries move on with the
-allocating cycles in between, so rule 3 compares current ages.
+allocating cycles in between, so the pick is compared with current ages.
 
 Besides rule 1, stage 1 does not see these slots:
 
@@ -396,37 +403,84 @@ uses of a pair are recorded together at the end of the cycle after its lookup,
 from the registered hit and allocation vectors. Of the slots that one pair
 uses, the lower slot number counts as used first. A reset or an invalidation
 orders every slot by slot number, lower first. A free slot has not been used
-since then, so free slots are the oldest, lowest first, which is rule 4.
+since then, so free slots are the oldest, lowest first, which is rule 3.
 
-In every cycle, the pick is the least recently used eligible slot. It is
-found in one cycle from the state at the start of the cycle, without a
-pipeline. Besides rule 1 the pick excludes
-the slots that the pair under lookup hit or took from the list in the
-previous cycle, which the victim select registers itself. These cover the
-pair that committed then, whose counts and residency are not yet updated, and
-a pair that waits: without them a waiting pair that hits the least recently
-used slot would drop the same pick in every cycle and never get a candidate.
-The pick enters the list at the end of the same cycle under rule 3. It is
-dropped when the pair under lookup hits it, whether the pair commits or
-waits. Each list entry keeps the set of slots used before its own,
-and every recorded use takes the used slots out of these sets, so the pick is
-compared exactly with every entry.
+The list lags the directory by one cycle. The directory as it stood in cycle
+``c-1`` means the counts, valid bits, resident bits and order of use as read
+in cycle ``c-1``, with the hits and allocations of the pair committed in
+cycle ``c-2`` added. A count lowered at the end of cycle ``c-2`` or earlier is
+included, and a later one is not. A slot is eligible in cycle ``c-1`` when it
+is free, or resident with a count of zero, in the directory as it stood then,
+and the pair under lookup in cycle ``c-2`` did not hit it, whether that pair
+committed or waited. In cycle ``c``:
 
-It follows that:
+1. The list holds the (up to four) least recently used slots that were
+   eligible in cycle ``c-1``, oldest first. With fewer than four such slots
+   the list holds all of them, and the other entries are empty. An empty
+   entry is not usable.
+2. An entry is not usable when the pair under lookup in cycle ``c-1`` hit its
+   slot or took it, whether that pair committed or waited, or when the pair
+   under lookup in cycle ``c`` hits it (rule 2).
+3. The misses take the usable entries oldest first. A pair whose misses
+   outnumber the usable entries waits, and the list is built again for the
+   next cycle.
 
-* a slot whose count reaches zero at the end of cycle 0 is picked in cycle 1
-  and can be taken by a miss in cycle 2, when it is the least recently used
-  eligible slot and the list has an empty or a younger entry,
-* no slot that is hit or allocated in the current cycle is taken, and no slot
-  is given to two programs,
-* while free slots remain, a new program takes exactly the lowest free slot,
-  and
-* slots that become eligible in the same cycle are picked one a cycle,
-  least recently used first. A credit can release up to four slots at once,
-  so the k-th of them can be taken from cycle k+1 at the earliest, which is
-  later than the one-cycle lag that Gerenuk-PPS statement of work, Final RTL
-  drop, allows for every slot but the first. This is open (design review,
-  R-1).
+A miss therefore never takes a slot while a less recently used slot
+qualifies, that is, a slot that was eligible in cycle ``c-1`` and has been
+neither hit nor allocated in cycle ``c-1`` or ``c``. A qualifying slot that is
+not in the list is younger than every entry. A miss can still wait while a
+qualifying slot stands outside the list, when the previous cycle's pair used
+some of the four entries.
+
+The list is built in one cycle from registers. The counts and valid bits at
+the start of cycle ``c-1`` do not yet include the pair looked up in cycle
+``c-2``, so the select masks the slots that that pair hit or took, whether it
+committed or waited, from registers of its own. It ranks every remaining
+eligible slot by the number of remaining eligible slots used before it, and
+the slots of rank 0 to 3 form the list at the end of the cycle. The list is
+empty in the first cycle after the directory's reset ends, or in the first
+cycle in which the directory reads empty after an invalidation, and holds
+slots 0 to 3 from the next cycle.
+
+.. list-table:: Cases of the final revision
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Behaviour
+   * - Zero to four eligible slots
+     - The list of cycle ``c`` holds every slot that was eligible in cycle
+       ``c-1``, oldest first, and its other entries are empty. A slot taken
+       in cycle ``c-1`` is still listed in cycle ``c`` but not usable. A pair
+       with more misses than usable entries waits until a count reaches
+       zero.
+   * - Release lag
+     - A slot whose count reaches zero at the end of cycle 0 is eligible in
+       cycle 1 and is listed in cycle 2 when fewer than four eligible slots
+       are older. A miss can take it from cycle 2. When one credit brings
+       four counts to zero together, all four slots can be taken from cycle
+       2 when no other eligible slot is older than the youngest of them.
+   * - List taken
+     - A pair that takes all four entries in cycle ``c-1`` leaves usable in
+       cycle ``c`` only the slots that became eligible in cycle ``c-1`` and
+       rank among the four, because the list of cycle ``c`` was built before
+       the allocations were known. A pair in cycle ``c`` with more misses
+       than those waits one cycle and takes the least recently used of the
+       remaining eligible slots in cycle ``c+1``.
+   * - Waiting pair
+     - The slots that a waiting pair hits are masked in every cycle after
+       the first, so they leave the list and the next least recently used
+       eligible slots take their places. The pair has at most four
+       positions, so it can take its misses once enough slots are eligible.
+   * - Hit and release together
+     - A pair that hits a slot in cycle 0, while a credit brings its count to
+       zero at the end of cycle 0, adds its reference at the end of cycle 1.
+       The slot is not usable in cycles 1 and 2, is not listed until that
+       draw is credited, and then ranks younger than every slot not used
+       since.
+   * - New programs
+     - While free slots remain, a new program takes exactly the lowest free
+       slot.
 
 The table compares the two revisions for a slot that wins every comparison on
 its way, so its cycles are the earliest.
@@ -440,7 +494,7 @@ its way, so its cycles are the earliest.
      - Final revision
    * - 1
      - Stage 1 registers it as its group's winner.
-     - It is picked and enters the list at the end of the cycle.
+     - It is eligible and enters the list at the end of the cycle.
    * - 2
      - Stage 2 registers it as the pick.
      - A miss can take it.
@@ -1090,19 +1144,32 @@ compares its outline, pins, pin order, macros and taps with those of the base
 revision's routed database. Both revisions are delivered, and each must pass
 sign-off at the same targets.
 
+Release 1.0's final select added one pick a cycle to a list of registered
+entries, so slots that became eligible together reached the list one a cycle
+(design review, R-1). Two designs meet the one-cycle lag. A list rebuilt in
+every cycle ranks every eligible slot by the eligible slots used before it,
+which is a count up to four over 47 order bits for each of the 48 slots,
+about 14 levels of logic from registers to registers, off the directory's
+loop. A list kept in registers that compares up to four newly eligible slots
+with its entries in one cycle needs each new slot's order against every
+entry and against the other new slots (muxes of 48 bits and of the 1,128
+order bits for each pair), a sort of up to five entrants into four places,
+and still refills one slot a cycle after a pair takes entries, so it would
+leave the list short for three cycles after a pair takes all four. A count
+of gates puts both at several thousand gates. The rebuilt list was chosen,
+because it is exact in every cycle, needs no insertion rules and has a fixed
+depth.
+
 The final revision's victim select holds 1,128 order flops, 192 flops of
-used-before sets and 48 flops of registered exclusions, where the base holds
-384 age flops and its tree registers, and its pick compares every pair of the
-48 slots in one cycle. Synthesis in run r13 gave the final revision 77,427
-cells and 9,333 um2 of standard cells, against 74,832 cells and 8,997 um2 for
-the base (run r12): 2,595 cells (3.5%) and 336 um2 (3.7%) more, all of it in
-the directory. That is less than the 8% that the statement of work
-estimates, because the pick is one shallow comparison of registered order
-bits. Added to the base's placement, it gives an estimated placed
-utilization of 53.7% and an east region of 59.5% (with the placement growth of
-the base, 10.8%, applied to the added area). The final's pick runs from
-registers to the list within one cycle, and the directory's one-cycle loop
-sees the list exactly as in the base revision.
+listed slots in one-hot form, 24 of slot numbers, 4 valid flops and 48 flops
+of registered exclusions, where the base holds 384 age flops and its tree
+registers. Synthesis of the final in run r15 gave 85,127 cells
+and 10,048 um2 of standard cells, against 74,832 cells and 8,997 um2 for the
+base (run r12): 10,295 cells (13.8%) and 1,051 um2 (11.7%) more, all of it in
+the directory. That is more than the 8% that the statement of work
+estimates, because of the 48 rank counts. The select runs from registers to
+the list within one cycle, and the directory's one-cycle loop sees the list
+through the same ports as in the base revision.
 
 RTL freeze
 ----------
