@@ -140,19 +140,29 @@ proofs:
 	tests/proofs/run
 
 # Judge each revision's function
+CI_JOBS ?= 5
 ci-function-base ci-function-final: ci-function-%:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* --only lock,design,bench,coverage,mutants --out build/ci/function-$*
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/function-$*
 
-# Judge the function, the constraints and the floorplan at every landing
-SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
-ci:
-	$(MAKE) --no-print-directory -j2 ci-function-base ci-function-final
-	$(MAKE) --no-print-directory proofs
+# Place the base revision and judge its constraints and floorplan
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(CI_DB) --out build/ci/early
 	$(MAKE) --no-print-directory ci-checks
 
-.PHONY: ci ci-checks proofs
+# Judge the function, the proofs, the constraints and the floorplan at every landing
+# The four parts run side by side on about 15 cores: 5 for each revision's function, 4 for the layout
+# and up to 4 proofs at once, which wait on the layout's single-threaded steps.
+SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j4 ci-function-base ci-function-final proofs ci-layout; \
+	status=$$?; \
+	echo "ci: ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+.PHONY: ci ci-checks ci-layout proofs
 
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/signoff.mk

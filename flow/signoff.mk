@@ -43,13 +43,17 @@ CHECK_FLOORPLAN_PLACED_RUN = scripts/check_floorplan.tcl $(RESULTS)/3_place.odb 
 # $(1) check, $(2) command, $(3) the name in the script's verdict if another
 define own_check
 	@cd $(ROOT) && rm -f $(OWN)/$(1).verdict && echo "signoff: running $(1)" && \
-	timeout --kill-after=60 $(OWN_TIMEOUT) $(2) >$(OWN)/$(1).log 2>&1; \
+	/usr/bin/time -f "$(1): %e s, peak memory %M kB" -o $(OWN)/$(1).time \
+	  timeout --kill-after=60 $(OWN_TIMEOUT) $(2) >$(OWN)/$(1).log 2>&1; \
 	status=$$?; \
+	cat $(OWN)/$(1).time; \
 	line=$$(grep -a "^CHECK \(PASS\|FAIL\) $(or $(3),$(1)):" $(OWN)/$(1).log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$${line%%:*}" = "CHECK PASS $(or $(3),$(1))" ]; then \
 	  verdict="PASS $(1):$${line#*:}"; \
-	elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	elif [ $$status -eq 124 ]; then \
 	  verdict="FAIL $(1): timed out after $(OWN_TIMEOUT) s"; \
+	elif [ $$status -eq 137 ]; then \
+	  verdict="FAIL $(1): killed, by the time-out or for lack of memory"; \
 	elif [ "$${line%%:*}" = "CHECK FAIL $(or $(3),$(1))" ]; then \
 	  verdict="FAIL $(1):$${line#*:}"; \
 	else \
@@ -59,41 +63,80 @@ define own_check
 endef
 
 .PHONY: signoff signoff-revision build-base build-final views-base views-final judge-base judge-final \
-	signoff-command signoff-own signoff-summary frozen-start
+	signoff-command signoff-own signoff-summary frozen-start frozen-start-db \
+	checks-base checks-final views-only-base views-only-final
 
 # Reduce the base revision's routed block to its macros and taps
 # The final revision's frozen check compares its outline, pins and these cells with this start.
 BASE_RESULTS := $(WORK)/results/asap7/gerenuk_pps/base
 FROZEN_START := $(WORK)/results/asap7/gerenuk_pps/final/frozen_start.odb
-frozen-start:
+frozen-start: build-base
+	@$(MAKE) --no-print-directory frozen-start-db
+
+frozen-start-db:
 	@test -f $(BASE_RESULTS)/6_final.odb || { echo "frozen-start: the base revision is not built"; exit 1; }
 	@mkdir -p $(dir $(FROZEN_START))
 	PPS_FROZEN_IN=$(BASE_RESULTS)/6_final.odb PPS_FROZEN_OUT=$(FROZEN_START) \
 	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
 
-# Build both revisions and sign off each as soon as it is built
-# The revisions build side by side, and their detailed routes take turns. The base is judged while
-# the final still builds; the final's frozen check needs the base's routed block. A failed build
-# stops its revision's checks, because they would judge an older database. Every check of a built
-# revision runs, and only its summary decides.
-# The hand-off views of each revision are written beside its checks, which do not read them.
+# Build both revisions, then sign off both
+# The revisions build side by side, and their detailed routes (28 to 30 GB each) take turns through
+# the route lock. The checks and views start only when both builds have ended, because in run r14 the
+# base's checks and views beside the final's detailed route ran out of the machine's 47 GB. A revision
+# whose build failed is not judged, and the run fails. The memory in use is sampled throughout.
+MEMORY_LOG := build/signoff/memory.log
+SIGNOFF_JOBS ?= 5
 signoff:
-	@$(MAKE) --no-print-directory -k -j4 judge-base judge-final views-base views-final
+	@cd $(ROOT) && mkdir -p build/signoff && rm -f $(MEMORY_LOG) && \
+	{ scripts/memory_log $(MEMORY_LOG) & sampler=$$!; \
+	  trap 'kill $$sampler 2>/dev/null' EXIT; trap 'exit 1' INT TERM HUP; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j2 build-base build-final; \
+	  echo "signoff: builds ended after $$(( $$(date +%s) - start )) s"; \
+	  $(MAKE) --no-print-directory -k -j4 checks-base checks-final views-only-base views-only-final; \
+	  status=$$?; \
+	  echo "signoff: checks ended after $$(( $$(date +%s) - start )) s"; \
+	  scripts/memory_log --peak $(MEMORY_LOG); \
+	  exit $$status; }
 
+# Build one revision through its GDS
+# The marker tells the checks that this build ended without an error.
 build-base build-final: build-%:
+	@rm -f $(WORK)/stamps/$*/built
 	$(MAKE) --no-print-directory VARIANT=$* place
 	$(MAKE) --no-print-directory VARIANT=$* final
+	@touch $(WORK)/stamps/$*/built
 
 views-base views-final: views-%: build-%
 	$(MAKE) --no-print-directory VARIANT=$* views
 
 judge-base: build-base
-judge-final: build-final frozen-start
-frozen-start: build-base
+judge-final: build-final build-base
 
 judge-base judge-final: judge-%:
-	@$(MAKE) --no-print-directory -j2 VARIANT=$* signoff-command signoff-own
-	@$(MAKE) --no-print-directory VARIANT=$* signoff-summary
+	@$(MAKE) --no-print-directory checks-$*
+
+# Judge or write the views of a revision that is built
+# These never build, so a failed build is not tried again beside the other revision's checks.
+define require_built
+	@test -f $(WORK)/stamps/$(1)/built || { echo "signoff: gerenuk_pps-$(1) was not built, so it is not judged"; exit 1; }
+endef
+
+checks-base:
+	$(call require_built,base)
+	@$(MAKE) --no-print-directory -j2 VARIANT=base signoff-command signoff-own
+	@$(MAKE) --no-print-directory VARIANT=base signoff-summary
+
+checks-final:
+	$(call require_built,final)
+	$(call require_built,base)
+	@$(MAKE) --no-print-directory frozen-start-db
+	@$(MAKE) --no-print-directory -j2 VARIANT=final signoff-command signoff-own
+	@$(MAKE) --no-print-directory VARIANT=final signoff-summary
+
+views-only-base views-only-final: views-only-%:
+	$(call require_built,$*)
+	$(MAKE) --no-print-directory VARIANT=$* views
 
 # Build and sign off one revision
 signoff-revision:
@@ -102,7 +145,8 @@ signoff-revision:
 # Run the sign-off command and keep its output and exit status
 signoff-command:
 	@cd $(ROOT) && mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG:.log=.status) && \
-	{ signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? >$(SIGNOFF_LOG:.log=.status); } | \
+	{ /usr/bin/time -f "signoff run: %e s, peak memory %M kB" -o $(SIGNOFF_LOG:.log=.time) \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? >$(SIGNOFF_LOG:.log=.status); } | \
 	tee $(SIGNOFF_LOG)
 
 # Check the scan chains, the reset and the idle power
