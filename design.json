@@ -49,7 +49,7 @@
   ],
   "bench": {
     "top": "gerenuk_pps_tb",
-    "files": ["tb/pps_bench_pkg.sv", "model/pps_model.sv", "tb/pps_l2_model.sv", "tb/pps_renderer_model.sv",
+    "files": ["tb/pps_bench_pkg.sv", "tb/pps_victim_check.sv", "model/pps_model.sv", "tb/pps_l2_model.sv", "tb/pps_renderer_model.sv",
               "tb/pps_cluster_model.sv", "tb/gerenuk_pps_tb.sv"],
     "inc": [],
     "data": [],

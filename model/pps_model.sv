@@ -177,6 +177,7 @@ module pps_model (
   // Pairs of the running frame: beat arrival, first offer seen, the quiet time before the beat, the slots
   longint unsigned pair_arrival [int unsigned];
   bit              pair_offered [int unsigned];
+  longint unsigned pair_offer [int unsigned];
   longint          pair_quiet [int unsigned];
   logic [6:0]      draw_vslot [int unsigned];
   logic [6:0]      draw_fslot [int unsigned];
@@ -191,8 +192,9 @@ module pps_model (
   int unsigned     victim_judged = 0;
   int unsigned     victim_pairs = 0;
 
-  // Program loads
+  // Program loads, with the cycle of the last read request of each program
   load_t           loads [$];
+  longint unsigned load_request [logic [39:0]];
   int unsigned     resident_epoch [logic [39:0]];
   longint unsigned loads_total = 0;
 
@@ -429,6 +431,7 @@ module pps_model (
     filling_pairs = 0;
     clear_bound_open = 1'b1;
     victim_exact = 1'b1;
+    u_victim_check.clear(slot_count);
   endfunction
 
   // Order two slots where certain
@@ -567,6 +570,7 @@ module pps_model (
         judge_victim(pair, slot[news[index]], used);
       end
     end
+    check_victims(pair, positions, address, slot, news);
 
     // Record the uses and the allocations
     pairs_used++;
@@ -586,6 +590,31 @@ module pps_model (
       slot_fill[own] = filling_pairs;
       tag_slot[address[news[index]]] = own;
     end
+  endfunction
+
+  // Hand a pair to the victim order check
+  function automatic void check_victims(int unsigned pair, int positions, logic [39:0] address [4],
+                                        logic [6:0] slot [4], int news [$]);
+    int          slots [4];
+    bit          fresh [4];
+    longint      load;
+    logic [63:0] entry;
+    for (int index = 0; index < 4; index++) begin
+      slots[index] = int'(slot[index]);
+      fresh[index] = 1'b0;
+    end
+    load = -1;
+    foreach (news[index]) begin
+      fresh[news[index]] = 1'b1;
+      if (load_request.exists(address[news[index]]) &&
+          (load < 0 || longint'(load_request[address[news[index]]]) < load)) begin
+        load = longint'(load_request[address[news[index]]]);
+      end
+    end
+    entry = draw_entry(frames[0].draw_base + 40'(2 * pair * 8));
+    u_victim_check.follow($sformatf("pair %0d of frame %0d (draw %04h)", pair, frame_serial, entry[15:0]),
+                          positions, slots, fresh, pair_arrival.exists(pair) ? longint'(pair_arrival[pair]) : -1,
+                          longint'(pair_offer.exists(pair) ? pair_offer[pair] : cycle), load, victim_exact && !stopped);
   endfunction
 
   // Note a pair's beat and quiet time
@@ -621,6 +650,7 @@ module pps_model (
     frame_read_seen = 1'b0;
     pair_arrival.delete();
     pair_offered.delete();
+    pair_offer.delete();
     pair_quiet.delete();
     draw_vslot.delete();
     draw_fslot.delete();
@@ -813,6 +843,7 @@ module pps_model (
     end
     if (!pair_offered.exists(position / 2)) begin
       pair_offered[position / 2] = 1'b1;
+      pair_offer[position / 2] = cycle;
       pairs_offered = position / 2 + 1;
       last_offer = cycle;
     end
@@ -936,6 +967,7 @@ module pps_model (
         release_slot(slot, slot_count[slot]);
       end else begin
         release_slot(slot, positions[slot]);
+        u_victim_check.credit(cycle, slot, positions[slot]);
       end
     end
     uncredited = (uncredited > lanes) ? uncredited - lanes : 0;
@@ -1024,6 +1056,7 @@ module pps_model (
         end
       end
       loads.push_back('{address: address, epoch: program_epoch, beats: 0, error: 1'b0});
+      load_request[address] = cycle;
       loads_in_frame++;
       loads_total++;
     end
@@ -1264,6 +1297,7 @@ module pps_model (
     for (int slot = 0; slot < 128; slot++) begin
       slot_count[slot] = 0;
     end
+    u_victim_check.clear(slot_count);
     held_slot_of.delete();
     uncredited = 0;
     pairs_offered = 0;
@@ -1899,6 +1933,9 @@ module pps_model (
 
     cfg_cycle = cfg_cycle + 1;
   end
+
+  // Judge every new program of the final revision by least recent use
+  pps_victim_check u_victim_check ();
 
   // Start from an empty directory
   initial begin

@@ -1866,62 +1866,127 @@ module gerenuk_pps_tb;
     end
   endtask
 
-  // Free two old slots in one cycle while the list is full
+  // Fill every slot with two programs a draw and free four younger ones into the ready list
+  // Draw n holds programs 2n and 2n + 1. The list takes the slots of draws 10 and 11, and draws 2 and 3 hold
+  // the four older slots that one credit cycle frees.
+  task automatic fill_four_younger(string what, logic [23:0] first, output int unsigned first_index,
+                                   output int entries [4], output int freed [4], output int freed_draws [2]);
+    int list_draws [2];
+    list_draws = '{10, 11};
+    freed_draws = '{2, 3};
+    fresh_core(what);
+    first_index = index_ahead(0);
+    for (int unsigned number = 0; number < DIR_ENTRIES / 2; number++) begin
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      put_draw(LIST_B, number, first + 24'(2 * number), first + 24'(2 * number + 1));
+    end
+    start_frame(LIST_B, DIR_ENTRIES / 2, PROGRAMS_A);
+    wait_frames(20000, what);
+    check_frame(what);
+    for (int index = 0; index < 2; index++) begin
+      for (int half = 0; half < 2; half++) begin
+        entries[2 * index + half] = handle_slot(first + 24'(2 * list_draws[index] + half));
+        freed[2 * index + half] = handle_slot(first + 24'(2 * freed_draws[index] + half));
+      end
+      u_renderer.release_index(draw_after(first_index, list_draws[index]));
+    end
+    wait_credits_except(DIR_ENTRIES / 2 - 2);
+    cycles(100);
+
+    // Sort both sets oldest first
+    for (int index = 1; index < 4; index++) begin
+      for (int other = index; other > 0; other--) begin
+        int slot;
+        if (u_model.victim_older(entries[other], entries[other - 1])) begin
+          slot = entries[other];
+          entries[other] = entries[other - 1];
+          entries[other - 1] = slot;
+        end
+        if (u_model.victim_older(freed[other], freed[other - 1])) begin
+          slot = freed[other];
+          freed[other] = freed[other - 1];
+          freed[other - 1] = slot;
+        end
+      end
+    end
+    if (!u_model.victim_older(freed[3], entries[0])) begin
+      fail($sformatf("%s: slot %0d is not older than the list", what, freed[3]));
+    end
+  endtask
+
+  // Free four old slots in one credit cycle while the list is full
   task automatic victim_release_together(int unsigned pair_offset);
     localparam logic [23:0] FIRST = 24'h0E7000;
     localparam logic [23:0] FRESH = 24'h0E7100;
     int delay;
 
-    // Step the first pair's lookup over the cycles after both counts reach zero
+    // Step the first pair's lookup over the cycles after the four counts reach zero
     // Counted from the cycle at whose end the counts reach zero, step s looks the first pair up in cycle s
-    // in the final and in cycle s + 2 in the base, whose tree adds two cycles to every pick. The second
-    // pair follows a cycle later, and a credit at pair_offset reaches the pins a cycle before the lookup.
+    // in the final and in cycle s + 2 in the base. The second pair follows a cycle later, and a credit at
+    // pair_offset reaches the pins a cycle before the first lookup.
     $display("[bench] victim_r1_release_together");
     delay = LRU_VICTIM ? 0 : 2;
     for (int step = 0; step <= 3; step++) begin
       int unsigned first_index;
       int entries [4];
-      int freed [2];
+      int freed [4];
+      int freed_draws [2];
       logic [23:0] base;
       int offset;
-      int taken [4];
-      int expected [4];
+      int lookup;
+      int taken [8];
+      int expected [8];
 
-      fill_list_younger("victim_r1_release_together", FIRST, first_index, entries, freed);
+      fill_four_younger("victim_r1_release_together", FIRST, first_index, entries, freed, freed_draws);
 
-      // Write two pairs of two misses
-      base = FRESH + 24'(4 * step);
+      // Write two pairs of four misses
+      base = FRESH + 24'(8 * step);
       for (int position = 0; position < 4; position++) begin
-        put_draw(LIST_A, position, base + 24'(position), base + 24'(position));
+        put_draw(LIST_A, position, base + 24'(2 * position), base + 24'(2 * position + 1));
       end
 
-      // Credit both draws in one cycle
+      // Credit both draws in one cycle, which brings four counts to zero
       offset = int'(pair_offset) - 1 - step - delay;
+      lookup = step + delay;
       start_and_wait(4, offset);
-      foreach (freed[index]) begin
-        u_renderer.force_credit(7'(freed[index]), 7'(freed[index]));
-        u_renderer.forget_index(draw_after(first_index, program_in_slot(FIRST, DIR_ENTRIES, freed[index])));
+      foreach (freed_draws[index]) begin
+        u_renderer.force_credit(7'(freed[2 * index]), 7'(freed[2 * index + 1]));
+        u_renderer.forget_index(draw_after(first_index, freed_draws[index]));
       end
       wait_frames(4000, "victim_r1_release_together");
-      wait_credits_except(DIR_ENTRIES - 6);
+      wait_credits_except(DIR_ENTRIES / 2 - 4);
       check_frame("victim_r1_release_together");
       foreach (taken[index]) begin
         taken[index] = handle_slot(base + 24'(index));
       end
+      $display("[bench] victim_r1_release_together: first lookup in cycle %0d, credit %0d cycles after the request, pairs took %0d %0d %0d %0d and %0d %0d %0d %0d",
+               lookup, offset, taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]);
 
-      // Expect one freed slot a cycle, oldest first
-      case (step)
-        0: expected = '{entries[0], entries[1], entries[2], entries[3]};
-        1: expected = '{entries[0], entries[1], freed[0], entries[2]};
-        2: expected = '{freed[0], entries[0], freed[1], entries[1]};
-        default: expected = '{freed[0], freed[1], entries[0], entries[1]};
-      endcase
-      $display("[bench] victim_r1_release_together: step %0d, credit %0d cycles after the request, pairs took %0d %0d and %0d %0d",
-               step, offset, taken[0], taken[1], taken[2], taken[3]);
-      if (taken != expected) begin
-        fail($sformatf("victim_r1_release_together: step %0d, the pairs took %0d %0d and %0d %0d, not %0d %0d and %0d %0d",
-                       step, taken[0], taken[1], taken[2], taken[3], expected[0], expected[1], expected[2],
-                       expected[3]));
+      // Expect all four freed slots from cycle 2 in the final
+      // A first pair in cycle 0 or 1 takes the list, and the second pair waits until cycle 2.
+      if (LRU_VICTIM) begin
+        if (lookup >= 2) begin
+          expected = '{freed[0], freed[1], freed[2], freed[3], entries[0], entries[1], entries[2], entries[3]};
+        end else begin
+          expected = '{entries[0], entries[1], entries[2], entries[3], freed[0], freed[1], freed[2], freed[3]};
+        end
+        if (taken != expected) begin
+          fail($sformatf("victim_r1_release_together: first lookup in cycle %0d, the pairs took %0d %0d %0d %0d and %0d %0d %0d %0d, not %0d %0d %0d %0d and %0d %0d %0d %0d",
+                         lookup, taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7],
+                         expected[0], expected[1], expected[2], expected[3], expected[4], expected[5], expected[6],
+                         expected[7]));
+        end
+      end
+
+      // Expect the oldest freed slot from cycle 4 in the base, and the list before
+      if (!LRU_VICTIM && lookup < 4 &&
+          (taken[0] != entries[0] || taken[1] != entries[1] || taken[2] != entries[2] || taken[3] != entries[3])) begin
+        fail($sformatf("victim_r1_release_together: first lookup in cycle %0d, the first pair took %0d %0d %0d %0d, not the list %0d %0d %0d %0d",
+                       lookup, taken[0], taken[1], taken[2], taken[3], entries[0], entries[1], entries[2], entries[3]));
+      end
+      if (!LRU_VICTIM && lookup >= 4 && taken[0] != freed[0]) begin
+        fail($sformatf("victim_r1_release_together: first lookup in cycle %0d, the first miss took slot %0d, not the freed slot %0d",
+                       lookup, taken[0], freed[0]));
       end
       u_renderer.release_all();
       wait_credits(4000, "victim_r1_release_together");
@@ -3077,6 +3142,7 @@ module gerenuk_pps_tb;
              u_model.reads_checked);
     $display("[bench] victim order: %0d new programs judged against %0d unreferenced slots", u_model.victim_pairs,
              u_model.victim_judged);
+    u_model.u_victim_check.report();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
