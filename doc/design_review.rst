@@ -286,8 +286,10 @@ Second reading of the final revision
 A second reading took only the statement of work and the specification, and
 worked cases through the rules of Victim select and Revisions as written.
 F-6 came from a module-level test of the first final RTL against those
-rules. R-9 to R-15 come from a reading of the rebuilt list of Final revision,
-with the cases worked cycle by cycle at 48 entries. Where the last column says open, the finding stands.
+rules. R-9 to R-15 come from a reading of the rebuilt list's text alone, the
+statement of work and Final revision without the RTL, with the cases worked
+cycle by cycle at 48 entries. Each text fix is in the specification. Where
+the last column says open, the finding stands.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +328,9 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        them. No slot that the pairs of cycles 1 and 2 hit or took is usable
        in cycle 2. The text as written meets the statement of work, provided
        that the select's clock is open for every change of a count (R-9).
-     - test: to be named (``victim_r1_release_together`` checks the old
-       bound)
+     - ``victim_r1_release_together`` (all four from cycle 2), and the take
+       check of ``tb/pps_victim_check.sv`` in every run, which fails on
+       release 1.0's select
    * - R-2
      - Rule 3 did not say which wins when the pick replaces the youngest
        entry and that entry is taken or hit in the same cycle.
@@ -394,7 +397,8 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        directory and stays high for 15 cycles after, and while the list has
        an empty entry. Rule 4 now names these events and says that the list
        last built stays current while the gate is closed.
-     - test: to be named
+     - the take check in every run, which would see a list left stale while
+       the gate is closed (no scenario aims at it)
    * - R-10
      - The directory as it stood in cycle ``c-1`` includes every pair looked
        up before cycle ``c-1``, which also counts a pair that waited, and
@@ -407,7 +411,8 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        of use as read in cycle ``c-1``, with the hits and allocations of the
        pair committed in cycle ``c-2`` added. A count lowered at the end of
        cycle ``c-2`` or earlier is included, and a later one is not.
-     - test: to be named
+     - the take check in every run, which counts a credit from the fourth
+       cycle after the pins
    * - R-11
      - The select ranks every remaining eligible slot by the number of
        eligible slots used before it, so the slots masked for the pair of
@@ -420,7 +425,7 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
      - medium
      - The select ranks every remaining eligible slot by the number of
        remaining eligible slots used before it.
-     - test: to be named
+     - the take check in every run (no scenario aims at it)
    * - R-12
      - The select masks the slots that the pair of cycle ``c-2`` hit or took,
        without saying whether a pair that waited is masked. The Waiting pair
@@ -436,7 +441,8 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        list. The definition of an eligible slot and the Waiting pair case
        now say so: the hit slots leave the list and the next least recently
        used slots take their places.
-     - test: to be named
+     - the take check in every run, where pairs wait behind loads (no
+       scenario aims at a waiting pair that hits the list)
    * - R-13
      - The List taken case says that a pair which takes all four entries in
        cycle ``c-1`` leaves no usable entry in cycle ``c``, and that the next
@@ -452,7 +458,8 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        cycle ``c-1`` and rank among the four. A pair in cycle ``c`` with more
        misses than those waits one cycle and takes the least recently used
        of the remaining eligible slots in cycle ``c+1``.
-     - test: to be named
+     - ``victim_r1_release_together`` (a pair that takes the list in cycle
+       0, then a pair with four misses)
    * - R-14
      - Three cases of the final revision differ from its rules. Zero to four
        eligible slots says that the list holds every eligible slot and no
@@ -474,7 +481,8 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        then ranks younger than every slot not used since. Release lag: all
        four can be taken from cycle 2 when no other eligible slot is older
        than the youngest of them.
-     - test: to be named
+     - the take check in every run (no scenario aims at a hit and a release
+       of one slot in one cycle)
    * - R-15
      - Rule 3 and the select's paragraph say that a reset empties the list,
        which is then empty for one cycle and holds slots 0 to 3 from the
@@ -492,4 +500,5 @@ with the cases worked cycle by cycle at 48 entries. Where the last column says o
        list is empty in the first cycle after the directory's reset ends, or
        in the first cycle in which the directory reads empty after an
        invalidation, and holds slots 0 to 3 from the next cycle.
-     - test: to be named
+     - ``+test=reset_cfg``, ``+test=reset_core`` and ``+test=directory``
+       with the take check
