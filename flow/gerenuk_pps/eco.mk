@@ -25,11 +25,11 @@ export ECO_ROUTE_THREADS = 8
 # Give detailed routing this many tries when a pin loses its access
 export ECO_ROUTE_TRIES = 4
 
-# Leave out the repair that needs new wires
-# Hold repair adds buffers, whose detailed routing takes about as long as the first route (pin access
-# for every cell, 20 minutes or more). The ECO keeps to threshold swaps, and any miss that remains
-# stands in the pending list of the sign-off.
-export ECO_ROUTED_REPAIR = 0
+# Repair what the swaps leave with new cells and wires
+# After the swaps, buffering and sizing fix the slew, setup and hold misses that remain, and the
+# touched nets are routed again in detail. Run r15's final revision left 20 pins over the slew limit
+# on one high-fanout net and hold at -2.1 ps after its swaps.
+export ECO_ROUTED_REPAIR = 1
 
 # Swap the drivers of pins over the slew limit for their SLVT twins
 # The limit is the library's max_transition and the sign-off's at SS. The ECO reads the same extraction

@@ -341,11 +341,18 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair setup, then hold, on both corners
-# Nets that the repair changes get parasitics from the incremental global routes, while every other net
-# keeps its extracted ones.
+# Repair slew, setup and hold on both corners
+# Nets that the repair changes are estimated from placement, because the database holds detailed wires
+# but no global routes, and a repair that builds a net's tree from global routes stops (RSZ-0074). Every
+# net that the repair leaves alone keeps its extracted parasitics.
 global_route -start_incremental
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
+
+# Buffer or resize the drivers of pins still over the slew limit
+# The limit set above holds in this session, so repair_design works to it without a margin.
+if {[llength $slew_pins]} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

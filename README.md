@@ -127,13 +127,14 @@ Open, and listed here because no check fails on them:
 make ci
 ```
 
-It runs `signoff run signoff/gerenuk_pps.toml --only lock,design,bench,coverage,mutants`
-for each revision (`-D variant=base` and `-D variant=final`, side by side), the
-equivalence proofs of the surviving mutants (`make proofs`, about 19 minutes,
-see `tests/proofs/README.rst`), the base revision's flow through global
-placement with its constraint checks in both modes, `signoff run --early` on
-the placed database, and the project's floorplan, scan and SLVT checks.
-`.ci/run` calls it.
+It runs four parts side by side: `signoff run signoff/gerenuk_pps.toml
+--only lock,design,bench,coverage,mutants` for each revision (`-D
+variant=base` and `-D variant=final`, 5 cores each), the equivalence proofs
+of the surviving mutants (`make proofs`, up to four at once, about 10
+minutes, see `tests/proofs/README.rst`), and the base revision's flow through
+global placement with its constraint checks in both modes, then `signoff run
+--early` on the placed database and the project's floorplan, scan and SLVT
+checks. `.ci/run` calls it.
 
 ## Sign-off
 
@@ -143,33 +144,41 @@ make signoff
 
 It builds both revisions side by side through placement, clock trees,
 routing (the two routes take turns), the timing ECO, fill and GDS (`make
-place`, `make final`, with `VARIANT=base` and `VARIANT=final`), and judges
-each as soon as it is built: `signoff run signoff/gerenuk_pps.toml -D
-variant=REVISION` in both modes at the slow, typical and fast corners, then the
-project's own checks on the routed database: the scan shift through every
-chain (`scripts/scan_flush`), the four-state reset simulation
-(`scripts/reset_xcheck`), the idle-power ratio (`scripts/idle_power`), the
-SLVT share (`scripts/slvt_share.tcl`), and the floorplan, pin, region-density
-and chain rules (`scripts/check_floorplan.tcl`, on the routed database and,
-for the starting utilization, on the placed one). The final's sign-off adds a
-frozen check of its outline, pins, pin order, ports, macros and taps against
-the base's routed database (`make frozen-start` reduces that database to its
-macros and taps). Beside the checks, `make views` writes each revision's
-hand-off views (GDS, abstract, Liberty and SPEF at SS, TT and FF, netlists,
-SDC by mode, and the clock-tree report of `scripts/clock_tree_report.tcl`),
-and `make handoff` compares the final abstract with the base's
-(`scripts/compare_lef.py`). It fails on any miss that `signoff/pending` does
-not list. `make signoff-revision VARIANT=REVISION` judges one revision. The
-constraints set no transition limit on clock paths, so no own check reads the
-slew at the clock-tree pins; the `clocks` check of sign-off reads it at the
-register clock pins. The idle-power check also fails on any clock gate that
-passes a clock edge in the idle window. Detailed routing runs on 12 threads
-and needs up to 30 GB of memory. In run r14 the whole command took 4 h 39
-min, but the base's sign-off, own checks and views beside the final's
-detailed route needed more than the machine's 47 GB, and the base's half
-had to run again afterwards (`make judge-base SIGNOFF_FLAGS="--release -j 8"`,
-`make views VARIANT=base`); `make signoff` does not yet keep them apart. The integration notes for the person who
-places the block are in `doc/integration.rst`.
+place`, `make final`, with `VARIANT=base` and `VARIANT=final`). Once both
+builds have ended, it judges each revision: `signoff run
+signoff/gerenuk_pps.toml -D variant=REVISION` in both modes at the slow,
+typical and fast corners, then the project's own checks on the routed
+database: the scan shift through every chain (`scripts/scan_flush`), the
+four-state reset simulation (`scripts/reset_xcheck`), the idle-power ratio
+(`scripts/idle_power`), the SLVT share (`scripts/slvt_share.tcl`), and the
+floorplan, pin, region-density and chain rules (`scripts/check_floorplan.tcl`,
+on the routed database and, for the starting utilization, on the placed
+one). The final's sign-off adds a frozen check of its outline, pins, pin
+order, ports, macros and taps against the base's routed database (`make
+frozen-start` reduces that database to its macros and taps). Beside the
+checks, `make views` writes each revision's hand-off views (GDS, abstract,
+Liberty and SPEF at SS, TT and FF, netlists, SDC by mode, and the clock-tree
+report of `scripts/clock_tree_report.tcl`), and `make handoff` compares the
+final abstract with the base's (`scripts/compare_lef.py`). It fails on any
+miss that `signoff/pending` does not list, and a revision whose build failed
+is not judged. `make signoff-revision VARIANT=REVISION` builds and judges one
+revision. The constraints set no transition limit on clock paths, so no own
+check reads the slew at the clock-tree pins; the `clocks` check of sign-off
+reads it at the register clock pins. The idle-power check also fails on any
+clock gate that passes a clock edge in the idle window.
+
+Detailed routing runs on 12 threads and needs up to 30 GB of memory. In run
+r14 the base's checks and views ran beside the final's detailed route, needed
+more than the machine's 47 GB, and the base's half had to run again
+afterwards. `make signoff` now starts the checks and views only when both
+builds have ended, samples the memory in use every 15 s
+(`scripts/memory_log`, into `build/signoff/memory.log`, with the peak at the
+end), and records the wall time and peak memory of every stage
+(`build/flow/logs/asap7/gerenuk_pps/REVISION/STAGE.time`), of each own check
+(`build/signoff/own/REVISION/CHECK.time`) and of the sign-off command
+(`build/signoff/REVISION.time`). This order has not yet run as one command
+from a clean checkout. The integration notes for the person who places the
+block are in `doc/integration.rst`.
 
 ## Tools
 
