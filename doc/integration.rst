@@ -38,8 +38,12 @@ Both revisions are signed off in release 1.0, and run r14 rebuilt them from a
 clean checkout with the same databases as runs r12 (base) and r13 (final),
 apart from one driver of the final that the ECO's slew round swapped to SLVT,
 so the figures of those runs below stand. The final revision is the one to take
-for new work. Note that its victim select makes slots released in the same
-cycle takeable one a cycle (Gerenuk-PPS specification, Victim select). Both
+for new work. Note that release 1.0's final victim select makes slots
+released in the same cycle takeable one a cycle. The final revision after
+release 1.0 rebuilds its list in every cycle, so that every slot can be taken
+one cycle after it becomes eligible (Gerenuk-PPS specification, Victim select,
+and run r15); it is not yet released, and the figures below are release
+1.0's. Both
 revisions have the same place and pin order, so one can replace the other
 without a change to the floorplan.
 

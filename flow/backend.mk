@@ -135,4 +135,9 @@ paths:
 	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) run RUN_SCRIPT=$(BLOCK)/worst_paths.tcl \
 	  RUN_LOG_NAME_STEM=worst_paths_$(PATHS_DB)
 
-.PHONY: picture paths
+# Report the worst setup path to each register group of the final's victim select
+victim-paths:
+	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) run RUN_SCRIPT=$(BLOCK)/victim_paths.tcl \
+	  RUN_LOG_NAME_STEM=victim_paths_$(PATHS_DB)
+
+.PHONY: picture paths victim-paths

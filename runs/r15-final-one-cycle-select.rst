@@ -1,0 +1,220 @@
+Run r15: the final revision with a list rebuilt every cycle
+===========================================================
+
+Run r15 builds the final revision with the victim select of commit
+``c2b4534``, which rebuilds the ready list of the four least recently used
+eligible slots in every cycle (design review, R-1), in the base floorplan as
+run r13 did. It ran stage by stage in the project's checkout
+(``make VARIANT=final place``, ``cts``, ``grt``, ``route``, ``final``), on 4
+threads a stage and 12 for detailed routing, beside bench and proof work of
+2 to 8 threads, so its wall times are those of a shared machine. The base
+revision was not rebuilt: its file list does not contain the select, so its
+synthesis stamp and netlist are those of run r14.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cells
+     - Flops
+     - Standard-cell area (um2)
+   * - base (run r12, unchanged)
+     - 74,832
+     - 9,405
+     - 8,996.6
+   * - final, release 1.0 (run r13)
+     - 77,427
+     - 10,049
+     - 9,333.0
+   * - final (run r15)
+     - 85,127
+     - 10,047
+     - 10,048.2
+
+The final adds 10,295 cells (13.8%) and 1,051.6 um2 (11.7%) over the base,
+against the statement of work's estimate of about 8%, and 7,700 cells over
+release 1.0's select. The 48 rank counts (each a count up to four over 47
+order bits) are most of it. The flops are the same in number as before: the
+listed slots in one-hot form replace the used-before sets. Synthesis took
+367 s at a peak of 0.9 GB.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r13 (release 1.0's select)
+     - Run r15
+   * - Worst setup at SS, ideal clocks
+     - +4.2 ps
+     - +10.9 ps
+   * - Worst hold at SS
+     - +24.9 ps
+     - +25.0 ps
+   * - Cells, area
+     - 81,724, 10,389.9 um2
+     - 88,908, 11,044.6 um2
+   * - Utilization (window 53% to 58%)
+     - 54.0%
+     - 57.4%
+   * - Region densities: east, north, south, west, store channels
+     - 57.6%, 57.9%, 52.6%, 47.1%, 36.1%
+     - 60.5%, 62.0%, 58.6%, 50.4%, 37.8%
+
+The select's own paths, from ``make victim-paths VARIANT=final
+PATHS_DB=3_place`` and ``PATHS_DB=5_1_grt`` (``flow/gerenuk_pps/victim_paths.tcl``,
+the worst path to each register group of ``directory.u_victim``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Placement (ps)
+     - Global route (ps)
+   * - list entries in one-hot form (``list_hot_q``)
+     - +249.6
+     - +190.1
+   * - list slot numbers (``cand_slot`` in the netlist), the rank counts and
+       an encoder of 48 slots
+     - +120.6
+     - +51.4
+   * - list valid bits (``list_valid_q``), the rank counts and a 48-input OR
+     - +123.3
+     - +56.9
+   * - order bits (``g_row[*].g_column[*].before_q``)
+     - +222.5
+     - +189.4
+   * - registered exclusions (``prior_q``), the directory's loop
+     - +21.7
+     - +11.2
+
+The rank path starts at the directory's valid bits and ends at the list
+registers, 14 levels of logic, off the directory's one-cycle loop. The
+exclusions register the pair's hits and takes at the end of the loop, as in
+release 1.0; their path is the loop's (``directory.rel_draw`` +14.8 ps at
+placement).
+
+The three worst setup paths of each class at placement, from
+``make paths VARIANT=final PATHS_DB=3_place``::
+
+    class clk reg2reg: 3 paths
+      slack    14.8 ps  levels 20 (+4 buffers)  directory.alloc_slot[12] (east) -> directory.rel_draw[33] (east)
+      slack    15.2 ps  levels 20 (+4 buffers)  directory.alloc_slot[12] (east) -> directory.rel_draw[32] (east)
+      slack    17.4 ps  levels 20 (+4 buffers)  directory.alloc_slot[12] (east) -> directory.rel_draw[40] (east)
+    class clk in2reg: 3 paths
+      slack    10.9 ps  levels 15 (+4 buffers)  fp3_req_slot[0] (port) -> store.ports[3].queue.head_bank[2] (west)
+      slack    11.9 ps  levels 14 (+4 buffers)  fp3_req_slot[0] (port) -> store.ports[3].queue.head_bank[3] (west)
+      slack    17.2 ps  levels 14 (+4 buffers)  fp3_req_slot[0] (port) -> store.ports[3].queue.head_bank[5] (west)
+    class clk reg2out: 3 paths
+      slack   374.4 ps  levels  0 (+2 buffers)  axi_master.m_axi_arvalid (north) -> m_axi_arvalid (port)
+      slack   379.0 ps  levels  0 (+3 buffers)  release_unit.ren_valid[1] (east) -> ren_valid[1] (port)
+      slack   380.4 ps  levels  0 (+3 buffers)  release_unit.ren_valid[0] (east) -> ren_valid[0] (port)
+    class cfg_clk reg2reg, in2reg and reg2out: +784.4, +921.1 and +859.5 ps at the worst
+
+Clock trees and global route
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Cells
+     - Cell area (um2)
+     - Time, peak memory
+   * - clock trees, built
+     - -36.6
+     - -38.0 / -31.8
+     - 85,479
+     - 11,146.1
+     -
+   * - clock trees, after repair
+     - met
+     - +9.4 / +4.9
+     - 88,176
+     - 11,342.7
+     - 808 s, 2.0 GB
+   * - global route, after repair
+     - met
+     - +18.6 / +10.0
+     - 89,681
+     - 11,454.8
+     - 2,110 s, 3.0 GB, overflow 0
+
+Congestion at global route, from the router's final report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              519375        248450           47.84%             0 /  0 /  0
+    M3              714622        323156           45.22%             0 /  0 /  0
+    M4              555323        168235           30.29%             0 /  0 /  0
+    M5              709367         94875           13.37%             0 /  0 /  0
+    M6              556452        118041           21.21%             0 /  0 /  0
+    M7              563648          4723            0.84%             0 /  0 /  0
+    Total          3618787        957480           26.46%             0 /  0 /  0
+
+Run r13 used 48.8%, 46.3%, 33.1%, 16.1%, 22.4% and 1.3% of M2 to M7.
+
+The three worst setup paths of each class at global route
+(``make paths VARIANT=final PATHS_DB=5_1_grt``)::
+
+    class clk reg2reg: 3 paths
+      slack    11.2 ps  levels 20 (+6 buffers)  directory.alloc_slot[26] (east) -> directory.u_victim.prior_q[42] (east)
+      slack    11.6 ps  levels 20 (+6 buffers)  directory.alloc_slot[26] (east) -> directory.u_victim.prior_q[1] (east)
+      slack    11.9 ps  levels 20 (+6 buffers)  directory.alloc_slot[26] (east) -> directory.u_victim.prior_q[33] (east)
+    class clk in2reg: 3 paths
+      slack     4.9 ps  levels 14 (+4 buffers)  fp2_req_slot[2] (port) -> store.ports[2].queue.head_bank[1] (south)
+      slack     5.1 ps  levels 14 (+4 buffers)  fp2_req_slot[2] (port) -> store.ports[2].queue.head_bank[5] (south)
+      slack     8.0 ps  levels 14 (+4 buffers)  fp2_req_slot[2] (port) -> store.ports[2].queue.head_bank[2] (south)
+    class clk reg2out: 3 paths
+      slack   352.5 ps  levels  0 (+2 buffers)  axi_master.m_axi_arvalid (north) -> m_axi_arvalid (port)
+      slack   368.1 ps  levels  0 (+3 buffers)  release_unit.ren_valid[0] (east) -> ren_valid[0] (port)
+      slack   368.8 ps  levels  0 (+3 buffers)  release_unit.ren_valid[1] (east) -> ren_valid[1] (port)
+    class cfg_clk reg2reg, in2reg and reg2out: +741.3, +662.8 and +840.0 ps at the worst
+
+Detailed route
+--------------
+
+Detailed routing on 12 threads took 5,679 s at a peak of 29.6 GB. The
+router's violations by iteration were 25,547, 4,163, 3,039, 56, 3, 3 and 0
+(run r13: 30,169, 5,957, 4,580, 208, 6, 3, 3, 0). On the routed block's
+extraction, setup at SS fell from met at global route to -7.3 ps (run r13:
+-52.4 ps), and hold at FF to -2.1 ps, both modes.
+
+ECO
+---
+
+The ECO's swaps, from its log::
+
+    ECO: worst setup -7.3 ps, hold -2.1 ps, shift hold -2.1 ps
+    ECO: 25 pins over the slew limit less 0 ps: scanner.u_gate.gate/SE _152388_/A1 place6691/A ...
+    ECO: threshold round 1, 161 cells swapped, worst setup 14.0 ps
+    ECO: 2 drivers swapped to SLVT, 20 pins over the slew limit left; worst setup 14.0 ps, hold -2.1 ps, shift hold -2.1 ps
+    ECO: 140 cells swapped to RVT; worst setup 14.0 ps, hold -2.1 ps, shift hold -2.1 ps
+
+The 161 SLVT swaps (run r13: 757) closed setup. Two misses were left that
+no swap reaches:
+
+* Slew: a placement repair buffer (``place6692``, BUFx10) in the north band
+  drives 89 loads and two more buffers of 44 and 58 loads. Its wire put 23
+  of its pins over 320 ps at SS on the extraction, and the scan enable of
+  the scanner's clock gate (``scanner.u_gate.gate/SE``) read 333.5 ps at
+  the end of a long wire from a BUFx24. The driver's SLVT twin was not
+  enough.
+* Hold: a scan hop from ``directory.count_q[255]`` to
+  ``store.xbar.pairs[2].data_q[199]``/SI has no cell between the flops, so
+  there is nothing to swap, and its capture clock arrives 38 ps after the
+  launch through two skew buffers: -2.1 ps at FF.
+
+The ECO's routed repair was turned on for these (commit ``f90bc49``):
+repair_design to the slew limit, then setup and hold repair, and an
+incremental detailed route of the touched nets. Its first two tries stopped
+in repair_design with RSZ-0074, because the routed database has no global
+routes to build a net's tree from; the changed nets are now estimated from
+placement. The third try found one slew violation and inserted one buffer,
+and inserted five hold buffers, so 12 nets were routed again.
