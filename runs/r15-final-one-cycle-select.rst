@@ -218,3 +218,95 @@ in repair_design with RSZ-0074, because the routed database has no global
 routes to build a net's tree from; the changed nets are now estimated from
 placement. The third try found one slew violation and inserted one buffer,
 and inserted five hold buffers, so 12 nets were routed again.
+
+The patch route ran over the whole block: the router's violations by
+iteration were 293, 228, 228, 1, 1 and 0, and the ECO took 4,483 s in all
+at a peak of 29.3 GB, as much memory as the first route. On its own
+extraction the repaired block read::
+
+    ECO: worst setup 13.6 ps, hold 3.9 ps, shift hold 3.9 ps
+
+The ECO's session then stopped on its last lines (STA-0341, an incomplete
+command at the end of the file), because ``eco.tcl`` was edited (a comment)
+while it ran, after the repaired database had been written. That database
+went on to fill and GDS; the stage's stamp was written by hand from the
+current inputs, so ``make`` did not run the ECO again. A clean run repeats
+the whole ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Cells
+     - Cell area (um2)
+     - Time, peak memory
+   * - detailed route, extracted
+     - -7.3
+     - +14.4 / -2.1 (shift -2.1)
+     - 89,681
+     - 11,454.8
+     - 5,679 s, 29.6 GB
+   * - ECO: 161 SLVT, 2 slew and 140 RVT swaps, 1 slew and 5 hold buffers
+     - +13.6
+     - +17.8 / +3.9 (shift +3.9)
+     - 89,687
+     - 11,455.5
+     - 4,483 s, 29.3 GB
+   * - fill, GDS
+     -
+     -
+     -
+     -
+     - 637 s, 4.0 GB
+
+Parasitic estimate at global route
+----------------------------------
+
+The estimate that repair uses at global route was compared with the
+extraction on run r14's final database: the 50 worst setup paths, with the
+cells of the global route put back, net by net and layer by layer (scripts
+in the run's build folder, not kept). The data paths read 30.0 ps slower
+extracted on average. Via resistance gave +25 ps of it: the routed nets have
+1.7 times the global route's vias (2.0 times on nets over 10 um), about 21
+against 6 on a driver-to-load path, mostly M2 and M3 jogs, and the platform's
+estimate gives each via far less resistance than the extraction rules do.
+Wire capacitance gave +18 ps on the long critical nets, and the platform's
+M2 and M3 resistance, higher than the rules', took 13 ps back. The clock
+nets read 18% high in both R and C, which moves latency but not skew.
+
+.. list-table:: Estimate against extraction per routed micron
+   :header-rows: 1
+
+   * - Layer
+     - R estimated / extracted (ohm/um)
+     - C estimated / extracted (fF/um)
+   * - M2
+     - 46.2 / 29.7
+     - 0.185 / 0.181
+   * - M3
+     - 36.3 / 31.3
+     - 0.154 / 0.178
+   * - M4
+     - 20.3 / 18.0
+     - 0.189 / 0.206
+   * - M5
+     - 19.3 / 19.0
+     - 0.172 / 0.186
+   * - M6
+     - 11.9 / 11.9
+     - 0.176 / 0.188
+
+XX
+and 30 mohm... per cut group (V1 to V3, V4 and V5, V6 and V7), fitted to the
+routed nets, cut the mean error on those 50 paths from 30.3 to 10.6 ps and
+the worst from 54.3 to 35.9 ps; on an unbiased set of 150 paths the mean
+went from +11.7 ps (sigma 28.1) to -4.3 ps (sigma 19.6). A global route of
+run r15's clock-tree database with that correction in the layer setup
+(``build/grtfit``) found 11 slew misses (18 buffers) and resized 180 cells
+(139 threshold swaps), against 8 and 94 without it, but then found 2,301
+hold endpoints against 1,555 and had inserted 1,031 hold buffers, still at
+-5.4 ps on a scan input, when it was stopped. The correction is therefore
+not applied: hold repair at global route would need its clock latencies
+checked against the extraction first.

@@ -79,23 +79,41 @@ they are estimates.
 The bench figures come from the sign-off command's bench check of each
 revision, and the run records are in [runs/](runs/README.rst).
 
-## Closed and open in 1.0
+## Since release 1.0
 
-Closed: both revisions signed off with `--release` from one clean build;
-the final revision inside the base's frozen outline, pins, pin order, ports,
-macros and taps (the sign-off command's frozen check); the hand-off views of
-both revisions and the abstract comparison; the integration notes
-(`doc/integration.rst`).
+The final revision's victim select now rebuilds its ready list in every
+cycle from the four least recently used eligible slots, so that every slot
+can be taken one cycle after it becomes eligible, as the statement of work's
+Final RTL drop requires (review R-1; Gerenuk-PPS specification, Victim
+select). The bench checks every take of the final against the least recently
+used qualifying slots in every run (`tb/pps_victim_check.sv`), and fails on
+release 1.0's select. A second reading of the new rule added R-9 to R-15 to
+the design review, all fixed in the text. Synthesis gives the final 85,127
+cells, 13.8% over the base, against the statement of work's estimate of
+about 8% (run r15). Mutants 91 and 102 (final 99) are proved equivalent,
+and the scanner's gating rule is proved on its RTL (`make proofs`). `make
+signoff` now builds both revisions before it starts any check, and `make ci`
+runs its parts side by side (1,414 s on commit `f90bc49`, beside a detailed
+route; 2,138 s before).
+
+Run r15 ([runs/r15-final-one-cycle-select.rst](runs/r15-final-one-cycle-select.rst))
+builds the new final in the base floorplan: 57.4% placed (window 53% to
+58%), east region 60.5%, no global-route overflow, setup -7.3 ps on the
+routed extraction (release 1.0: -52.4 ps), closed by the ECO's swaps and its
+routed repair. Its sign-off and the one-pass `make signoff` of both
+revisions, which would make release 1.1, have not run yet. Release 1.0 stays
+buildable from its commit.
+
+## Open
 
 Open, and listed here because no check fails on them:
 
-- `make signoff` runs the base's checks and views beside the final's
-  detailed route, which needed more than the machine's 47 GB in run r14;
-  the base's half ran again on its own once the route had ended.
-- Review finding R-1: slots released in the same cycle enter the final's
-  list one a cycle, so the k-th can be taken from cycle k+1, not within the
-  one cycle that the statement of work allows. The specification states the
-  bound and the bench scenario `victim_r1_release_together` checks it.
+- Release 1.1 is not yet built: one clean `make signoff
+  SIGNOFF_FLAGS=--release` of both revisions, in the new order, has not run,
+  so the peak memory and wall time of the whole command are not measured.
+- The bench's take check bounds each pair's lookup cycle from the ports
+  (the sign-off rules keep the bench outside the design), so about 18% of
+  the final's takes are judged against a window of cycles rather than one.
 - The base revision can stall a waiting pair while an eligible slot exists
   (review R-3, found by reading, specified as the base's behaviour, not
   reproduced in the bench); its RTL is frozen.
@@ -108,14 +126,14 @@ Open, and listed here because no check fails on them:
   fill adds RVT filler beside them; no repair step may pick an RVT cell.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
   renames the nets.
-- Mutant survivors (the same five in both revisions): 7, 23 (final 25) and
-  110 (final 105) are proved equivalent (`make proofs`; 23 under the AXI4
-  read rules). Mutant 91 holds the scanner's clock gate open, which the
-  idle-power check catches on the same change made in the routed netlist.
-  Mutant 102 (final 99) changes the scanner's gate only in the cycle after a
-  frame's first burst starts; an assertion of the clock-gating rule in a copy
-  of the RTL never fired with or without it in the 12 runs, so no test or
-  assertion kills it, and it is not proved.
+- Mutant survivors (the same five in both revisions): 7, 23 (final 24) and
+  110 (final 104) are proved equivalent (`make proofs`; 23 under the AXI4
+  read rules). Mutants 91 and 102 (final 99) act on the scanner's clock gate
+  and are proved equivalent at the scanner's outputs, 102 under an assumed
+  read master and no program load from a frame start to 4 cycles after it,
+  which is argued in `tests/proofs/README.rst` but not proved on the whole
+  block. The bench cannot kill them: the sign-off rules forbid a bench that
+  reaches inside the design, and no port shows the gate.
 - DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
   in 15 rules that stock blocks break too unjudged; LVS traced the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck, with the
