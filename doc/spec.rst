@@ -1167,9 +1167,10 @@ registers. Synthesis of the final in run r15 gave 85,127 cells
 and 10,048 um2 of standard cells, against 74,832 cells and 8,997 um2 for the
 base (run r12): 10,295 cells (13.8%) and 1,051 um2 (11.7%) more, all of it in
 the directory. That is more than the 8% that the statement of work
-estimates, because of the 48 rank counts. The select runs from registers to
-the list within one cycle, and the directory's one-cycle loop sees the list
-through the same ports as in the base revision.
+estimates, because of the 48 rank counts. In the base outline it placed at
+57.4% utilization with an east region of 60.5% (run r15). The select runs
+from registers to the list within one cycle, and the directory's one-cycle
+loop sees the list through the same ports as in the base revision.
 
 RTL freeze
 ----------

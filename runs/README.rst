@@ -160,3 +160,13 @@ area without macros, fill and decap.
      - 0
      - 10,359.0 base, 10,791.3 final
      - release 1.0: both revisions rebuilt from a clean checkout, SIGNOFF PASS with the release bars (`r14 <r14-release.rst>`_)
+   * - r15
+     - final revision, commit ``c2b4534`` (select), ``f90bc49`` (ECO)
+     - GDS, sign-off of the final
+     - +13.6 (ECO's extraction)
+     - 0.0
+     - +3.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,455.5
+     - list of the four least recently used slots rebuilt every cycle (R-1); 161 SLVT and 140 RVT swaps, then the ECO's routed repair for 20 slew pins and a scan hop's hold (`r15 <r15-final-one-cycle-select.rst>`_)

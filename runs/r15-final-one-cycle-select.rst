@@ -261,6 +261,28 @@ the whole ECO.
      -
      - 637 s, 4.0 GB
 
+The three worst setup paths of each class on the routed block, from
+``make paths VARIANT=final`` with its extraction::
+
+    class clk reg2reg: 3 paths
+      slack    31.9 ps  levels 18 (+5 buffers)  directory.alloc_slot[26] (east) -> directory.miss_count[2] (west)
+      slack    34.4 ps  levels 16 (+4 buffers)  directory.valid_q[7] (north) -> directory.u_victim.cand_slot[7] (east)
+      slack    35.3 ps  levels 20 (+6 buffers)  directory.alloc_slot[26] (east) -> directory.u_victim.prior_q[33] (east)
+    class clk in2reg: 3 paths
+      slack    13.6 ps  levels 14 (+4 buffers)  fp3_req_slot[3] (port) -> store.ports[3].queue.head_bank[5] (west)
+      slack    17.2 ps  levels 14 (+4 buffers)  fp3_req_slot[3] (port) -> store.ports[3].queue.head_bank[2] (west)
+      slack    17.9 ps  levels 13 (+5 buffers)  fp3_req_slot[3] (port) -> store.ports[3].queue.head_bank[1] (west)
+    class clk reg2out: 3 paths
+      slack   374.3 ps  levels  0 (+2 buffers)  axi_master.m_axi_arvalid (north) -> m_axi_arvalid (port)
+      slack   385.3 ps  levels  0 (+3 buffers)  release_unit.ren_valid[1] (east) -> ren_valid[1] (port)
+      slack   392.4 ps  levels  0 (+2 buffers)  axi_master.m_axi_araddr[39] (north) -> m_axi_araddr[39] (port)
+    class cfg_clk reg2reg, in2reg and reg2out: +756.4, +678.1 and +848.5 ps at the worst
+
+The select's worst own path (``make victim-paths VARIANT=final
+PATHS_DB=6_final``) is +34.4 ps after the ECO, from +120.6 ps at placement
+and +51.4 ps at global route. The worst setup path of the block is now a
+fetch port's request into the store's queue (+13.6 ps), as in the base.
+
 Parasitic estimate at global route
 ----------------------------------
 

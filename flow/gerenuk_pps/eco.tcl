@@ -349,9 +349,13 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Buffer or resize the drivers of pins still over the slew limit
-# The limit set above holds in this session, so repair_design works to it without a margin.
+# The limit set above holds in this session, so repair_design works to it without a margin. The scan
+# ports' case analysis is lifted, because repair_design leaves a constant net alone, and run r15's last
+# slew miss was the scan enable of a clock gate.
 if {[llength $slew_pins]} {
+    unset_case_analysis $scan_ports
     repair_design -slew_margin 0 -cap_margin 0 -verbose
+    set_case_analysis 0 $scan_ports
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
