@@ -332,3 +332,59 @@ hold endpoints against 1,555 and had inserted 1,031 hold buffers, still at
 -5.4 ps on a scan input, when it was stopped. The correction is therefore
 not applied: hold repair at global route would need its clock latencies
 checked against the extraction first.
+
+Sign-off
+--------
+
+``signoff run signoff/gerenuk_pps.toml -D variant=final --record`` on the
+routed block (with ``--release`` added the command stops, since a release
+compares its figures with the record and may not write it) gave, up to the
+time the run record was written::
+
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst scanner.u_gate.gate/SE 0.3325 ns (at most 0.32)
+            (the same pin at TT, 0.3302 ns, and FF, 0.3294 ns, in both modes)
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+
+The one miss is the scan enable of the scanner's clock gate. Its net was
+left alone by every repair after placement: the functional constraints hold
+``scan_en`` constant by case analysis, and repair_design skips a constant
+net. Placement repair already lifts that analysis (``resize.tcl``); commit
+``6f3edae`` lifts it around the ECO's repair_design too, which would buffer
+the wire near the gate. That ECO has not run yet; with the patch route of the
+whole block it takes about 75 minutes. The final revision of run r15 is
+therefore not signed off.
+
+The project's own checks on the same databases: the scan shift passed
+(``PASS scan_flush: 16 chains, 10043 flops, each in order and emerging after
+its length``), the four-state reset passed (``PASS reset_xcheck: 21 control
+outputs known for 8 cycles after a 16-cycle reset``), the SLVT share passed
+(``CHECK PASS slvt_share: 0.3% of 89832 standard cells are SLVT``), and the
+floorplan check passed on the routed block (``CHECK PASS check_floorplan:
+utilization 60.3%``, regions east 62.0%, north 65.1%, south 62.3%, west
+54.8%, channels 43.7% to 44.6%). The idle-power check was still building its
+bench on the netlist when the record was written.
+
+Not done in this run
+--------------------
+
+* The sign-off of the final revision (one slew pin, above) and the idle-power
+  check.
+* The base revision was not rebuilt, and ``make signoff`` did not run in its
+  new order; release 1.1 waits for both.
+* The parasitic correction at global route, which needs its hold repair
+  understood first.

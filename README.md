@@ -99,10 +99,13 @@ route; 2,138 s before).
 Run r15 ([runs/r15-final-one-cycle-select.rst](runs/r15-final-one-cycle-select.rst))
 builds the new final in the base floorplan: 57.4% placed (window 53% to
 58%), east region 60.5%, no global-route overflow, setup -7.3 ps on the
-routed extraction (release 1.0: -52.4 ps), closed by the ECO's swaps and its
-routed repair. Its sign-off and the one-pass `make signoff` of both
-revisions, which would make release 1.1, have not run yet. Release 1.0 stays
-buildable from its commit.
+routed extraction (release 1.0: -52.4 ps), +13.6 ps setup and +3.9 ps hold
+at FF after the ECO's swaps and its routed repair, which now runs. Its
+sign-off fails on one pin: the scan enable of the scanner's clock gate at
+332.5 ps against 320 ps, a net that the ECO's repair skipped because the
+functional constraints hold scan_en constant (fixed in the ECO script, not
+yet run). The one-pass `make signoff` of both revisions, which would make
+release 1.1, has not run yet. Release 1.0 stays buildable from its commit.
 
 ## Open
 
@@ -111,17 +114,23 @@ Open, and listed here because no check fails on them:
 - Release 1.1 is not yet built: one clean `make signoff
   SIGNOFF_FLAGS=--release` of both revisions, in the new order, has not run,
   so the peak memory and wall time of the whole command are not measured.
+- The final revision after release 1.0 is not signed off (run r15): one slew
+  pin, and the idle-power check did not finish.
+- The global-route parasitic estimate misses via resistance; a fitted
+  correction made hold repair at global route run away, so it is not applied
+  (run r15).
 - The bench's take check bounds each pair's lookup cycle from the ports
   (the sign-off rules keep the bench outside the design), so about 18% of
   the final's takes are judged against a window of cycles rather than one.
 - The base revision can stall a waiting pair while an eligible slot exists
   (review R-3, found by reading, specified as the base's behaviour, not
   reproduced in the bench); its RTL is frozen.
-- Margins are thin where the ECO closed them: hold at FF keeps 1.9 ps
-  (base) and 2.4 ps (final) after the RVT swaps, and the final's one pin
-  that was over the slew limit ends at about 318 ps against 320 ps after its
-  driver's SLVT swap. The ECO's routed repair (`ECO_ROUTED_REPAIR = 1`),
-  which could upsize that driver, has not run end to end.
+- Margins are thin where release 1.0's ECO closed them: hold at FF keeps
+  1.9 ps (base) and 2.4 ps (final) after the RVT swaps, and the final's one
+  pin that was over the slew limit ends at about 318 ps against 320 ps after
+  its driver's SLVT swap. The ECO's routed repair now runs (run r15, on the
+  new final), and its patch route takes as long and as much memory (29 GB) as
+  the first detailed route.
 - The ECO's hold swaps put RVT buffers and inverters in the netlist, and
   fill adds RVT filler beside them; no repair step may pick an RVT cell.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
