@@ -376,14 +376,15 @@ outputs known for 8 cycles after a 16-cycle reset``), the SLVT share passed
 (``CHECK PASS slvt_share: 0.3% of 89832 standard cells are SLVT``), and the
 floorplan check passed on the routed block (``CHECK PASS check_floorplan:
 utilization 60.3%``, regions east 62.0%, north 65.1%, south 62.3%, west
-54.8%, channels 43.7% to 44.6%). The idle-power check was still building its
-bench on the netlist when the record was written.
+54.8%, channels 43.7% to 44.6%) and on the placed one (57.4%), and the
+idle-power check passed (``PASS idle_power: idle 2.620 mW is 11.6% of full
+load 22.624 mW (limit 15%, standard cells only), all 10 clock gates closed in
+the idle window``).
 
 Not done in this run
 --------------------
 
-* The sign-off of the final revision (one slew pin, above) and the idle-power
-  check.
+* The sign-off of the final revision (one slew pin, above).
 * The base revision was not rebuilt, and ``make signoff`` did not run in its
   new order; release 1.1 waits for both.
 * The parasitic correction at global route, which needs its hold repair

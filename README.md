@@ -115,7 +115,7 @@ Open, and listed here because no check fails on them:
   SIGNOFF_FLAGS=--release` of both revisions, in the new order, has not run,
   so the peak memory and wall time of the whole command are not measured.
 - The final revision after release 1.0 is not signed off (run r15): one slew
-  pin, and the idle-power check did not finish.
+  pin. Its own checks pass (idle power 11.6%, SLVT 0.3%).
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
