@@ -359,6 +359,8 @@ time the run record was written::
     PASS  corners      11 of 11 items passed
     PASS  macros       11 of 11 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      5 of 5 items passed
 
 The one miss is the scan enable of the scanner's clock gate. Its net was
 left alone by every repair after placement: the functional constraints hold

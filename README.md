@@ -93,8 +93,8 @@ cells, 13.8% over the base, against the statement of work's estimate of
 about 8% (run r15). Mutants 91 and 102 (final 99) are proved equivalent,
 and the scanner's gating rule is proved on its RTL (`make proofs`). `make
 signoff` now builds both revisions before it starts any check, and `make ci`
-runs its parts side by side (1,414 s on commit `f90bc49`, beside a detailed
-route; 2,138 s before).
+runs its parts side by side (`.ci/run` on a clean clone of commit `6f3edae`
+passed in 1,255 s beside a sign-off run; 2,138 s before).
 
 Run r15 ([runs/r15-final-one-cycle-select.rst](runs/r15-final-one-cycle-select.rst))
 builds the new final in the base floorplan: 57.4% placed (window 53% to
