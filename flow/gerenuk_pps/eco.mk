@@ -18,9 +18,10 @@ export ECO_HOLD_SETUP_FLOOR = 15
 export ECO_HOLD_ROUNDS = 4
 export ECO_HOLD_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# Route the patch on 8 threads
-# Every other step of the ECO runs on the 4 threads of NUM_CORES.
-export ECO_ROUTE_THREADS = 8
+# Route the patch on 12 threads, as the routing step does
+# Every other step of the ECO runs on the 4 threads of NUM_CORES. Run r15's patch route took 44 min on
+# 8 threads (28.6 GB), most of the ECO's 75 min.
+export ECO_ROUTE_THREADS = 12
 
 # Give detailed routing this many tries when a pin loses its access
 export ECO_ROUTE_TRIES = 4
