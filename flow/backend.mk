@@ -25,10 +25,12 @@ VIEWS_INPUTS := $(addprefix $(BLOCK)/,views_liberty.tcl views_abstract.tcl views
 # Commands of each stage
 CTS_RUN = $(CTS_ORFS) do-4_1_cts do-4_cts
 GRT_RUN = $(ROUTE_ORFS) do-5_1_grt
-# Detailed routing takes 28 GB on 12 threads, so the two revisions' routes wait for each other.
-ROUTE_RUN = flock $(WORK)/route.lock $(ROUTE_ORFS) do-5_2_route && \
+# Detailed routing takes 28 to 30 GB on 12 threads, so the two revisions' routes and the ECOs' patch
+# routes wait for each other through one lock. The ECO takes it only around its detailed routes.
+ROUTE_LOCK := $(WORK)/route.lock
+ROUTE_RUN = flock $(ROUTE_LOCK) $(ROUTE_ORFS) do-5_2_route && \
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(BLOCK)/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
-ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+ECO_RUN = PPS_ROUTE_LOCK=$(ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
 # Fill the repaired database
 # The flow's fill step names 5_2_route.odb, but its loader keeps a database that is already open, so

@@ -80,8 +80,8 @@ frozen-start-db:
 	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
 
 # Build both revisions, then sign off both
-# The revisions build side by side, and their detailed routes (28 to 30 GB each) take turns through
-# the route lock. The checks and views start only when both builds have ended, because in run r14 the
+# The revisions build side by side, and their detailed routes and the ECOs' patch routes (28 to 30 GB
+# each) take turns through the route lock. The checks and views start only when both builds have ended, because in run r14 the
 # base's checks and views beside the final's detailed route ran out of the machine's 47 GB. A revision
 # whose build failed is not judged, and the run fails. The memory in use is sampled throughout.
 MEMORY_LOG := build/signoff/memory.log

@@ -449,6 +449,21 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 set route_args [concat [list -output_drc $drc_report] $route_args]
 
+# Take the route lock
+# A detailed route of this block takes 28 to 30 GB, so the patch route waits for the routing step and
+# ECO of the other revision through the lock that the routing step holds (make signoff builds both
+# revisions side by side). flock holds it while its cat reads from this session; closing the pipe, or
+# the session's end, releases it.
+set route_lock {}
+if {[env_var_exists_and_non_empty PPS_ROUTE_LOCK]} {
+    puts "ECO: waiting for the route lock"
+    set route_lock [open |[list flock $::env(PPS_ROUTE_LOCK) sh -c {echo locked; exec cat}] r+]
+    if {[gets $route_lock line] < 0 || $line ne "locked"} {
+        error "ECO: the route lock $::env(PPS_ROUTE_LOCK) was not taken"
+    }
+    puts "ECO: route lock taken"
+}
+
 # Route the patch in detail
 # The router can stop with DRT-1231 on a pin of an untouched net whose old wire now blocks its access.
 # Each such stop destroys the wires on that pin's cell and routes again.
@@ -493,6 +508,10 @@ while {[check_antennas] && $tries < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     incr tries
 }
 set_thread_count $::env(NUM_CORES)
+if {$route_lock ne {}} {
+    close $route_lock
+    puts "ECO: route lock released"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 if {![design_is_routed]} {
     error "ECO left unrouted nets"
