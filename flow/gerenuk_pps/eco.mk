@@ -38,3 +38,6 @@ export ECO_ROUTED_REPAIR = 1
 # 343.4 ps at sign-off on the one pin over), and no margin is kept.
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 0
+
+# Split a net that is still over the slew limit after repair_design with this buffer, halfway along
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L

@@ -348,6 +348,40 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Split the nets that repair_design leaves over the slew limit
+# repair_design judges a net that it takes up by its placement estimate, on which a routed net can read
+# under the limit that its extraction breaks. In run r16 it counted the scan enable of the scanner's
+# clock gate, one load 174 um from a BUFx24 and 332.5 ps at sign-off, as repaired and added nothing.
+# Nets that it left alone keep their extracted parasitics, so each pin still over the limit gets a
+# buffer of its own halfway between its driver and itself.
+proc eco_split_slew_nets {buffer} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set split 0
+    foreach pin [eco_slew_pins] {
+        lassign [eco_driver $pin] driver sig_type
+        if {$sig_type eq "CLOCK"} {
+            puts "ECO: slew at $pin on a clock net, not split"
+            continue
+        }
+        set load [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$load eq "NULL"} {
+            set load [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        }
+        set x 0.0
+        set y 0.0
+        foreach inst [list $driver $load] {
+            set box [$inst getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / (4.0 * $units)}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / (4.0 * $units)}]
+        }
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location [list $x $y] -buffer_name eco_slew
+        puts [format "ECO: slew at %s, driver %s, split by a buffer at %.1f %.1f um" $pin [$driver getName] $x $y]
+        incr split
+    }
+    puts "ECO: $split nets split for slew"
+}
+
 # Buffer or resize the drivers of pins still over the slew limit
 # The limit set above holds in this session, so repair_design works to it without a margin. The scan
 # ports' case analysis is lifted, because repair_design leaves a constant net alone, and run r15's last
@@ -355,6 +389,7 @@ est::set_parasitics_src placement
 if {[llength $slew_pins]} {
     unset_case_analysis $scan_ports
     repair_design -slew_margin 0 -cap_margin 0 -verbose
+    eco_split_slew_nets $::env(ECO_SLEW_BUFFER)
     set_case_analysis 0 $scan_ports
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
