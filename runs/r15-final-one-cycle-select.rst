@@ -320,9 +320,9 @@ nets read 18% high in both R and C, which moves latency but not skew.
      - 11.9 / 11.9
      - 0.176 / 0.188
 
-XX
-and 30 mohm... per cut group (V1 to V3, V4 and V5, V6 and V7), fitted to the
-routed nets, cut the mean error on those 50 paths from 30.3 to 10.6 ps and
+A correction that sets the M2 to M7 resistance to the extraction rules'
+values and the via resistance to 63, 43 and 30 ohm a cut per cut group (V1
+to V3, V4 and V5, V6 and V7), fitted to the routed nets, cut the mean error on those 50 paths from 30.3 to 10.6 ps and
 the worst from 54.3 to 35.9 ps; on an unbiased set of 150 paths the mean
 went from +11.7 ps (sigma 28.1) to -4.3 ps (sigma 19.6). A global route of
 run r15's clock-tree database with that correction in the layer setup
