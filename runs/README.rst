@@ -170,3 +170,13 @@ area without macros, fill and decap.
      - 0
      - 11,455.5
      - list of the four least recently used slots rebuilt every cycle (R-1); 161 SLVT and 140 RVT swaps, then the ECO's routed repair for 20 slew pins and a scan hop's hold (`r15 <r15-final-one-cycle-select.rst>`_)
+   * - r16
+     - both revisions; ECO of commit ``6c2f5b9``, checked at ``dc21719``
+     - sign-off of both with ``--release``
+     - +7.3 base, +20.2 final (sign-off)
+     - 0.0
+     - +1.9 base, +3.9 final (FF, both modes)
+     - 0
+     - 0
+     - 10,359.0 base, 11,462.0 final (sign-off)
+     - the final's last slew net split by a buffer halfway along; the ECO's patch route under the route lock, on 12 threads; SIGNOFF PASS of both, every own check passing (`r16 <r16-slew-split-both-signed-off.rst>`_)

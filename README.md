@@ -43,38 +43,42 @@ lookahead register files in the north-east corner, and the M6 and M7 supply
 straps, M7 every 10.8 um. The placement of run r05 is in
 [doc/pictures/base_placed.png](doc/pictures/base_placed.png).
 
-![Routed final revision (run r14), signal layers M2 to M7](doc/pictures/final_routed.png)
+![Routed final revision (run r16), signal layers M2 to M7](doc/pictures/final_routed.png)
 
-The final revision has the same outline, macros, pins and straps, with
+The final revision of run r16 (the one-cycle select of the victim choice,
+after release 1.0) has the same outline, macros, pins and straps, with
 denser logic in the east region.
 
 ## Targets and results
 
-Every figure below is from run r14 at commit `02eabd0` unless it names
-another run or commit. Timing is the sign-off command's, in both modes at
+The base column is from run r16 at commit `dc21719`, whose base figures equal
+release 1.0's (run r14, commit `02eabd0`). The final column is from run r16
+at commit `dc21719`, the final revision with the one-cycle select that came
+after release 1.0; release 1.0's final figures are in run r14's record.
+Timing is the sign-off command's (`signoff run --release`), in both modes at
 SS (0.63 V, 100 C), TT and FF. Figures of paths at the SRAM pins, and the
 power and drop, rest on the SRAM models' typical views and assumed power, so
 they are estimates.
 
-| Target | Specification | Base revision | Final revision |
+| Target | Specification | Base revision (r16, `dc21719`) | Final revision (r16, `dc21719`) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +7.3 ps SS, +219.2 ps TT, +320.3 ps FF (sign-off, r14, `02eabd0`) | setup +9.3 ps SS, +215.1 ps TT, +308.2 ps FF (sign-off, r14, `02eabd0`), after 757 SLVT swaps in the ECO |
-| Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF, both modes (sign-off, r14, `02eabd0`) | +13.1 ps SS, +7.3 ps TT, +2.4 ps FF, both modes (sign-off, r14, `02eabd0`), after 81 RVT swaps |
-| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off, r14, `02eabd0`) | setup +707.6 ps SS, +836.3 ps TT, +911.4 ps FF (sign-off, r14, `02eabd0`) |
-| Input slew at SS | 320 ps | met, no pin over (sign-off, r14, `02eabd0`) | met (sign-off, r14, `02eabd0`); the one pin over after routing (343.4 ps, r13) was cleared by its driver's SLVT swap in the ECO, to about 318 ps in OpenSTA on the same extraction |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,759 routed (sign-off, r14, `02eabd0`) | 77,427 after synthesis, 3.5% over the base; 82,461 routed (sign-off, r14, `02eabd0`) |
-| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench, r14, `02eabd0`) | 2000 per kcycle (bench, r14, `02eabd0`) |
-| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench, r14, `02eabd0`) | 4000 per kcycle (bench, r14, `02eabd0`) |
-| Read latency without conflict | at most 6 cycles | 5 cycles (bench, r14, `02eabd0`) | 5 cycles (bench, r14, `02eabd0`) |
-| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off, r14, `02eabd0`) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off, r14, `02eabd0`); abstracts equal (`make handoff`, r14) |
-| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`) | 54.0% placed, 56.8% routed (`scripts/check_floorplan.tcl`, r14, `02eabd0`); east region 57.6% placed, 59.2% routed (r13, the same placement) |
-| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) | 1.3% of 82,461 cells (`scripts/slvt_share.tcl`, r14, `02eabd0`) |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) | M2 to M7, 0 router violations (sign-off, r14, `02eabd0`) |
-| Static IR drop, estimate | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) | 1.36% VDD, 1.60% VSS (sign-off, r14, `02eabd0`) |
-| Idle power, estimate | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`, r14, `02eabd0`) | 11.5%: 2.569 of 22.381 mW, all 10 gates closed at idle (`scripts/idle_power`, r14, `02eabd0`) |
-| Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`, r14, `02eabd0`) | 16 chains, 10,045 flops, all shift through in order (`scripts/scan_flush`, r14, `02eabd0`) |
-| Coverage | 90% of lines and branches | 100% and 100% (sign-off, r14, `02eabd0`) | 100% and 100% (sign-off, r14, `02eabd0`) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off, r14, `02eabd0`); survivors 7, 23 and 110 proved equivalent (`make proofs`) | 28 of 30, 17 of 20 (sign-off, r14, `02eabd0`); the same five survivors as the base, none in `pps_victim_lru` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +7.3 ps SS, +219.2 ps TT, +320.3 ps FF (sign-off) | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO |
+| Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off), after 140 RVT swaps and 5 hold buffers |
+| Scan shift clock | 10 ns | setup +683.9 ps SS, +819.5 ps TT, +898.5 ps FF (sign-off) | setup +679.8 ps SS, +816.4 ps TT, +896.3 ps FF (sign-off) |
+| Input slew at SS | 320 ps | met; worst 310.7 ps, a margin of 9.3 ps (sign-off) | met; worst 297.7 ps, a margin of 22.3 ps (sign-off), after the ECO split the one net over the limit |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,759 routed (sign-off) | 85,127 after synthesis, 13.8% over the base (the statement of work's estimate: about 8%); 89,833 routed (sign-off) |
+| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) |
+| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
+| Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) |
+| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r16) |
+| Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`); east region 60.5% placed (r15, the same placement), 62.0% routed |
+| SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) |
+| Static IR drop, estimate | 3% per rail | 1.36% VDD, 1.60% VSS (sign-off, r14; 1.60% at most in r16) | 1.60% at most (sign-off) |
+| Idle power, estimate | at most 15% of full load | 12.4%: 2.658 of 21.501 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) |
+| Scan | full scan, func and shift | 16 chains, 9,401 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% (sign-off) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23 and 110 proved equivalent, 91 and 102 proved at the scanner's outputs (`make proofs`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104, the base's five, none in `pps_victim_lru` |
 
 The bench figures come from the sign-off command's bench check of each
 revision, and the run records are in [runs/](runs/README.rst).
@@ -84,38 +88,54 @@ revision, and the run records are in [runs/](runs/README.rst).
 The final revision's victim select now rebuilds its ready list in every
 cycle from the four least recently used eligible slots, so that every slot
 can be taken one cycle after it becomes eligible, as the statement of work's
-Final RTL drop requires (review R-1; Gerenuk-PPS specification, Victim
-select). The bench checks every take of the final against the least recently
-used qualifying slots in every run (`tb/pps_victim_check.sv`), and fails on
-release 1.0's select. A second reading of the new rule added R-9 to R-15 to
-the design review, all fixed in the text. Synthesis gives the final 85,127
-cells, 13.8% over the base, against the statement of work's estimate of
-about 8% (run r15). Mutants 91 and 102 (final 99) are proved equivalent,
-and the scanner's gating rule is proved on its RTL (`make proofs`). `make
-signoff` now builds both revisions before it starts any check, and `make ci`
-runs its parts side by side (`.ci/run` on a clean clone of commit `6f3edae`
-passed in 1,255 s beside a sign-off run; 2,138 s before).
+Final RTL drop requires (review R-1, closed; Gerenuk-PPS specification,
+Victim select). The bench checks every take of the final against the least
+recently used qualifying slots in every run (`tb/pps_victim_check.sv`), and
+fails on release 1.0's select. A second reading of the new rule added R-9 to
+R-15 to the design review, all fixed in the text. Synthesis gives the final
+85,127 cells, 13.8% over the base, against the statement of work's estimate
+of about 8% (run r15). Mutants 91 and 102 (final 99) are proved equivalent
+at the scanner's outputs, and the scanner's gating rule is proved on its RTL
+(`make proofs`). `make signoff` builds both revisions before it starts any
+check, and every detailed route, the ECOs' patch routes included, takes the
+route lock. `make ci` runs its parts side by side: `.ci/run` on a clean
+clone of commit `dc21719` passed in 1,137 s beside the sign-off checks
+(2,138 s before).
 
 Run r15 ([runs/r15-final-one-cycle-select.rst](runs/r15-final-one-cycle-select.rst))
-builds the new final in the base floorplan: 57.4% placed (window 53% to
-58%), east region 60.5%, no global-route overflow, setup -7.3 ps on the
-routed extraction (release 1.0: -52.4 ps), +13.6 ps setup and +3.9 ps hold
-at FF after the ECO's swaps and its routed repair, which now runs. Its
-sign-off fails on one pin: the scan enable of the scanner's clock gate at
-332.5 ps against 320 ps, a net that the ECO's repair skipped because the
-functional constraints hold scan_en constant (fixed in the ECO script, not
-yet run). The one-pass `make signoff` of both revisions, which would make
-release 1.1, has not run yet. Release 1.0 stays buildable from its commit.
+built the new final in the base floorplan: 57.4% placed (window 53% to 58%),
+east region 60.5%, no global-route overflow, the select's worst path +120.6
+ps at placement. Run r16
+([runs/r16-slew-split-both-signed-off.rst](runs/r16-slew-split-both-signed-off.rst))
+mended its one slew miss, the scan enable of the scanner's clock gate (one
+load 174 um from its driver, 332.5 ps against 320 ps), with a buffer halfway
+along (commit `6c2f5b9`), and signed off both revisions in the project's
+checkout with the release bars; the base is release 1.0's layout, unchanged:
+
+```
+SIGNOFF PASS gerenuk_pps-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+Every own check passed on both. The final's ECO made 161 SLVT, 2 slew and
+140 RVT swaps and added one slew buffer, one split buffer and five hold
+buffers; the select's worst path is +34.4 ps after it. This is not yet
+release 1.1, which needs one clean `make signoff` of both revisions (below).
+Release 1.0 stays buildable from its commit.
 
 ## Open
 
 Open, and listed here because no check fails on them:
 
-- Release 1.1 is not yet built: one clean `make signoff
-  SIGNOFF_FLAGS=--release` of both revisions, in the new order, has not run,
-  so the peak memory and wall time of the whole command are not measured.
-- The final revision after release 1.0 is not signed off (run r15): one slew
-  pin. Its own checks pass (idle power 11.6%, SLVT 0.3%).
+- Release 1.1 is not built: one clean `make signoff SIGNOFF_FLAGS=--release`
+  of both revisions has not run. Summed from the stages and checks measured
+  in runs r15 and r16, it takes about 6 h 5 min (4 h 13 min to both GDS,
+  then the base's sign-off command, 6,676 s, which runs its faults check last
+  and alone for 3,874 s). Run r16's checks of both revisions, with their
+  views, peaked at 36.0 GB; each detailed route takes about 30 GB, so the
+  checks cannot start beside the final's route. The idle-power check's
+  Verilator build (20 minutes to compile on 4 jobs, run once more by the
+  faults check) is the largest part that could be shortened.
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
@@ -125,12 +145,10 @@ Open, and listed here because no check fails on them:
 - The base revision can stall a waiting pair while an eligible slot exists
   (review R-3, found by reading, specified as the base's behaviour, not
   reproduced in the bench); its RTL is frozen.
-- Margins are thin where release 1.0's ECO closed them: hold at FF keeps
-  1.9 ps (base) and 2.4 ps (final) after the RVT swaps, and the final's one
-  pin that was over the slew limit ends at about 318 ps against 320 ps after
-  its driver's SLVT swap. The ECO's routed repair now runs (run r15, on the
-  new final), and its patch route takes as long and as much memory (29 GB) as
-  the first detailed route.
+- Margins are thin where the ECO closed them: hold at FF keeps 1.9 ps (base)
+  and 3.9 ps (final), and the base's worst slew 9.3 ps. The ECO's patch route
+  runs over the whole block and takes as much memory (30 GB) as the first
+  detailed route.
 - The ECO's hold swaps put RVT buffers and inverters in the netlist, and
   fill adds RVT filler beside them; no repair step may pick an RVT cell.
 - The clock library names each SRAM leaf buffer and its net alike; the ECO
@@ -147,7 +165,6 @@ Open, and listed here because no check fails on them:
   in 15 rules that stock blocks break too unjudged; LVS traced the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck, with the
   SRAMs as black boxes of their LEF pins.
-
 ## Test command
 
 ```
@@ -194,7 +211,8 @@ check reads the slew at the clock-tree pins; the `clocks` check of sign-off
 reads it at the register clock pins. The idle-power check also fails on any
 clock gate that passes a clock edge in the idle window.
 
-Detailed routing runs on 12 threads and needs up to 30 GB of memory. In run
+Detailed routing, and the ECO's patch route, run on 12 threads and need up
+to 30 GB of memory, so they take turns through one lock. In run
 r14 the base's checks and views ran beside the final's detailed route, needed
 more than the machine's 47 GB, and the base's half had to run again
 afterwards. `make signoff` now starts the checks and views only when both
@@ -204,7 +222,7 @@ end), and records the wall time and peak memory of every stage
 (`build/flow/logs/asap7/gerenuk_pps/REVISION/STAGE.time`), of each own check
 (`build/signoff/own/REVISION/CHECK.time`) and of the sign-off command
 (`build/signoff/REVISION.time`). This order has not yet run as one command
-from a clean checkout. The integration notes for the person who places the
+from a clean checkout; its checks half ran in run r16, peaking at 36.0 GB. The integration notes for the person who places the
 block are in `doc/integration.rst`.
 
 ## Tools
