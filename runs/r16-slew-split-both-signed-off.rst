@@ -321,8 +321,21 @@ detailed routes, it would take about 6 h:
 * the checks: the base's sign-off command took 6,676 s here, beside the
   final's; the final's 3,278 s; so about 21,900 s (6 h 5 min) in all.
 
-Two ways to shorten it are measured but not taken here: the base's faults
-check runs last and alone for 3,874 s, most of it in the idle-power check's
-Verilator builds (20 minutes each to compile on 4 jobs), and the base's
-checks cannot start beside the final's detailed route, since the route takes
-about 30 GB and the checks of both revisions together reached 36 GB here.
+The base's faults check runs last and alone, and it runs the idle-power
+check twice (on the clean copy and with the gates held open), each then
+about half an hour, most of it compiling Verilator's C++ at -Os on 4 jobs.
+Commit ``2d43584`` compiles it without optimization. On the final's
+netlist, side by side on an otherwise idle machine, the check took 1,057 s
+against 1,992 s, with the same figures (2.620 of 22.624 mW, all 10 gates
+closed) and the runs under two minutes. With that script the own checks ran
+again on both revisions' run r16 databases, all passing with the same
+figures (idle_power 917 s on the base, was 1,806 s; 1,019 s on the final,
+was 1,888 s), and the base's faults check alone
+(``signoff run ... -D variant=base --only faults --out
+build/signoff_scratch/base_faults``) passed in 1,942 s (was 3,874 s)::
+
+    PASS  faults       5 of 5 items passed, 1942 s
+
+That brings the sum to about 5 h 33 min. The base's checks still cannot start
+beside the final's detailed route, since the route takes about 30 GB and the
+checks of both revisions together reached 36 GB here.

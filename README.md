@@ -129,13 +129,13 @@ Open, and listed here because no check fails on them:
 
 - Release 1.1 is not built: one clean `make signoff SIGNOFF_FLAGS=--release`
   of both revisions has not run. Summed from the stages and checks measured
-  in runs r15 and r16, it takes about 6 h 5 min (4 h 13 min to both GDS,
-  then the base's sign-off command, 6,676 s, which runs its faults check last
-  and alone for 3,874 s). Run r16's checks of both revisions, with their
+  in runs r15 and r16, it takes about 5 h 33 min: 4 h 13 min to both GDS,
+  then the checks, led by the base's sign-off command: about 2,800 s for its
+  other checks in run r16, then its faults check, which runs last and took
+  1,942 s on its own once the idle-power check compiled its bench without
+  optimization (commit `2d43584`; 3,874 s before). Run r16's checks of both revisions, with their
   views, peaked at 36.0 GB; each detailed route takes about 30 GB, so the
-  checks cannot start beside the final's route. The idle-power check's
-  Verilator build (20 minutes to compile on 4 jobs, run once more by the
-  faults check) is the largest part that could be shortened.
+  checks cannot start beside the final's route.
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
