@@ -133,9 +133,9 @@ Open, and listed here because no check fails on them:
   then the checks, led by the base's sign-off command: about 2,800 s for its
   other checks in run r16, then its faults check, which runs last and took
   1,942 s on its own once the idle-power check compiled its bench without
-  optimization (commit `2d43584`; 3,874 s before). Run r16's checks of both revisions, with their
-  views, peaked at 36.0 GB; each detailed route takes about 30 GB, so the
-  checks cannot start beside the final's route.
+  optimization (commit `2d43584`; 3,874 s before). Run r16's checks of both
+  revisions, with their views, peaked at 36.0 GB; each detailed route takes
+  about 30 GB, so the checks cannot start beside the final's route.
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
