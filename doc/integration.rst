@@ -42,8 +42,8 @@ for new work. Note that release 1.0's final victim select makes slots
 released in the same cycle takeable one a cycle. The final revision after
 release 1.0 rebuilds its list in every cycle, so that every slot can be taken
 one cycle after it becomes eligible (Gerenuk-PPS specification, Victim select,
-and run r15); it is not yet released, and the figures below are release
-1.0's. Both
+and run r15); it is not yet released, and the final's figures below are run
+r16's. Both
 revisions have the same place and pin order, so one can replace the other
 without a change to the floorplan.
 
@@ -183,11 +183,11 @@ are estimates.
    * - The block's own drop (run r12)
      - 1.36% (9.52 mV)
      - 1.60% (11.2 mV)
-     - 1.36% VDD, 1.60% VSS (r13)
+     - 1.36% (9.54 mV) VDD, 1.60% (11.2 mV) VSS (r16)
    * - Left for the SoC grid
      - 1.64% (11.5 mV)
      - 1.40% (9.8 mV)
-     - 1.64% VDD, 1.40% VSS (r13)
+     - 1.64% VDD, 1.40% VSS (r16)
 
 Clocks
 ------
@@ -230,42 +230,42 @@ port driver (``BUFx4_ASAP7_75t_R``) at the clock pin, as in sign-off. The
      - 399.1
      - 371.1
      - 46.7
-     - 342.7 to 387.1, mean 362.2, skew 44.4 (r13)
+     - 346.2 to 405.5, mean 368.0, skew 59.3 (r16)
    * - ``clk``
      - TT
      - 262.1
      - 307.6
      - 277.6
      - 45.6
-     - 258.4 to 292.4, mean 270.2, skew 34.0 (r13)
+     - 258.9 to 310.2, mean 275.7, skew 51.3 (r16)
    * - ``clk``
      - FF
      - 211.5
      - 256.0
      - 225.3
      - 44.5
-     - 207.3 to 239.2, mean 218.9, skew 31.9 (r13)
+     - 209.3 to 256.7, mean 224.2, skew 47.4 (r16)
    * - ``cfg_clk``
      - SS
      - 400.8
      - 409.7
      - 405.2
      - 8.8
-     - 380.0 to 388.8, mean 384.0, skew 8.8 (r13)
+     - 405.9 to 413.8, mean 409.7, skew 7.8 (r16)
    * - ``cfg_clk``
      - TT
      - 293.3
      - 301.4
      - 297.3
      - 8.1
-     - 278.6 to 285.3, mean 281.9, skew 6.7 (r13)
+     - 297.6 to 303.8, mean 300.8, skew 6.2 (r16)
    * - ``cfg_clk``
      - FF
      - 230.9
      - 238.8
      - 234.7
      - 7.9
-     - 220.0 to 226.6, mean 222.9, skew 6.6 (r13)
+     - 234.9 to 240.6, mean 237.6, skew 5.7 (r16)
 
 The ``clk`` figures cover 9,121 flops and the 10 clock pins of the SRAMs, and
 the ``cfg_clk`` figures 284 flops. The ``clk`` figures are estimates, because
@@ -331,7 +331,7 @@ outside the chains. ``gerenuk_pps_scan_chains.txt`` gives each chain's flops
 in shift order. The scan flop has an inverting output only, so each position
 inverts the data, and ``scan_out`` gives the last position's output.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, runs r12 (base) and r16 (final)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -350,11 +350,11 @@ inverts the data, and ``scan_out`` gives the last position's output.
    * - 2 to 15
      - ``clk``
      - 608 each
-     - 651 each, except 650 in chain 8
+     - 651 each, except 650 in chains 4, 8 and 12
    * - Total
      -
      - 9,401
-     - 10,045
+     - 10,043
 
 Shift both clocks at 100 MHz in phase, with ``scan_en`` high, which also opens
 every clock gate. The shift constraints time both the scan and the
@@ -439,10 +439,9 @@ model of ``fakeregfile_128x64`` has the wrong ports and its model of
 What is not checked
 -------------------
 
-- The final revision's abstract of run r13 equals the base's of run r12 in
-  size, site and every pin (``scripts/compare_lef.py``, run by hand on the
-  two views; ``make handoff`` as one command has not run). The comparison
-  was also seen to fail on a copy with one pin moved by one track.
+- The final revision's abstract equals the base's in size, site and every
+  pin (``make handoff``, run r16). The comparison was also seen to
+  fail on a copy with one pin moved by one track.
 - The timing models were not compared with flat timing of the netlist and
   parasitics. They cover the ``func`` mode only, so time ``shift`` at the top
   from the netlist, the parasitics and ``gerenuk_pps_shift.sdc``.
