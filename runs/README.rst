@@ -180,3 +180,13 @@ area without macros, fill and decap.
      - 0
      - 10,359.0 base, 11,462.0 final (sign-off)
      - the final's last slew net split by a buffer halfway along; the ECO's patch route under the route lock, on 12 threads; SIGNOFF PASS of both, every own check passing (`r16 <r16-slew-split-both-signed-off.rst>`_)
+   * - r17
+     - both revisions, commit ``f1e6d11``
+     - GDS of both, from a fresh clone; cut early in the checks
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - not judged
+     - one ``make signoff SIGNOFF_FLAGS=--release``: builds 18,769 s at about 31 GB, about 6 h 32 min with the checks, so it does not fit six hours; base databases equal to run r16's (`r17 <r17-release.rst>`_)

@@ -127,15 +127,18 @@ Release 1.0 stays buildable from its commit.
 
 Open, and listed here because no check fails on them:
 
-- Release 1.1 is not built: one clean `make signoff SIGNOFF_FLAGS=--release`
-  of both revisions has not run. Summed from the stages and checks measured
-  in runs r15 and r16, it takes about 5 h 33 min: 4 h 13 min to both GDS,
-  then the checks, led by the base's sign-off command: about 2,800 s for its
-  other checks in run r16, then its faults check, which runs last and took
-  1,942 s on its own once the idle-power check compiled its bench without
-  optimization (commit `2d43584`; 3,874 s before). Run r16's checks of both
-  revisions, with their views, peaked at 36.0 GB; each detailed route takes
-  about 30 GB, so the checks cannot start beside the final's route.
+- Release 1.1 is not built. One clean `make signoff SIGNOFF_FLAGS=--release`
+  of both revisions (run r17, [runs/r17-release.rst](runs/r17-release.rst),
+  commit `f1e6d11`) built both revisions to GDS in 18,769 s (5 h 13 min),
+  with the memory in use at about 31 GB at most, and was cut by the machine's
+  shutdown early in the checks, so it gave no verdict. With the checks
+  (about 80 minutes in run r16) it takes about 6 h 32 min, more than the
+  six hours or so of the statement of work. The route lock alone is held
+  for 3 h 13 min: each detailed route takes 28 to 31 GB and 4,578 s (base)
+  or 4,732 s (final), and the final ECO's patch route 2,271 s at the same
+  memory, so no route runs beside another, nor beside the checks. A shorter
+  or smaller detailed route is the way to fit the run in six hours; it
+  changes every figure of both revisions, which would then be closed again.
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
@@ -221,9 +224,10 @@ builds have ended, samples the memory in use every 15 s
 end), and records the wall time and peak memory of every stage
 (`build/flow/logs/asap7/gerenuk_pps/REVISION/STAGE.time`), of each own check
 (`build/signoff/own/REVISION/CHECK.time`) and of the sign-off command
-(`build/signoff/REVISION.time`). This order has not yet run as one command
-from a clean checkout; its checks half ran in run r16, peaking at 36.0 GB. The integration notes for the person who places the
-block are in `doc/integration.rst`.
+(`build/signoff/REVISION.time`). In run r17 this order ran as one command
+from a fresh clone through both builds (18,769 s) and was cut early in the
+checks; its checks half ran in run r16, peaking at 36.0 GB. The integration
+notes for the person who places the block are in `doc/integration.rst`.
 
 ## Tools
 
