@@ -27,23 +27,22 @@ placement exactly, so both drop into the same place in the floorplan.
      - State
    * - ``base``
      - Oldest allocation
-     - r14 (release 1.0)
+     - r18 (release 1.1)
      - Signed off (SIGNOFF PASS with the release bars)
    * - ``final``
      - Least recently used
-     - r14 (release 1.0)
+     - r18 (release 1.1)
      - Signed off (SIGNOFF PASS with the release bars)
 
-Both revisions are signed off in release 1.0, and run r14 rebuilt them from a
-clean checkout with the same databases as runs r12 (base) and r13 (final),
-apart from one driver of the final that the ECO's slew round swapped to SLVT,
-so the figures of those runs below stand. The final revision is the one to take
-for new work. Note that release 1.0's final victim select makes slots
-released in the same cycle takeable one a cycle. The final revision after
-release 1.0 rebuilds its list in every cycle, so that every slot can be taken
-one cycle after it becomes eligible (Gerenuk-PPS specification, Victim select,
-and run r15); it is not yet released, and the final's figures below are run
-r16's. Both
+Both revisions are signed off in release 1.1: run r18 built them from a
+clean checkout by one ``make signoff`` and signed them off with the release
+bars, with the sign-off figures of run r16, so the figures of the runs named
+below stand. The final revision is the one to take for new work: its victim
+select rebuilds its list in every cycle, so that every slot can be taken one
+cycle after it becomes eligible (Gerenuk-PPS specification, Victim select,
+and run r15). Release 1.0 (run r14) made slots released in the same cycle
+takeable one a cycle in the final revision; its base revision is the same
+layout as release 1.1's. Both
 revisions have the same place and pin order, so one can replace the other
 without a change to the floorplan.
 

@@ -190,3 +190,13 @@ area without macros, fill and decap.
      - not judged
      - not judged
      - one ``make signoff SIGNOFF_FLAGS=--release``: builds 18,769 s at about 31 GB, about 6 h 32 min with the checks, so it does not fit six hours; base databases equal to run r16's (`r17 <r17-release.rst>`_)
+   * - r18
+     - both revisions, commit ``d14148d``
+     - GDS, views, release sign-off, from a clean checkout
+     - +7.3 base, +20.2 final (sign-off)
+     - 0.0
+     - +1.9 base, +3.9 final (FF, both modes)
+     - 0
+     - 0
+     - 10,359.0 base, 11,462.0 final (sign-off)
+     - release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` built and signed off both revisions in 16,362 s, at 40.8 GB at most; sign-off figures equal to run r16's (`r18 <r18-release.rst>`_)

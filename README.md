@@ -14,26 +14,32 @@ base revision takes the oldest allocation, and the final revision the least
 recently used slot (`pps_victim_lru`, selected by the define `PPS_FINAL`). The
 final keeps the base's outline, pins, macros and power grid.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `02eabd0`. Both revisions were built from a clean
-checkout, with an empty build folder, by one
-`make signoff SIGNOFF_FLAGS=--release` (run r14, [runs/r14-release.rst](runs/r14-release.rst)),
-which runs `signoff run --release` and the project's own checks on each
-routed block. The machine ran out of memory while the final routed beside
-the base's checks, so the base's half (`make judge-base` and `make views`)
-ran again on the same databases once the route had ended:
+Release 1.1 is commit `d14148d`; the commits after it change only
+documents. One `make signoff SIGNOFF_FLAGS=--release` of the project's clean
+checkout, with an empty build folder, built both revisions and judged them
+with nothing run again or changed by hand (run r18,
+[runs/r18-release.rst](runs/r18-release.rst)). It took 4 h 32 min of wall
+time (16,362 s), and the memory in use peaked at 40.8 GB of the machine's
+47.2 GB:
 
 ```
-SIGNOFF PASS gerenuk_pps-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-SIGNOFF PASS gerenuk_pps-final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+SIGNOFF PASS gerenuk_pps-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
 Every own check passed on both revisions, and the pending list
-(`signoff/pending`) is empty. The `lock` check has nothing to compare in a
-clone outside the project's folder; in the project's checkout it passed on
-the same limits. The final's abstract equals the base's in size, site and
-every pin (`make handoff`, run r14).
+(`signoff/pending`) is empty. The sign-off figures of both revisions equal
+run r16's, which `runs/signoff.csv` records, and the detailed routes found
+the same violations at every iteration. The final's abstract equals the
+base's in size, site and every pin (`make handoff`, run r18).
+
+Release 1.0 is commit `02eabd0` (run r14, [runs/r14-release.rst](runs/r14-release.rst)),
+and stays buildable from it. Its `make signoff` ran out of memory while the
+final routed beside the base's checks, so the base's half ran again by hand;
+its final revision made slots released in the same cycle takeable one a
+cycle (review R-1).
 
 ![Routed base revision (run r14), signal layers M2 to M7](doc/pictures/base_routed.png)
 
@@ -45,22 +51,24 @@ straps, M7 every 10.8 um. The placement of run r05 is in
 
 ![Routed final revision (run r16), signal layers M2 to M7](doc/pictures/final_routed.png)
 
-The final revision of run r16 (the one-cycle select of the victim choice,
-after release 1.0) has the same outline, macros, pins and straps, with
-denser logic in the east region.
+The final revision of release 1.1 (drawn from run r16's GDS; run r18's GDS
+draws the same picture, byte for byte), with the one-cycle select of the
+victim choice, has the same outline, macros, pins and straps, with denser
+logic in the east region.
 
 ## Targets and results
 
-The base column is from run r16 at commit `dc21719`, whose base figures equal
-release 1.0's (run r14, commit `02eabd0`). The final column is from run r16
-at commit `dc21719`, the final revision with the one-cycle select that came
-after release 1.0; release 1.0's final figures are in run r14's record.
+Both columns are release 1.1's: run r18 at commit `d14148d` gave every
+sign-off figure below, equal to run r16's at commit `dc21719` (the
+recorded figures in `runs/signoff.csv`). The own checks' figures are run
+r18's too. The base's figures equal release 1.0's (run r14, commit
+`02eabd0`); release 1.0's final figures are in run r14's record.
 Timing is the sign-off command's (`signoff run --release`), in both modes at
 SS (0.63 V, 100 C), TT and FF. Figures of paths at the SRAM pins, and the
 power and drop, rest on the SRAM models' typical views and assumed power, so
 they are estimates.
 
-| Target | Specification | Base revision (r16, `dc21719`) | Final revision (r16, `dc21719`) |
+| Target | Specification | Base revision (r18, `d14148d`) | Final revision (r18, `d14148d`) |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +7.3 ps SS, +219.2 ps TT, +320.3 ps FF (sign-off) | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO |
 | Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.8 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off), after 140 RVT swaps and 5 hold buffers |
@@ -70,7 +78,7 @@ they are estimates.
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
 | Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) |
-| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r16) |
+| Outline | about 2:1, long edges north and south; final equal to base | die 241.92 x 123.12 um (29,785 um2), core 237.6 x 118.8 um (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r18) |
 | Utilization | 51% base, about 55% final, at placement | 51.8% placed, 54.6% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`); east region 60.5% placed (r15, the same placement), 62.0% routed |
 | SLVT share | at most 35% of cells | 0.2% of 79,759 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) |
@@ -83,7 +91,7 @@ they are estimates.
 The bench figures come from the sign-off command's bench check of each
 revision, and the run records are in [runs/](runs/README.rst).
 
-## Since release 1.0
+## Changes in release 1.1
 
 The final revision's victim select now rebuilds its ready list in every
 cycle from the four least recently used eligible slots, so that every slot
@@ -119,26 +127,24 @@ SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, lev
 
 Every own check passed on both. The final's ECO made 161 SLVT, 2 slew and
 140 RVT swaps and added one slew buffer, one split buffer and five hold
-buffers; the select's worst path is +34.4 ps after it. This is not yet
-release 1.1, which needs one clean `make signoff` of both revisions (below).
-Release 1.0 stays buildable from its commit.
+buffers; the select's worst path is +34.4 ps after it. Run r18 then built
+and signed off both revisions from a clean checkout by one `make signoff`
+(above).
 
 ## Open
 
 Open, and listed here because no check fails on them:
 
-- Release 1.1 is not built. One clean `make signoff SIGNOFF_FLAGS=--release`
-  of both revisions (run r17, [runs/r17-release.rst](runs/r17-release.rst),
-  commit `f1e6d11`) built both revisions to GDS in 18,769 s (5 h 13 min),
-  with the memory in use at about 31 GB at most, and was cut by the machine's
-  shutdown early in the checks, so it gave no verdict. With the checks
-  (about 80 minutes in run r16) it takes about 6 h 32 min, more than the
-  six hours or so of the statement of work. The route lock alone is held
-  for 3 h 13 min: each detailed route takes 28 to 31 GB and 4,578 s (base)
-  or 4,732 s (final), and the final ECO's patch route 2,271 s at the same
-  memory, so no route runs beside another, nor beside the checks. A shorter
-  or smaller detailed route is the way to fit the run in six hours; it
-  changes every figure of both revisions, which would then be closed again.
+- `make signoff` fits six hours only on a machine as fast as run r18's. There
+  it took 4 h 32 min; the same flow took 18,769 s to both GDS in run r17
+  ([runs/r17-release.rst](runs/r17-release.rst)) on a slower machine of the
+  same kind, about 6 h 32 min with the checks. Two parts of the order cost
+  time and were not changed: the base's checks wait for the final's build
+  (84 minutes in run r18), since a detailed route holds 26.4 to 29.4 GB and
+  the checks beside it would need a memory bound; and the final ECO's patch
+  route sweeps the whole block for its 14 nets (about 24 minutes at 29.4 GB).
+  The checks of both revisions with their views reached 40.8 GB of 47.2 GB
+  in run r18 (36.0 GB in run r16), so no route can run beside them.
 - The global-route parasitic estimate misses via resistance; a fitted
   correction made hold repair at global route run away, so it is not applied
   (run r15).
@@ -224,9 +230,10 @@ builds have ended, samples the memory in use every 15 s
 end), and records the wall time and peak memory of every stage
 (`build/flow/logs/asap7/gerenuk_pps/REVISION/STAGE.time`), of each own check
 (`build/signoff/own/REVISION/CHECK.time`) and of the sign-off command
-(`build/signoff/REVISION.time`). In run r17 this order ran as one command
-from a fresh clone through both builds (18,769 s) and was cut early in the
-checks; its checks half ran in run r16, peaking at 36.0 GB. The integration
+(`build/signoff/REVISION.time`). In run r18 this order ran as one command
+from a clean checkout in 4 h 32 min, with the memory in use at 40.8 GB at
+most; run r17, on a slower machine of the same kind, took 18,769 s to both
+GDS and was cut early in the checks. The integration
 notes for the person who places the block are in `doc/integration.rst`.
 
 ## Tools
