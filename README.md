@@ -107,8 +107,9 @@ at the scanner's outputs, and the scanner's gating rule is proved on its RTL
 (`make proofs`). `make signoff` builds both revisions before it starts any
 check, and every detailed route, the ECOs' patch routes included, takes the
 route lock. `make ci` runs its parts side by side: `.ci/run` on a clean
-clone of commit `765013b` passed in 1,089 s, and of `dc21719` in 1,137 s
-beside the sign-off checks (2,138 s before).
+clone of commit `765013b` passed in 1,089 s, of `dc21719` in 1,137 s
+beside the sign-off checks, and of `c5ef0c1` (release 1.1's documents) in
+824 s with an empty HOME (2,138 s before).
 
 Run r15 ([runs/r15-final-one-cycle-select.rst](runs/r15-final-one-cycle-select.rst))
 built the new final in the base floorplan: 57.4% placed (window 53% to 58%),
