@@ -49,8 +49,8 @@
   ],
   "bench": {
     "top": "gerenuk_pps_tb",
-    "files": ["tb/pps_bench_pkg.sv", "tb/pps_victim_check.sv", "model/pps_model.sv", "tb/pps_l2_model.sv", "tb/pps_renderer_model.sv",
-              "tb/pps_cluster_model.sv", "tb/gerenuk_pps_tb.sv"],
+    "files": ["tb/pps_bench_pkg.sv", "tb/pps_victim_check.sv", "tb/pps_wait_check.sv", "model/pps_model.sv",
+              "tb/pps_l2_model.sv", "tb/pps_renderer_model.sv", "tb/pps_cluster_model.sv", "tb/gerenuk_pps_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

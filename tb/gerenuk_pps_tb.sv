@@ -219,6 +219,15 @@ module gerenuk_pps_tb;
     .slot_held      (slot_held)
   );
 
+  // Bound the wait of a pair with enough candidates
+  pps_wait_check u_wait_check (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_arid    (m_axi_arid)
+  );
+
   // Answer the read master
   pps_l2_model u_l2 (
     .clk     (clk),
@@ -1088,6 +1097,112 @@ module gerenuk_pps_tb;
     test_lookup_after_eviction();
     test_victim_ages();
     test_tag_bits();
+    victim_waiting_pair();
+  endtask
+
+  // Keep a pair of tile T+1 waiting on the slots of tile T, with credits at tile ends only
+  task automatic victim_waiting_pair();
+    localparam logic [23:0] FIRST = 24'h0E9000;
+    localparam logic [23:0] FRESH = 24'h0E9100;
+    localparam int FIRST_HIT = 0;
+    localparam int SECOND_HIT = 8;
+    localparam int FREE = 16;
+    localparam int CREDIT_DELAY = 20;
+    localparam int TIME_OUT = 2000;
+    logic [23:0] first_hit;
+    logic [23:0] second_hit;
+    logic [23:0] free;
+    logic [23:0] others [$];
+    int unsigned position;
+    int unsigned pair;
+    longint unsigned start;
+    longint unsigned freed;
+    longint unsigned latest;
+    longint waited;
+    int taken;
+
+    // Load one program a pair into every slot and credit them all
+    $display("[bench] victim_r3_waiting_pair");
+    fresh_core("victim_r3_waiting_pair");
+    for (int unsigned number = 0; number < DIR_ENTRIES; number++) begin
+      put_draw(LIST_B, 2 * number, FIRST + 24'(number), FIRST + 24'(number));
+      put_draw(LIST_B, 2 * number + 1, FIRST + 24'(number), FIRST + 24'(number));
+    end
+    run_frame(LIST_B, 2 * DIR_ENTRIES, PROGRAMS_A, "victim_r3_waiting_pair fill");
+    if (program_in_slot(FIRST, DIR_ENTRIES, FIRST_HIT) < 0 || program_in_slot(FIRST, DIR_ENTRIES, SECOND_HIT) < 0 ||
+        program_in_slot(FIRST, DIR_ENTRIES, FREE) < 0 || !u_model.victim_older(FIRST_HIT, FREE) ||
+        !u_model.victim_older(SECOND_HIT, FREE)) begin
+      fail($sformatf("victim_r3_waiting_pair: slots %0d and %0d not filled before slot %0d", FIRST_HIT, SECOND_HIT, FREE));
+      return;
+    end
+    first_hit = FIRST + 24'(program_in_slot(FIRST, DIR_ENTRIES, FIRST_HIT));
+    second_hit = FIRST + 24'(program_in_slot(FIRST, DIR_ENTRIES, SECOND_HIT));
+    free = FIRST + 24'(program_in_slot(FIRST, DIR_ENTRIES, FREE));
+    for (int unsigned number = 0; number < DIR_ENTRIES; number++) begin
+      logic [23:0] handle;
+      handle = FIRST + 24'(number);
+      if (handle != first_hit && handle != second_hit && handle != free) begin
+        others.push_back(handle);
+      end
+    end
+
+    // Tile T names the three slots, tile T+1 every other slot and then a pair with two of them and a new program
+    put_draw(LIST_A, 0, first_hit, second_hit);
+    put_draw(LIST_A, 1, free, free, 1'b1);
+    position = 2;
+    for (int index = 0; index < others.size(); index += 2) begin
+      put_draw(LIST_A, position, others[index], others[(index + 1 < others.size()) ? index + 1 : index]);
+      position++;
+    end
+    if (position % 2 != 0) begin
+      put_draw(LIST_A, position, others[0], others[1]);
+      position++;
+    end
+    pair = position / 2;
+    put_draw(LIST_A, position, first_hit, second_hit);
+    put_draw(LIST_A, position + 1, FRESH, FRESH);
+    put_draw(LIST_A, position + 2, others[2], others[3]);
+    put_draw(LIST_A, position + 3, others[4], others[5], 1'b1);
+
+    // Credit each tile at its end, both draws of tile T in one cycle
+    renderer(100, CREDIT_DELAY, CREDIT_DELAY);
+    u_renderer.credits_max = 2;
+    u_renderer.tile_credits = 1'b1;
+    start_frame(LIST_A, position + 4, PROGRAMS_A);
+    start = cycle;
+    while (!u_model.idle() && cycle - start < TIME_OUT) begin
+      @(posedge clk);
+    end
+    waited = u_wait_check.pair_wait(pair);
+    freed = u_model.slot_free_cycle[FREE];
+    if (!u_model.idle()) begin
+      $display("[bench] victim_r3_waiting_pair: pair %0d waited %0d cycles with enough candidates, and still waits %0d cycles after the credit of slot %0d",
+               pair, waited, cycle - freed, FREE);
+      fail($sformatf("victim_r3_waiting_pair: the pair that hits slots %0d and %0d never takes slot %0d, and the frame is not done after %0d cycles",
+                     FIRST_HIT, SECOND_HIT, FREE, TIME_OUT));
+      u_renderer.tile_credits = 1'b0;
+      fresh_core("victim_r3_waiting_pair recovery");
+      return;
+    end
+    $display("[bench] victim_r3_waiting_pair: pair %0d waited %0d cycles with enough candidates, its first draw went alone %0d cycles after the credit of slot %0d",
+             pair, waited, u_model.pair_offer[pair] - freed, FREE);
+
+    // Expect the earliest cycles of a slot that wins every comparison, since the hit slots stay out of the tree
+    // The count reaches zero two cycles after the credit, and a miss can take the slot two cycles later in the
+    // final and four in the base.
+    latest = freed + 2 + (LRU_VICTIM ? 2 : 4) + LOOKUP_TO_OFFER;
+    if (u_model.pair_offer[pair] > latest) begin
+      fail($sformatf("victim_r3_waiting_pair: the first draw of pair %0d went %0d cycles after the credit of slot %0d, not within %0d",
+                     pair, u_model.pair_offer[pair] - freed, FREE, latest - freed));
+    end
+    u_renderer.tile_credits = 1'b0;
+    wait_credits(4000, "victim_r3_waiting_pair");
+    check_frame("victim_r3_waiting_pair");
+    taken = handle_slot(FRESH);
+    $display("[bench] victim_r3_waiting_pair: the new program took slot %0d", taken);
+    if (taken != FREE) begin
+      fail($sformatf("victim_r3_waiting_pair: the new program took slot %0d, not slot %0d", taken, FREE));
+    end
   endtask
 
   // Write every tag bit of every slot as 0 and as 1, and look each program up again
@@ -3143,6 +3258,7 @@ module gerenuk_pps_tb;
     $display("[bench] victim order: %0d new programs judged against %0d unreferenced slots", u_model.victim_pairs,
              u_model.victim_judged);
     u_model.u_victim_check.report();
+    u_wait_check.report();
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

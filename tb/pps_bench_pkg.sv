@@ -43,6 +43,15 @@ package pps_bench_pkg;
   localparam int LOADS_MAX        = 16;
   localparam int LIST_BEATS_MAX   = 128;
   localparam int LIST_BURST_BEATS = 16;
+  localparam int CANDIDATE_LAG    = 16;
+
+  // Fewest cycles from a draw-list beat at the pins to the lookup of its pair, and from a lookup to the
+  // first offer of its draws and to the read request of its first new program
+  // These follow the stages of the draw path with nothing waiting. The ports do not show the lookup
+  // cycle, so the victim check judges each pair for every lookup cycle that these bounds leave open.
+  localparam longint BEAT_TO_LOOKUP  = 6;
+  localparam longint LOOKUP_TO_OFFER = 4;
+  localparam longint LOOKUP_TO_LOAD  = 5;
 
   // Program writes meet one bank twice in a short time when a program's lines do not divide evenly over the banks
   localparam int FILL_WAIT_MAX = (PROGRAM_BEATS % BANKS == 0) ? 1 : 2;

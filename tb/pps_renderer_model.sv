@@ -19,6 +19,7 @@ module pps_renderer_model (
     logic [6:0]      fslot;
     longint unsigned due;
     bit              held;
+    bit              tile;
   } draw_t;
 
   // Settings
@@ -27,6 +28,7 @@ module pps_renderer_model (
   int unsigned delay_max      = 60;
   int unsigned credits_max    = 2;
   bit          hold_all       = 1'b0;
+  bit          tile_credits   = 1'b0;
   bit          probe_in_reset = 1'b1;
   bit          hold_index [int unsigned];
 
@@ -66,12 +68,23 @@ module pps_renderer_model (
   // Release every held draw
   function automatic void release_all();
     foreach (draws[i]) begin
-      if (draws[i].held) begin
+      if (draws[i].held || draws[i].tile) begin
         draws[i].held = 1'b0;
+        draws[i].tile = 1'b0;
         draws[i].due  = due_cycle();
       end
     end
     hold_index.delete();
+  endfunction
+
+  // Release the draws that wait for their tile to end
+  function automatic void end_tile();
+    foreach (draws[i]) begin
+      if (draws[i].tile) begin
+        draws[i].tile = 1'b0;
+        draws[i].due  = due_cycle();
+      end
+    end
   endfunction
 
   // Release the held draws with one draw index
@@ -138,9 +151,13 @@ module pps_renderer_model (
             draw.vslot = ren_vslot[7*lane +: 7];
             draw.fslot = ren_fslot[7*lane +: 7];
             draw.held  = hold_all || hold_index.exists(draw.index);
+            draw.tile  = tile_credits;
             draw.due   = due_cycle();
             draws.push_back(draw);
             taken = taken + 1;
+            if (tile_credits && ren_draw[16*lane + 15]) begin
+              end_tile();
+            end
           end
         end
       end
@@ -169,7 +186,7 @@ module pps_renderer_model (
         int unsigned choice;
         due_count = 0;
         foreach (draws[i]) begin
-          if (!draws[i].held && draws[i].due <= cycle) begin
+          if (!draws[i].held && !draws[i].tile && draws[i].due <= cycle) begin
             due_count++;
           end
         end
@@ -178,7 +195,7 @@ module pps_renderer_model (
         end
         choice = pick(due_count);
         foreach (draws[i]) begin
-          if (!draws[i].held && draws[i].due <= cycle) begin
+          if (!draws[i].held && !draws[i].tile && draws[i].due <= cycle) begin
             if (choice == 0) begin
               done[lanes] = 1'b1;
               done_vslot[7*lanes +: 7] = draws[i].vslot;

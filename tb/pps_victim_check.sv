@@ -7,14 +7,6 @@ module pps_victim_check;
   // the list built in that cycle is used in the fourth.
   localparam longint CREDIT_LAG = 4;
 
-  // Fewest cycles from a draw-list beat at the pins to the lookup of its pair, and from a lookup to the
-  // first offer of its draws and to the read request of its first new program
-  // These follow the stages of the draw path with nothing waiting. The ports do not show the lookup
-  // cycle, so each pair is judged for every lookup cycle that these bounds leave open.
-  localparam longint BEAT_TO_LOOKUP = 6;
-  localparam longint LOOKUP_TO_OFFER = 4;
-  localparam longint LOOKUP_TO_LOAD = 5;
-
   typedef struct {
     longint unsigned cycle;
     int unsigned     slot;
@@ -41,6 +33,10 @@ module pps_victim_check;
   int unsigned     judged_pairs = 0;
   int unsigned     windowed = 0;
 
+  // Clears so far, and new programs of the pairs followed since the last one
+  int unsigned     clears = 0;
+  longint unsigned new_programs = 0;
+
   // Forget the order and the references, apart from those still held
   function automatic void clear(int unsigned held [128]);
     for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
@@ -52,6 +48,8 @@ module pps_victim_check;
     recent.delete();
     pairs = 0;
     earliest = -1;
+    clears++;
+    new_programs = 0;
   endfunction
 
   // Note the credits of one slot at the pins
@@ -246,6 +244,7 @@ module pps_victim_check;
         taken.push_back(slot[position]);
       end
     end
+    new_programs += taken.size();
     for (int position = 0; position < positions; position++) begin
       if (slot[position] < DIR_ENTRIES) begin
         hit[slot[position]] = 1'b1;
