@@ -340,12 +340,17 @@ the last column says open, the finding stands.
    * - R-3
      - In the base, a waiting pair that hits two of three eligible slots in
        three groups can keep the third out of the list, because the two hit
-       slots take turns in the tree and are cancelled.
-     - medium
-     - The base RTL is frozen; the case is specified as the base's behaviour
-       (Cases of the base revision, Waiting pair). The final does not have
-       it (F-6).
-     - not reproduced in the testbench
+       slots take turns in the tree and are cancelled. With a renderer that
+       credits at tile end, no credit may come to end the wait, and the
+       frame hangs under legal port traffic.
+     - high
+     - Release 1.2's base is a functional ECO that masks the slots that the
+       pair under lookup hit, from a register, out of stage 1 (Base ECO
+       below). Release 1.1's behaviour is kept as an erratum (Cases of the
+       base revision, Waiting pair, release 1.1). The final does not have it
+       (F-6).
+     - ``victim_r3_waiting_pair`` in ``+test=directory``, and the wait check
+       in every run
    * - R-4
      - The base's Hits case said a miss takes the unreferenced slot
        allocated longer ago, which the runner-up and rotation cases
@@ -502,3 +507,228 @@ the last column says open, the finding stands.
        invalidation, and holds slots 0 to 3 from the next cycle.
      - ``+test=reset_cfg``, ``+test=reset_core`` and ``+test=directory``
        with the take check
+
+Base ECO
+--------
+
+Release 1.2 fixes finding R-3 in the base by a functional ECO that adds a
+hit mask in front of stage 1 of the victim tree (Gerenuk-PPS specification,
+Victim select, Base revision). Before the patch was written, a reading took
+only the statement of work, Gerenuk-PPS interface and the specification's
+Victim select with the new text, and no RTL, patch or testbench. It worked
+the cases below cycle by cycle at 48 entries, and checked them with a small
+cycle model written from the same rules. A wait is counted in cycles from
+the pair's first lookup, so the longest wait that the text allows, 10 cycles
+(E-6), is within the interface's bound of 16. The text fixes are in the
+specification and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - E-1
+     - Case R-3 with the mask. A pair with one new program hits A (group
+       0) and B (group 1), A is older than B, and C (group 2) is the only
+       other eligible slot. The mask keeps A and B out of stage 1 from
+       cycle 1. In the latest alignment A is in the pick register in
+       cycle 0 and is cancelled, and stage 1 registers B and C in cycle
+       0. Stage 2 takes B in cycle 1 and its pick is cancelled in cycle
+       2. C enters stage 1 again in cycle 2, is picked in cycle 3 and
+       enters the list at the end of cycle 4, and the pair takes it in
+       cycle 5. The pair waits 5 cycles, or 4 when A and C are both in
+       stage 1 in cycle 0. In release 1.1 the same start never ends. The
+       text decides every step, and the bound holds.
+     - none
+     - None needed.
+     - ``victim_r3_waiting_pair`` in ``+test=directory``
+   * - E-2
+     - A waiting pair with one, two or three hit slots, in each
+       placement. A hit slot in the list is not usable, is emptied at the
+       end of cycle 0, and is kept out of stage 1 by the list rule in
+       cycle 1 and by the mask after that, so it costs no pick. A hit
+       slot in the pick register in cycle 0 is cancelled in cycle 0. A
+       hit slot in a stage-1 register in cycle 0 can be picked in cycle 0
+       and cancelled in cycle 1. A hit slot that stage 1 registers in
+       cycle 0, before the mask holds the pair, can be picked in cycle 1
+       and cancelled in cycle 2. From cycle 3 every pick is a slot that
+       the pair can take, and it goes into an empty entry, because the
+       list cannot be full while the pair waits. The longest waits are 9
+       cycles with one hit and three new programs, 7 with two and two,
+       and 5 with three and one. A pair with four hit slots has no new
+       program and never waits. The text decides each case, and each is
+       within the bound.
+     - none
+     - None needed. The wording of the case is in E-7 and E-8.
+     - the wait check in every run
+   * - E-3
+     - The pair commits in cycle ``c`` after a wait. In cycle ``c`` the
+       mask holds its hits from cycle ``c-1``, and in cycle ``c+1`` the
+       same slots from the committing lookup. These slots hold the pair's
+       references from cycle ``c+2``, when the counts and the registered
+       vectors take over, so the mask hides nothing that a later miss
+       could take. In cycle ``c+2`` the mask holds the hits of the next
+       pair, or nothing when no pair was under lookup in cycle ``c+1``.
+       When the pair waited two cycles or more, none of its hit slots is
+       left in the tree, so the next pair loses no pick to them. After a
+       shorter wait they count as any earlier pair's hits (E-6). The next
+       pair waits at most 10 cycles.
+     - none
+     - None needed.
+     - the wait check in every run
+   * - E-4
+     - A credit at the pins in cycle ``p`` brings slot D to zero at the
+       end of ``p+2``. If the waiting pair hits D, the mask keeps D out
+       of stage 1, which is right because the pair cannot take it.
+       Otherwise D enters stage 1 in ``p+3`` and the list at the end of
+       ``p+5``, unless another slot that the pair can take wins stage 2
+       first. When one credit frees the four slots that a pair with four
+       new programs needs, each alone in its group, they enter the list
+       at the ends of ``p+5``, ``p+7``, ``p+9`` and ``p+11``, and the
+       pair is looked up in ``p+12``, before the interface counts them as
+       candidates in ``p+16``. A load completion changes no count,
+       because the loaded slot holds the references of the pair that
+       allocated it, so it changes neither the eligible slots nor the
+       mask, and the wait goes on. The text decides both.
+     - none
+     - None needed.
+     - the wait check in every run
+   * - E-5
+     - A register reset (``cfg_rst_n``) during a wait leaves the list,
+       the tree and the mask as they are (rule 3), and the frame and the
+       wait go on unchanged. A core reset (``rst_n``) drops the pair. No
+       pair is under lookup during the reset, so the mask is clear from
+       its second cycle, well inside the minimum of 16 cycles, provided
+       that the select's clock runs, which rule 4 gives once the reset
+       has emptied the list (E-10). An invalidation waits until every
+       count is zero and no load is in flight (Gerenuk-PPS interface,
+       Frames). A waiting pair holds no references and does not prevent
+       it, so the sections read do not exclude an invalidation during a
+       wait. Only the earlier review's R-15 says that an invalidation
+       also waits until no frame runs. If one could meet a waiting pair,
+       the mask would carry the pair's hit slots into the first cycle
+       after the clear, although rule 3 says that an invalidation clears
+       the select's exclusions.
+     - low
+     - None needed. Frames and invalidation takes an invalidation only
+       when no frame is running, so it cannot meet a waiting pair.
+     - ``+test=reset_core``, ``+test=reset_cfg`` and ``+test=reset_both``
+       with the wait check; the four-state reset check
+   * - E-6
+     - Cancel window, and a pair that commits just before a pair that
+       waits. The window cancels only picks of slots that hold references
+       or that the waiting pair hits, so no pick that the pair could take
+       is lost. Picks of the earlier pairs' hit slots can still be
+       cancelled in cycles 0 and 1 of the wait, and picks of the waiting
+       pair's own hit slots in cycles 0 to 2. The longest case has no hit
+       at all. The list holds 40, 41, 43 and 44, and slots 33 and 34
+       (group 4, unreferenced) are older than the slots 2, 8, 16 and 26,
+       each alone in groups 0 to 3. A pair in cycle -2 takes 40 and hits
+       33, whose pick is cancelled in cycle -1. A pair in cycle -1 takes
+       41, 43 and 44 and hits 34, which stage 1 registered in cycle -1
+       with the four other slots. Stage 2 takes 34 in cycle 0 and the
+       four slots leave stage 1, the pick of 34 is cancelled in cycle 1,
+       and the four are picked in cycles 2, 4, 6 and 8. They enter the
+       list at the ends of cycles 3, 5, 7 and 9, and the pair with four
+       new programs waits 10 cycles. No case waits longer, because stage
+       2 makes its first usable pick by cycle 2 (cycle 3 when the pair
+       hits a slot) and each further one within two cycles, and a pick
+       enters the list at the end of the next cycle. The bound holds with
+       6 cycles to spare.
+     - none
+     - None needed. The figures go into the Waiting pair row (E-8).
+     - the wait check in every run
+   * - E-7
+     - The ECO paragraph says that the slots that a waiting pair can take
+       reach the list one a cycle. That holds only within one group. A
+       stage-1 winner that loses in stage 2 leaves the tree and can enter
+       stage 1 again one cycle later, so slots in different groups arrive
+       every other cycle. A pair hits A (group 0) and B (group 1) and has
+       two new programs, and the counts of A, B, C (group 2) and D (group
+       3) reach zero at the end of cycle 0. Stage 1 registers C and D in
+       cycle 1, stage 2 takes C in cycle 2, and D enters stage 1 again in
+       cycle 3 and is picked in cycle 4. C and D enter the list at the
+       ends of cycles 3 and 5, and the pair is looked up in cycle 6, not
+       5. A check written from the sentence would fail on a correct base.
+     - medium
+     - Reworded as proposed.
+     - text
+   * - E-8
+     - The Waiting pair row says that a waiting pair hits at most four
+       slots, but a pair with four hit slots has no new program and never
+       waits. It says that picks of hit slots already in the tree are
+       cancelled in the next two cycles, but a hit slot in the pick
+       register is cancelled in the first cycle of the wait, and one that
+       stage 1 registers in that cycle is cancelled two cycles later. The
+       row also says that the pair is accepted, where the interface says
+       that it is looked up, and it gives no figure for the wait.
+     - low
+     - Reworded as proposed.
+     - text
+   * - E-9
+     - The ECO paragraph says that the ECO changes nothing else. It also
+       masks the hits of a pair that commits, one cycle before the counts
+       do, and that moves other picks. A pair in cycle 0 takes slot 40
+       and hits slot 0, whose count reaches zero at the end of cycle 0
+       (Hit and release together). Slots 1 (group 0, younger than 0) and
+       8 (group 1) are freed at the same time, and misses follow in
+       cycles 4, 5 and 6. In release 1.1 stage 1 registers 0 and 8 in
+       cycle 1, the pick of 0 is cancelled in cycle 3, and slot 1 enters
+       the list at the end of cycle 4, so the miss in cycle 4 waits. In
+       release 1.2 stage 1 registers 1 and 8, slot 1 enters at the end of
+       cycle 3, and the miss in cycle 4 takes it while the one in cycle 5
+       waits. The listed cases other than Waiting pair still hold for
+       both releases.
+     - low
+     - Reworded as proposed.
+     - text
+   * - E-10
+     - The ECO paragraph defines the mask as the hits of the pair under
+       lookup in the previous cycle, but describes the register as loaded
+       with the pair's hit vector in every cycle. It does not say what is
+       loaded when no pair is under lookup, for example while the last
+       pair's handles stay in the lookup register after a frame, nor that
+       the register has no reset and loads only while the select's clock
+       runs. If the vector loaded is the match of whatever the lookup
+       register holds, the mask keeps the last pair's hit slots out of
+       stage 1 after the frame. Once their draws are credited they never
+       reach the list while the block is idle, although the interface
+       says that the idle list holds the four oldest candidates. A vertex
+       program named by every draw is often the oldest.
+     - medium
+     - Added as proposed. The hit vector is qualified by the lookup's
+       valid bit in the RTL (each position's match needs its active bit),
+       so no RTL change was needed.
+     - the wait check in every run; equivalence of the ECO'd base (sign-off,
+       ``equiv`` and ``rtl``)
+   * - E-11
+     - The new paragraph in Program slots says that a pair waits only
+       while its new programs outnumber the candidates that its draws do
+       not name, and then that it moves on within 16 cycles once they do
+       not. In E-6 the pair waits 10 cycles with four old candidates for
+       four new programs, so "only while" is not true in the base. The
+       paragraph does not say from which cycle the 16 are counted, how
+       candidates are counted for a pair queued behind an earlier pair
+       that may take them, or what "its draws move on" means at the
+       ports. A lookup is not visible there, and the read of a new
+       program can wait for the limit of 16 loads.
+     - medium
+     - Reworded as proposed. The testbench's definition of a wait at the
+       ports is in Verification.
+     - text; the wait check in every run
+   * - E-12
+     - The release 1.1 erratum row says that the pair waits until a
+       credit or a load changes the eligible slots, and the interface
+       says until another credit arrives. A load completion changes no
+       count, so it frees no slot, and a later credit need not end the
+       wait. With the cycle of R-3 running, a credit that frees slot 24
+       (group 3, younger than C) in a cycle in which A is the pick puts
+       24 into stage 1 with C whenever A or B is there, and it loses in
+       the same way, so the pair still waits.
+     - low
+     - Reworded as proposed.
+     - text

@@ -510,6 +510,16 @@ again. For a new program whose
 beat arrives earlier, it is free whether that program is among the
 candidates.
 
+A pair can wait while its new programs outnumber the candidates that its
+draws do not name. Once it is the next pair to be looked up and they do not,
+counting as candidates only the programs whose last credit reached the pins
+at least 16 cycles before, the pair is looked up within 16 cycles, in both
+revisions. The testbench checks this bound in every run. Release 1.1's base
+revision has no such bound: a pair that names two candidates and one new
+program can wait while a third candidate stands, and later credits need not
+end the wait (Gerenuk-PPS specification, Victim select, Waiting pair,
+release 1.1).
+
 When every draw of the frames started so far has been offered, and no credit
 has reached the pins in the last 16 cycles, the ready list holds the four
 oldest candidates of the revision's order. The next four new programs then

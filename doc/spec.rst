@@ -344,6 +344,22 @@ by the pair under lookup, or was hit or allocated by one of the pairs looked
 up in the three cycles before. A cancelled pick leaves the tree, and the list
 takes no pick in that cycle.
 
+Besides rule 1, the base revision after its ECO (release 1.2) keeps out of
+stage 1 the slots that the pair under lookup in the previous cycle hit,
+whether that pair committed or waited. The mask is a register of 48 bits
+loaded with the pair's hit vector, so it reaches stage 1 from a register and
+adds no path from the pair under lookup to the tree. In a cycle with no pair
+under lookup the mask is loaded with zeros. The mask has no reset. It loads
+in every cycle in which the select's clock runs, which includes every cycle
+of a core reset, so it is clear from the second cycle of the reset, as rule
+3 requires. A waiting pair's hit slots therefore leave the tree within three
+cycles of its first lookup, and the slots that it can take then reach the
+list at least every other cycle, and one a cycle when they share a group.
+The mask also covers a pair that commits, one cycle before its counts do, so
+after a pair hits a slot whose count has just reached zero, another slot can
+reach the list one cycle earlier than in release 1.1. Each case below holds
+for both releases of the base except Waiting pair.
+
 The base revision's RTL is frozen, and its behaviour in the following cases is
 part of its specification.
 
@@ -385,13 +401,27 @@ part of its specification.
        255, however recently either was hit. Which slots reach the list
        follows the tree as above.
    * - Waiting pair
-     - A pair that waits for a candidate can keep hitting the picks that the
-       tree delivers, which are then cancelled. With three eligible slots in
-       three groups, two of them hit by the waiting pair, the two hit slots
-       can take turns in the tree so that the third never reaches the list.
-       The pair then waits until a credit or a load changes the eligible
-       slots. This case follows from the rules above by reading and is not
-       reproduced in the testbench.
+     - A pair that waits for a candidate hits at most three slots, and from
+       the cycle after its first lookup none of them enters stage 1. Picks
+       of these slots are cancelled within the first three cycles of the
+       wait. After that every pick is a slot that the pair does not hit, and
+       each one enters an empty list entry, because the pair's hit entries
+       are emptied and it waits only while it has fewer usable entries than
+       misses. With enough candidates at its first lookup, a pair with one,
+       two, three or four new programs waits at most 5, 7, 9 or 10 cycles,
+       within the bound that Gerenuk-PPS interface gives under Program
+       slots.
+   * - Waiting pair, release 1.1 (erratum)
+     - Release 1.1's base has no hit mask. A pair that waits for a candidate
+       can keep hitting the picks that the tree delivers, which are then
+       cancelled. With three eligible slots in three groups, two of them
+       hit by the waiting pair, the two hit slots take turns in the tree so
+       that the third never reaches the list, and the pair waits until a
+       credit frees a slot that breaks the cycle, which a younger slot in a
+       fourth group need not do. A renderer that credits at tile end can
+       leave no such credit to come, and the frame then never completes. The testbench's scenario
+       ``victim_r3_waiting_pair`` shows the hang at the ports (design
+       review, R-3).
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -1102,6 +1132,9 @@ it, ``pps_directory`` instantiates ``pps_victim_lru`` in place of
 ``pps_victim``, and without it you get the base revision. The choice is made
 by a define rather than a parameter, because the scope of a generate block
 would rename the base revision's registers and so change its frozen netlist.
+Release 1.2 replaces the base by the base after its ECO, which adds the hit
+mask of Victim select to the base's routed database and changes nothing
+else (see RTL freeze).
 
 The statement of work describes the final revision's order as an age per
 slot that every hit updates. The final keeps the order of last use as one
@@ -1112,27 +1145,39 @@ the choice among them would not be the least recently used.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 19 27 27 27
 
    * - Item
      - Base revision
+     - Base revision after its ECO
      - Final revision
    * - Victim select
      - ``pps_victim``, oldest allocation
+     - ``pps_victim`` with the hit mask of ``eco/pps_victim.patch``
      - ``pps_victim_lru``, least recently used
    * - Define, for the RTL and the testbench
+     - none
      - none
      - ``PPS_FINAL``
    * - Design description
      - ``design.json``
-     - the final revision's design description, ``design-final.json``, with
-       the base's files and ``pps_victim_lru.sv``
+     - ``design-base_eco.json``, with the patched copy that make writes to
+       ``build/eco/rtl/pps_victim.sv``
+     - ``design-final.json``, with the base's files and
+       ``pps_victim_lru.sv``
    * - Build
      - ``make`` (``VARIANT=base``)
+     - ``make VARIANT=base_eco final``, a functional ECO of the base's
+       routed database
      - ``make VARIANT=final``
    * - Sign-off
      - ``signoff run signoff/gerenuk_pps.toml -D variant=base``
+     - ``signoff run signoff/gerenuk_pps.toml -D variant=base_eco``
      - ``signoff run signoff/gerenuk_pps.toml -D variant=final``
+   * - Delivered
+     - release 1.1 only, as the ECO's start since
+     - from release 1.2
+     - every release
 
 Both revisions share everything else: the other units, the ports and
 registers, the constraints, the testbench and its model, and the flow. The
@@ -1183,6 +1228,12 @@ The final revision adds ``pps_victim_lru.sv`` and, in ``pps_directory.sv``,
 the branch under ``PPS_FINAL`` that instantiates it, so without the define the
 base revision's logic is unchanged. The bench, the model and the flow may
 still change.
+
+The base revision's fix for review finding R-3 leaves ``rtl/`` as it is. It
+is a patch, ``eco/pps_victim.patch``, that make applies to a copy of
+``pps_victim.sv``, and a scripted ECO on the base's signed-off routed
+database (``flow/gerenuk_pps/base_eco.tcl``). ``make`` still rebuilds release
+1.1's base from the frozen RTL, and that database is the ECO's start.
 
 Sizing
 ------
