@@ -12,8 +12,8 @@ REPORTS := $(WORK)/reports/asap7/gerenuk_pps/$(VARIANT)
 LOGS := $(WORK)/logs/asap7/gerenuk_pps/$(VARIANT)
 SDC_STUB := $(WORK)/sdc/$(VARIANT)/gerenuk_pps.func.sdc
 
-ifeq ($(filter $(VARIANT),base final),)
-$(error VARIANT must be base or final)
+ifeq ($(filter $(VARIANT),base base_eco final),)
+$(error VARIANT must be base, base_eco or final)
 endif
 
 # Keep DFFHQx4 and every RVT cell out of the netlist
@@ -29,11 +29,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_
 # Run the flow's goals of a stage one at a time
 # They hand files to each other that the flow's Makefile does not name as prerequisites, so under
 # make -j (make signoff) they raced: synthesis read its canonical RTLIL before it was written.
+# The ECO'd base names its design description here, so that the flow's settings stay as the base's.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
-	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) $(if $(filter base_eco,$(VARIANT)),PPS_DESIGN=$(DESIGN_JSON))
 
-DESIGN_JSON := $(ROOT)/$(if $(filter final,$(VARIANT)),design-final.json,design.json)
+DESIGN_JSON := $(ROOT)/$(if $(filter base,$(VARIANT)),design.json,design-$(VARIANT).json)
 RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 LIBRARY := $(wildcard $(ROOT)/flow/lib/*.tcl)
@@ -82,11 +83,24 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 
-.PHONY: all synth floorplan global_place place ci-flow check clean ci-function-base ci-function-final
+
+.PHONY: eco-rtl
+.PHONY: all synth floorplan global_place place ci-flow check clean ci-function-base ci-function-base_eco \
+	ci-function-final
 all: place
 
+# Patch a copy of the base's victim select for its functional ECO
+# The base's RTL stays as release 1.1 signed it off. The ECO'd base is synthesized from this copy, for
+# the equivalence of its routed database, and simulated from it.
+ECO_RTL := $(ROOT)/build/eco/rtl/pps_victim.sv
+$(ECO_RTL): $(ROOT)/rtl/pps_victim.sv $(ROOT)/eco/pps_victim.patch
+	@mkdir -p $(dir $@)
+	patch --quiet -o $@ $(ROOT)/rtl/pps_victim.sv $(ROOT)/eco/pps_victim.patch
+
+eco-rtl: $(ECO_RTL)
+
 # Synthesize, then count cells
-synth:
+synth: $(if $(filter base_eco,$(VARIANT)),$(ECO_RTL))
 	@mkdir -p $(dir $(SDC_STUB))
 	@echo 'source $(ROOT)/constraints/gerenuk_pps.func.sdc' > $(SDC_STUB)
 	$(call stage,synth,,$(SYNTH_INPUTS),$(VARIANT) $(SYNTH_DONT_USE),$(RESULTS)/1_synth.odb,$(SYNTH_RUN))
@@ -141,7 +155,8 @@ proofs:
 
 # Judge each revision's function
 CI_JOBS ?= 5
-ci-function-base ci-function-final: ci-function-%:
+ci-function-base_eco: eco-rtl
+ci-function-base ci-function-base_eco ci-function-final: ci-function-%:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$* -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/ci/function-$*
 
@@ -157,7 +172,7 @@ ci-layout:
 SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j4 ci-function-base ci-function-final proofs ci-layout; \
+	$(MAKE) --no-print-directory -k -j4 ci-function-base_eco ci-function-final proofs ci-layout; \
 	status=$$?; \
 	echo "ci: ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status

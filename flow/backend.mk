@@ -32,6 +32,19 @@ ROUTE_RUN = flock $(ROUTE_LOCK) $(ROUTE_ORFS) do-5_2_route && \
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(BLOCK)/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
 ECO_RUN = PPS_ROUTE_LOCK=$(ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 
+# Start the ECO'd base from a copy of the base's final database
+BASE_ECO_ORFS = $(BACKEND_ORFS) DESIGN_CONFIG=$(BLOCK)/base_eco.mk NUM_CORES=4
+BASE_ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk base_eco.mk base_eco.tcl eco_hit_nets.py) $(ROOT)/flow/lib/cells.tcl \
+	$(ROOT)/flow/lib/clock.tcl
+BASE_ECO_RUN = mkdir -p $(RESULTS) && \
+	cp $(BASE_RESULTS_DIR)/6_final.odb $(RESULTS)/5_0_eco_start.odb && \
+	cp $(BASE_RESULTS_DIR)/6_final.sdc $(RESULTS)/5_1_grt.sdc && \
+	python3 $(BLOCK)/eco_hit_nets.py $(BASE_RESULTS_DIR)/6_final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(RESULTS)/eco_hits.json > $(LOGS)/5_3_eco_hits.log && \
+	PPS_ROUTE_LOCK=$(ROUTE_LOCK) PPS_ECO_HITS=$(RESULTS)/eco_hits.json PPS_ECO_SPEF=$(BASE_RESULTS_DIR)/6_final.spef \
+	PPS_ECO_CHAINS_IN=$(BASE_RESULTS_DIR)/scan_chains.txt PPS_ECO_CHAINS_OUT=$(RESULTS)/scan_chains.txt \
+	$(BASE_ECO_ORFS) run RUN_SCRIPT=$(BLOCK)/base_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
 # Fill the repaired database
 # The flow's fill step names 5_2_route.odb, but its loader keeps a database that is already open, so
 # OpenROAD opens the ECO's database first. The GDS writer's technology file lists the LEFs that place
@@ -101,12 +114,24 @@ route: grt
 	$(call stage,route,grt,$(ROUTE_INPUTS),$(DONT_USE),$(RESULTS)/5_2_route.odb,$(ROUTE_RUN))
 	$(call figures,$(LOGS)/5_4_route_report.log)
 
+ifeq ($(VARIANT),base_eco)
+# Apply the functional ECO to the base's signed-off database
+# The ECO'd base starts from the base's routed, filled database, which make builds or keeps by its own
+# stamps. The search for the hit nets reads the base's netlist, and the ECO writes 5_2_eco.odb and the
+# new chain description for the final stage.
+BASE_RESULTS_DIR := $(WORK)/results/asap7/gerenuk_pps/base
+eco:
+	$(MAKE) --no-print-directory VARIANT=base final
+	$(call stage,eco,../base/final,$(BASE_ECO_INPUTS),$(DONT_USE),$(RESULTS)/5_2_eco.odb $(RESULTS)/scan_chains.txt,$(BASE_ECO_RUN))
+	$(call figures,$(LOGS)/5_3_eco.log)
+else
 # Repair the last setup and hold misses on the routed database
 # The ECO reads 5_2_route.odb with the routing report's extraction and writes 5_2_eco.odb, a plain copy
 # when nothing fails, so a rerun starts again from the routed database.
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS),$(DONT_USE),$(RESULTS)/5_2_eco.odb,$(ECO_RUN))
 	$(call figures,$(LOGS)/5_3_eco.log)
+endif
 
 # Fill, extract, report and stream the GDS
 final: eco
@@ -118,18 +143,26 @@ views: final
 	$(call stage,views,final,$(VIEWS_INPUTS),$(DONT_USE) $(VIEWS_CORNERS) $(VIEWS_MODES),$(VIEWS_OUTPUTS),$(VIEWS_RUN))
 	@grep -h "^CLOCK .* registers " $(VIEWS)/gerenuk_pps_clock_tree.txt
 
-# Write the views of both revisions and compare the final abstract with the base's
-# The final revision must keep the base's outline, site and every pin exactly.
+# Write the views of the revisions and compare their abstracts with the base's
+# The ECO'd base and the final must keep the base's outline, site and every pin exactly.
 handoff:
 	$(MAKE) --no-print-directory VARIANT=base views
+	$(MAKE) --no-print-directory VARIANT=base_eco views
 	$(MAKE) --no-print-directory VARIANT=final views
+	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/base_eco/gerenuk_pps.lef
 	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/final/gerenuk_pps.lef
 
 backend: views
 
 # Draw the routed layout from the GDS
+# The ECO'd base's picture marks the ECO's cells.
 picture: final
+ifeq ($(VARIANT),base_eco)
+	klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd cells_file=$(RESULTS)/eco_cells.txt \
+	  -rd image=$(REPORTS)/6_final.png -r $(ROOT)/flow/lib/eco_picture.py
+else
 	klayout -zz -rd gds_file=$(RESULTS)/6_final.gds -rd image=$(REPORTS)/6_final.png -r $(ROOT)/flow/lib/routed_picture.py
+endif
 
 # Report the three worst setup paths of each class, with their levels and regions
 PATHS_DB ?= 6_final

@@ -19,10 +19,10 @@ SIGNOFF_FLAGS ?= $(if $(shell grep -s '^gerenuk_pps-$(VARIANT),' $(ROOT)/runs/si
 # The specification's figure is a starting utilization (51% base, about 55% final), so it is held on the
 # placed database, 2 points under to 3 over, as in CI. The routed database adds the clock trees and hold
 # buffers; there only the regions are held, to at most 80% each.
-ifeq ($(VARIANT),base)
-PLACED_UTILIZATION := 49 54
-else
+ifeq ($(VARIANT),final)
 PLACED_UTILIZATION := 53 58
+else
+PLACED_UTILIZATION := 49 54
 endif
 ROUTED_UTILIZATION := 0 80
 REGION_MAX := 80
@@ -35,8 +35,10 @@ IDLE_POWER_RUN = scripts/idle_power $(notdir $(DESIGN_JSON)) $(FINAL_DB).odb con
 	$(OWN)/idle_power $(OWN_MODELS)
 SLVT_SHARE_RUN = scripts/slvt_share.tcl $(FINAL_DB).odb
 CHECK_FLOORPLAN_RUN = scripts/check_floorplan.tcl $(FINAL_DB).odb $(ROUTED_UTILIZATION) $(REGION_MAX) flow/config.mk $(CHAINS)
-CHECK_FLOORPLAN_PLACED_RUN = scripts/check_floorplan.tcl $(RESULTS)/3_place.odb $(PLACED_UTILIZATION) $(REGION_MAX) flow/config.mk \
-	$(CHAINS)
+# The ECO'd base has no placement of its own: its placed figures are the base's.
+PLACED_RESULTS := $(if $(filter base_eco,$(VARIANT)),$(WORK)/results/asap7/gerenuk_pps/base,$(RESULTS))
+CHECK_FLOORPLAN_PLACED_RUN = scripts/check_floorplan.tcl $(PLACED_RESULTS)/3_place.odb $(PLACED_UTILIZATION) $(REGION_MAX) \
+	flow/config.mk $(PLACED_RESULTS)/scan_chains.txt
 
 # Run one own check, and keep its log and a verdict line
 # A time-out, a crash or a log without a verdict counts as a failure.
@@ -62,9 +64,9 @@ define own_check
 	echo "$$verdict" | tee $(OWN)/$(1).verdict
 endef
 
-.PHONY: signoff signoff-revision build-base build-final views-base views-final judge-base judge-final \
-	signoff-command signoff-own signoff-summary frozen-start frozen-start-db \
-	checks-base checks-final views-only-base views-only-final
+.PHONY: signoff signoff-revision build-base build-base_eco build-final views-base views-base_eco views-final \
+	judge-base judge-base_eco judge-final signoff-command signoff-own signoff-summary frozen-start frozen-start-db \
+	checks-base checks-base_eco checks-final views-only-base views-only-base_eco views-only-final
 
 # Reduce the base revision's routed block to its macros and taps
 # The final revision's frozen check compares its outline, pins and these cells with this start.
@@ -79,11 +81,14 @@ frozen-start-db:
 	PPS_FROZEN_IN=$(BASE_RESULTS)/6_final.odb PPS_FROZEN_OUT=$(FROZEN_START) \
 	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
 
-# Build both revisions, then sign off both
-# The revisions build side by side, and their detailed routes and the ECOs' patch routes (28 to 30 GB
-# each) take turns through the route lock. The checks and views start only when both builds have ended, because in run r14 the
-# base's checks and views beside the final's detailed route ran out of the machine's 47 GB. A revision
-# whose build failed is not judged, and the run fails. The memory in use is sampled throughout.
+# Build the delivered revisions, then sign off both
+# The ECO'd base and the final build side by side, and the detailed routes and the ECOs' patch routes
+# (28 to 30 GB each) take turns through the route lock. The ECO'd base builds the base first, as its
+# start. The base itself is not delivered since release 1.2, because it can hang in review finding R-3,
+# so its own sign-off is left out. The checks and views start only when both builds have ended, because
+# in run r14 the base's checks and views beside the final's detailed route ran out of the machine's
+# 47 GB. A revision whose build failed is not judged, and the run fails. The memory in use is sampled
+# throughout.
 MEMORY_LOG := build/signoff/memory.log
 SIGNOFF_JOBS ?= 5
 signoff:
@@ -91,9 +96,9 @@ signoff:
 	{ scripts/memory_log $(MEMORY_LOG) & sampler=$$!; \
 	  trap 'kill $$sampler 2>/dev/null' EXIT; trap 'exit 1' INT TERM HUP; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -k -j2 build-base build-final; \
+	  $(MAKE) --no-print-directory -k -j2 build-base_eco build-final; \
 	  echo "signoff: builds ended after $$(( $$(date +%s) - start )) s"; \
-	  $(MAKE) --no-print-directory -k -j4 checks-base checks-final views-only-base views-only-final; \
+	  $(MAKE) --no-print-directory -k -j4 checks-base_eco checks-final views-only-base_eco views-only-final; \
 	  status=$$?; \
 	  echo "signoff: checks ended after $$(( $$(date +%s) - start )) s"; \
 	  scripts/memory_log --peak $(MEMORY_LOG); \
@@ -107,13 +112,22 @@ build-base build-final: build-%:
 	$(MAKE) --no-print-directory VARIANT=$* final
 	@touch $(WORK)/stamps/$*/built
 
-views-base views-final: views-%: build-%
+# Build the ECO'd base from the base's routed database
+# Its synthesis of the patched RTL serves only the equivalence check.
+build-base_eco: build-base
+	@rm -f $(WORK)/stamps/base_eco/built
+	$(MAKE) --no-print-directory VARIANT=base_eco synth
+	$(MAKE) --no-print-directory VARIANT=base_eco final
+	@touch $(WORK)/stamps/base_eco/built
+
+views-base views-base_eco views-final: views-%: build-%
 	$(MAKE) --no-print-directory VARIANT=$* views
 
 judge-base: build-base
+judge-base_eco: build-base_eco
 judge-final: build-final build-base
 
-judge-base judge-final: judge-%:
+judge-base judge-base_eco judge-final: judge-%:
 	@$(MAKE) --no-print-directory checks-$*
 
 # Judge or write the views of a revision that is built
@@ -127,6 +141,11 @@ checks-base:
 	@$(MAKE) --no-print-directory -j2 VARIANT=base signoff-command signoff-own
 	@$(MAKE) --no-print-directory VARIANT=base signoff-summary
 
+checks-base_eco:
+	$(call require_built,base_eco)
+	@$(MAKE) --no-print-directory -j2 VARIANT=base_eco signoff-command signoff-own
+	@$(MAKE) --no-print-directory VARIANT=base_eco signoff-summary
+
 checks-final:
 	$(call require_built,final)
 	$(call require_built,base)
@@ -134,7 +153,7 @@ checks-final:
 	@$(MAKE) --no-print-directory -j2 VARIANT=final signoff-command signoff-own
 	@$(MAKE) --no-print-directory VARIANT=final signoff-summary
 
-views-only-base views-only-final: views-only-%:
+views-only-base views-only-base_eco views-only-final: views-only-%:
 	$(call require_built,$*)
 	$(MAKE) --no-print-directory VARIANT=$* views
 
