@@ -153,6 +153,11 @@ ci-checks:
 proofs:
 	tests/proofs/run
 
+# Run the mutants of the base ECO's patch through the bench
+# About 20 minutes on two threads: each mutant is a bench build of its own.
+eco-mutants:
+	tests/eco_mutants/run
+
 # Judge each revision's function
 CI_JOBS ?= 5
 ci-function-base_eco: eco-rtl
@@ -177,7 +182,7 @@ ci:
 	echo "ci: ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-.PHONY: ci ci-checks ci-layout proofs
+.PHONY: ci ci-checks ci-layout proofs eco-mutants
 
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/signoff.mk

@@ -349,8 +349,8 @@ the last column says open, the finding stands.
        below). Release 1.1's behaviour is kept as an erratum (Cases of the
        base revision, Waiting pair, release 1.1). The final does not have it
        (F-6).
-     - ``victim_r3_waiting_pair`` in ``+test=directory``, and the wait check
-       in every run
+     - ``victim_r3_waiting_pair`` in ``+test=directory``, the wait check in
+       every run, and ``victim_e1_mask_alignment`` in ``+test=refs``
    * - R-4
      - The base's Hits case said a miss takes the unreferenced slot
        allocated longer ago, which the runner-up and rotation cases
@@ -545,7 +545,8 @@ specification and the interface.
        text decides every step, and the bound holds.
      - none
      - None needed.
-     - ``victim_r3_waiting_pair`` in ``+test=directory``
+     - ``victim_r3_waiting_pair`` in ``+test=directory``;
+       ``victim_e1_mask_alignment`` in ``+test=refs``
    * - E-2
      - A waiting pair with one, two or three hit slots, in each
        placement. A hit slot in the list is not usable, is emptied at the

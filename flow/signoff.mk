@@ -141,10 +141,11 @@ checks-base:
 	@$(MAKE) --no-print-directory -j2 VARIANT=base signoff-command signoff-own
 	@$(MAKE) --no-print-directory VARIANT=base signoff-summary
 
+# The mutants of the ECO's patch run beside the ECO'd base's checks, and a miss among them fails it.
 checks-base_eco:
 	$(call require_built,base_eco)
-	@$(MAKE) --no-print-directory -j2 VARIANT=base_eco signoff-command signoff-own
-	@$(MAKE) --no-print-directory VARIANT=base_eco signoff-summary
+	@$(MAKE) --no-print-directory -k -j3 VARIANT=base_eco signoff-command signoff-own eco-mutants; \
+	status=$$?; $(MAKE) --no-print-directory VARIANT=base_eco signoff-summary && exit $$status
 
 checks-final:
 	$(call require_built,final)

@@ -1836,6 +1836,94 @@ module gerenuk_pps_tb;
     end
   endtask
 
+  // Free a waiting pair's two hit slots and its only candidate around the pair's first lookup
+  task automatic victim_mask_alignment(int unsigned lookup_offset);
+    localparam logic [23:0] FIRST = 24'h0E9400;
+    localparam logic [23:0] FRESH = 24'h0E9500;
+    localparam int FIRST_HIT = 0;
+    localparam int SECOND_HIT = 8;
+    localparam int FREE = 16;
+    localparam int EARLIEST = -5;
+    localparam int LATEST = 2;
+    int base_take [EARLIEST:LATEST];
+    int unsigned first_index;
+    int unsigned tile_index;
+    int number [3];
+    int taken;
+    int lag;
+    int expected;
+    int zero;
+
+    // Sweep the end of the cycle in which the three counts reach zero, counted from the pair's first lookup
+    // A credit at lookup_offset arrives one cycle before that lookup, and a count reads zero three cycles
+    // after its credit. In the base, the mask holds the pair's hit slots from cycle 1, so a hit slot that
+    // stage 1 registers earlier can still win stage 2 and is then cancelled, which costs slot 16 one or two
+    // cycles. A mask one cycle late lengthens the wait at cycles -2 and 0, and a mask without its register
+    // shortens it at -3 and -1. The final lists slot 16 one cycle after its count reads zero.
+    base_take = '{3, 4, 5, 4, 5, 4, 5, 6};
+    $display("[bench] victim_e1_mask_alignment");
+    for (zero = EARLIEST; zero <= LATEST; zero++) begin
+      logic [23:0] fresh;
+      int offset;
+      longint unsigned freed;
+      fresh = FRESH + 24'(zero - EARLIEST);
+      offset = int'(lookup_offset) + zero - 1;
+
+      // Hold every slot, the three of the case by two draws of their own
+      fresh_core("victim_e1_mask_alignment");
+      fill_held(FIRST, DIR_ENTRIES, first_index);
+      number[0] = program_in_slot(FIRST, DIR_ENTRIES, FIRST_HIT);
+      number[1] = program_in_slot(FIRST, DIR_ENTRIES, SECOND_HIT);
+      number[2] = program_in_slot(FIRST, DIR_ENTRIES, FREE);
+      if (number[0] < 0 || number[1] < 0 || number[2] < 0) begin
+        fail("victim_e1_mask_alignment: slots 0, 8 and 16 not filled");
+        return;
+      end
+      tile_index = index_ahead(0);
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      put_draw(LIST_A, 0, FIRST + 24'(number[0]), FIRST + 24'(number[1]));
+      u_renderer.hold_index[index_ahead(0)] = 1'b1;
+      put_draw(LIST_A, 1, FIRST + 24'(number[2]), FIRST + 24'(number[2]));
+      run_held(2, DIR_ENTRIES + 2, "victim_e1_mask_alignment hold");
+      foreach (number[index]) begin
+        u_renderer.release_index(draw_after(first_index, number[index]));
+      end
+      wait_credits_except(DIR_ENTRIES - 1);
+      cycles(100);
+      if (!u_model.victim_older(FIRST_HIT, SECOND_HIT) || !u_model.victim_older(SECOND_HIT, FREE)) begin
+        fail("victim_e1_mask_alignment: slots 0, 8 and 16 are not in the order of the case");
+      end
+
+      // Hit two of the three and miss, and free all three at the chosen offset
+      put_draw(LIST_A, 0, FIRST + 24'(number[0]), FIRST + 24'(number[1]));
+      put_draw(LIST_A, 1, fresh, fresh);
+      start_and_wait(2, offset);
+      u_renderer.force_credit(7'(FIRST_HIT), 7'(SECOND_HIT));
+      u_renderer.force_credit(7'(FREE), 7'(FREE));
+      u_renderer.forget_index(tile_index);
+      u_renderer.forget_index(draw_after(tile_index, 1));
+      wait_frames(4000, "victim_e1_mask_alignment");
+      freed = u_model.slot_free_cycle[FREE];
+      lag = int'(longint'(u_model.pair_offer[0]) - longint'(freed)) - LOOKUP_TO_OFFER - 2 + zero;
+      wait_credits_except(DIR_ENTRIES - 3);
+      check_frame("victim_e1_mask_alignment");
+      taken = handle_slot(fresh);
+
+      // Compare the cycle of the lookup that took slot 16
+      expected = LRU_VICTIM ? ((zero + 2 > 0) ? zero + 2 : 0) : base_take[zero];
+      $display("[bench] victim_e1_mask_alignment: counts zero at the end of cycle %0d of the pair, slot %0d taken in cycle %0d",
+               zero, taken, lag);
+      if (taken != FREE) begin
+        fail($sformatf("victim_e1_mask_alignment: the new program took slot %0d, not slot %0d", taken, FREE));
+      end else if (lag != expected) begin
+        fail($sformatf("victim_e1_mask_alignment: with the counts at zero at the end of cycle %0d, the pair took slot %0d in cycle %0d, not %0d",
+                       zero, FREE, lag, expected));
+      end
+      u_renderer.release_all();
+      wait_credits(4000, "victim_e1_mask_alignment");
+    end
+  endtask
+
   // Miss after a run of hits from reset
   task automatic victim_free_rotation();
     localparam logic [23:0] FIRST = 24'h0E5000;
@@ -2205,6 +2293,7 @@ module gerenuk_pps_tb;
     find_lookup_offset(lookup_offset);
     victim_group_runner_up(lookup_offset);
     victim_release_lag(lookup_offset);
+    victim_mask_alignment(lookup_offset);
     victim_free_rotation();
     victim_hit_pick_wait();
 
