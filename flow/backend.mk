@@ -18,7 +18,8 @@ CTS_INPUTS := $(addprefix $(BLOCK)/,cts.mk clock.tcl cts_repair.tcl) $(ROOT)/flo
 GRT_INPUTS := $(addprefix $(BLOCK)/,route.mk route_layers.tcl route_global.tcl)
 ROUTE_INPUTS := $(addprefix $(BLOCK)/,route_decap.tcl route_straps.tcl route_report.tcl)
 ECO_INPUTS := $(addprefix $(BLOCK)/,eco.mk eco.tcl) $(addprefix $(ROOT)/flow/lib/,clock.tcl cells.tcl)
-FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl)
+FINAL_INPUTS := $(addprefix $(BLOCK)/,final.mk final_report.tcl) \
+	$(if $(filter base_eco,$(VARIANT)),$(ROOT)/flow/lib/def_legs.py)
 VIEWS_INPUTS := $(addprefix $(BLOCK)/,views_liberty.tcl views_abstract.tcl views_model.tcl views_sdc.tcl) \
 	$(ROOT)/scripts/clock_tree_report.tcl $(CONSTRAINTS)
 
@@ -49,9 +50,15 @@ BASE_ECO_RUN = mkdir -p $(RESULTS) && \
 # The flow's fill step names 5_2_route.odb, but its loader keeps a database that is already open, so
 # OpenROAD opens the ECO's database first. The GDS writer's technology file lists the LEFs that place
 # the cells, and make keeps an older one, so it is written again with this stage's list.
+#
+# The ECO'd base's patch routes wrote every net as whole paths, which the GDS streamer extends only at
+# their two ends, so its DEF is written again one leg at a time before streaming (flow/lib/def_legs.py).
 FINAL_RUN = $(FINAL_ORFS) OR_ARGS="-db $(RESULTS)/5_2_eco.odb" do-5_3_fillcell && \
 	rm -f $(WORK)/objects/asap7/gerenuk_pps/$(VARIANT)/klayout.lyt && \
-	$(FINAL_ORFS) do-5_route do-5_route.sdc do-finish do-gds
+	$(FINAL_ORFS) do-5_route do-5_route.sdc do-finish && \
+	$(if $(filter base_eco,$(VARIANT)),python3 $(ROOT)/flow/lib/def_legs.py $(RESULTS)/6_final.def $(RESULTS)/6_final.legs.def && \
+	  mv $(RESULTS)/6_final.legs.def $(RESULTS)/6_final.def && ) \
+	$(FINAL_ORFS) do-gds
 # Write the hand-off views
 # The abstract, netlists and GDS need no corner. Each corner's parasitics and timing model, each mode's
 # written constraints and each corner and mode's clock tree report come from a session of their own,
