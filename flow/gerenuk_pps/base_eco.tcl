@@ -731,15 +731,27 @@ proc eco_route {changed round} {
     puts "FIGURES base_eco round $round drc_violations $count"
 }
 
-# Extract the routed block and time it
-# Extraction in this session changes no wire that a later round's router reads, because each round
-# destroys the wires that it routes again.
-proc eco_extract {stage} {
+# Extract a saved database in a session of its own and time this one on it
+# Extraction drops the router's patches from the database that it reads (RECT on M2 over vias), and a
+# database written after it breaks via enclosures (run r19: 20,158 V1.M2.EN.2 markers at sign-off). A
+# child session reads the step's saved database, extracts and writes the SPEF, and this session, whose
+# database keeps its patches, reads that SPEF.
+proc eco_extract {stage step} {
     global scan_ports
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/5_3_eco.spef
-    write_spef $spef
+    set script $::env(OBJECTS_DIR)/5_3_eco_extract.tcl
+    set handle [open $script w]
+    puts $handle [list read_db $::env(RESULTS_DIR)/$step.odb]
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $handle [list write_spef $spef]
+    close $handle
+    file delete $spef
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+        >& $::env(LOG_DIR)/5_3_eco_extract_$stage.log
+    if {![file exists $spef]} {
+        error "ECO: the extraction of $step.odb wrote no SPEF, see 5_3_eco_extract_$stage.log"
+    }
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     foreach name [sta::scenes] {
@@ -757,7 +769,7 @@ proc eco_extract {stage} {
 
 eco_route $changed 1
 eco_save eco_3_route
-eco_extract routed
+eco_extract routed eco_3_route
 
 # Buffer the hops that still miss hold after routing, and route them
 # The buffers go by their registers in the space still free of fill, and only their nets and the
@@ -786,7 +798,7 @@ if {$count} {
     set all_changed [dict merge $all_changed $changed]
     eco_route $changed 2
     eco_save eco_4_route
-    eco_extract rerouted
+    eco_extract rerouted eco_4_route
 } else {
     global_route -end_incremental
 }
