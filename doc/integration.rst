@@ -13,9 +13,9 @@ the design behind them in Gerenuk-PPS specification.
 Revisions
 ---------
 
-The two revisions differ only in how a victim slot is chosen. The final
-revision keeps the base revision's outline, site, pin placement and macro
-placement exactly, so both drop into the same place in the floorplan.
+The revisions differ only in how a victim slot is chosen. Every revision
+keeps the base revision's outline, site, pin placement and macro placement
+exactly, so each drops into the same place in the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -28,34 +28,37 @@ placement exactly, so both drop into the same place in the floorplan.
    * - ``base``
      - Oldest allocation
      - r18 (release 1.1)
-     - Signed off (SIGNOFF PASS with the release bars)
+     - Signed off in release 1.1, no longer delivered: it can hang a frame
+       (design review, R-3)
+   * - ``base_eco``
+     - Oldest allocation, with the hit mask of the ECO
+     - r19
+     - Signed off in the project's checkout (run r19); one clean ``make
+       signoff`` for release 1.2 has not run yet
    * - ``final``
      - Least recently used
      - r18 (release 1.1)
      - Signed off (SIGNOFF PASS with the release bars)
 
-Both revisions are signed off in release 1.1: run r18 built them from a
-clean checkout by one ``make signoff`` and signed them off with the release
-bars, with the sign-off figures of run r16, so the figures of the runs named
-below stand. The final revision is the one to take for new work: its victim
-select rebuilds its list in every cycle, so that every slot can be taken one
-cycle after it becomes eligible (Gerenuk-PPS specification, Victim select,
-and run r15). Release 1.0 (run r14) made slots released in the same cycle
-takeable one a cycle in the final revision; its base revision is the same
-layout as release 1.1's. Both
-revisions have the same place and pin order, so one can replace the other
-without a change to the floorplan.
+The ECO'd base is release 1.1's routed base with 146 cells added and none
+moved or removed (run r19). Its victim select keeps the slots that the pair
+under lookup hit out of the victim tree, so a waiting pair can no longer
+starve a candidate (Gerenuk-PPS specification, Victim select). The final
+revision is the one to take for new work: its victim select rebuilds its
+list in every cycle, so that every slot can be taken one cycle after it
+becomes eligible (run r15). All revisions have the same place and pin
+order, so one can replace another without a change to the floorplan.
 
 Views
 -----
 
 You build the views of one revision from its routed database with
-``make views VARIANT=base`` or ``make views VARIANT=final``, and make writes
-them to ``build/flow/views/base/`` or ``build/flow/views/final/``.
-``make handoff`` builds both and then compares the final abstract with the
-base's (``scripts/compare_lef.py``), which fails on any difference in size,
-site, pin name, direction, use, layer or shape. The views are not kept in the
-repository.
+``make views VARIANT=REVISION`` (``base_eco`` or ``final``), and make writes
+them to ``build/flow/views/REVISION/``. ``make handoff`` builds the views of
+the base, the ECO'd base and the final and compares the ECO'd base's and the
+final's abstracts with the base's (``scripts/compare_lef.py``), which fails
+on any difference in size, site, pin name, direction, use, layer or shape.
+The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -330,29 +333,34 @@ outside the chains. ``gerenuk_pps_scan_chains.txt`` gives each chain's flops
 in shift order. The scan flop has an inverting output only, so each position
 inverts the data, and ``scan_out`` gives the last position's output.
 
-.. list-table:: Scan chains, runs r12 (base) and r16 (final)
+.. list-table:: Scan chains, runs r12 (base), r19 (ECO'd base) and r16 (final)
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 14 20 25 25
 
    * - Chain
      - Clock
      - Flops (base)
+     - Flops (ECO'd base)
      - Flops (final)
    * - 0
      - ``cfg_clk``
      - 282
      - 282
+     - 282
    * - 1
      - ``clk``
      - 607
+     - 611
      - 650
    * - 2 to 15
      - ``clk``
      - 608 each
+     - 611 each, except 612 in chains 6 and 7
      - 651 each, except 650 in chains 4, 8 and 12
    * - Total
      -
      - 9,401
+     - 9,449
      - 10,043
 
 Shift both clocks at 100 MHz in phase, with ``scan_en`` high, which also opens

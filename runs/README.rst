@@ -200,3 +200,13 @@ area without macros, fill and decap.
      - 0
      - 10,359.0 base, 11,462.0 final (sign-off)
      - release 1.1: one ``make signoff SIGNOFF_FLAGS=--release`` built and signed off both revisions in 16,362 s, at 40.8 GB at most; sign-off figures equal to run r16's (`r18 <r18-release.rst>`_)
+   * - r19
+     - ECO'd base: ``eco/pps_victim.patch`` on the frozen base, commit ``22c8436``
+     - functional ECO of run r18's routed base, GDS, sign-off
+     - +13.2 (sign-off)
+     - 0.0
+     - +1.9 (FF, both modes)
+     - 0
+     - 0
+     - 10,377.3 (flow's final report; the base's 10,352.7 there and 10,359.0 at sign-off)
+     - R-3 fixed by a registered hit mask: 146 cells added (48 registers, 48 mask gates, 30 hit taps, 20 hold buffers), none moved or removed, 995 nets rerouted in two patch routes; the GDS is streamed one leg a path, after 9 path ends fell short of the database (`r19 <r19-base-eco.rst>`_)
