@@ -208,5 +208,5 @@ area without macros, fill and decap.
      - +1.9 (FF, both modes)
      - 0
      - 0
-     - 10,377.3 (flow's final report; the base's 10,352.7 there and 10,359.0 at sign-off)
-     - R-3 fixed by a registered hit mask: 146 cells added (48 registers, 48 mask gates, 30 hit taps, 20 hold buffers), none moved or removed, 995 nets rerouted in two patch routes; the GDS is streamed one leg a path, after 9 path ends fell short of the database (`r19 <r19-base-eco.rst>`_)
+     - 10,383.6 (sign-off)
+     - R-3 fixed by a registered hit mask: 146 cells added (48 registers, 48 mask gates, 30 hit taps, 20 hold buffers), none moved or removed, 1,034 nets rerouted (sign-off) in two patch routes; SIGNOFF PASS without the release bars; the GDS is streamed one leg a path, after 9 path ends fell short of the database (`r19 <r19-base-eco.rst>`_)

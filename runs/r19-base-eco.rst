@@ -62,8 +62,8 @@ logic load, and where needed a tap (``eco_r3_hit_N``: 28 inverters, 2 OR2).
    * - Added in all (sign-off ``cells_added``)
      - 146
      -
-   * - Removed, resized, moved (sign-off)
-     - 0, 0, 0
+   * - Removed, resized (the SLVT swaps), moved (sign-off)
+     - 0, 26, 0
      -
 
 Place, clock and scan
@@ -219,8 +219,13 @@ power, routing, ir, drc (3 of 3, on 65 of the die's 325 windows, 38,593
 markers in the 15 rules that stock blocks break too left unjudged), gatesim
 (24 of 24), mutants, rtl and goals (7 of 7, with ``cells_moved`` 0,
 ``cells_added`` 146 and ``cells_removed`` 0 against the counted estimate).
-The faults check was still running when these figures were written, and
-its verdict and the recorded figures are not part of this record.
+The faults check passed 5 of 5, and the run ended with::
+
+    SIGNOFF PASS gerenuk_pps-base_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+in 3,246 s at 11.4 GB, and wrote the ECO'd base's figures to
+``runs/signoff.csv`` (``nets_rerouted`` 1,034, ``cell_area_um2`` 10,383.6,
+``ir_drop_pct`` 1.60, lines and branches 100%, mutants 93.3% and 85.0%).
 
 .. list-table:: Worst slack of the ECO'd base, ps (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), base of run r18 in brackets
    :header-rows: 1

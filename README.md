@@ -31,7 +31,13 @@ base and final revisions. Its base can hang in R-3's case and is replaced.
 Release 1.2 delivers the ECO'd base and the final. Run r19
 ([runs/r19-base-eco.rst](runs/r19-base-eco.rst)) built the ECO on release 1.1's
 routed base and signed it off in the project's checkout, from commit
-`22c8436`, without the release bars. One clean `make signoff
+`22c8436`, without the release bars:
+
+```
+SIGNOFF PASS gerenuk_pps-base_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+```
+
+ One clean `make signoff
 SIGNOFF_FLAGS=--release` of all three builds has not run yet, so release 1.2
 is not declared.
 
@@ -58,11 +64,11 @@ estimates.
 | Utilization | 51% base, about 55% final, at placement | 51.8% placed (the base's placement), 54.7% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`) |
 | SLVT share | at most 35% of cells | 0.2% of 79,905 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) |
-| Static IR drop, estimate | 3% per rail | within the limit (sign-off `ir`); 1.42% in the flow's final report | 1.60% at most (sign-off) |
+| Static IR drop, estimate | 3% per rail | 1.60% at most (sign-off) | 1.60% at most (sign-off) |
 | Idle power, estimate | at most 15% of full load | 12.3%: 2.660 of 21.595 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) |
 | Scan | full scan, func and shift | 16 chains, 9,449 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
 | Coverage | 90% of lines and branches | 100% and 100%, nothing uncovered (sign-off) | 100% and 100% (sign-off) |
-| Mutants | 26 of 30, 14 of 20 in control | passed, survivors 7, 23, 91, 102 and 110 as in the base (sign-off); the six mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23, 91, 102 and 110, as in the base; the six mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 |
 | Progress of a waiting pair | (interface: at most 16 cycles with enough candidates) | at most 1 cycle in every bench run; R-3's scenario 0 cycles (release 1.1's base: 1,916, hung) | at most 1 cycle in every bench run; R-3's scenario 0 cycles |
 
 The bench figures come from the sign-off command's bench check of each
