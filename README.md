@@ -37,9 +37,8 @@ routed base and signed it off in the project's checkout, from commit
 SIGNOFF PASS gerenuk_pps-base_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 ```
 
- One clean `make signoff
-SIGNOFF_FLAGS=--release` of all three builds has not run yet, so release 1.2
-is not declared.
+One clean `make signoff SIGNOFF_FLAGS=--release` of all three builds has
+not run yet, so release 1.2 is not declared.
 
 ## Targets and results
 
