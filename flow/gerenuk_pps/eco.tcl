@@ -516,7 +516,8 @@ for {set try 1} {1} {incr try} {
     set text [read $log]
     close $log
     set cleared 0
-    foreach {line inst_name} [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $text] {
+    # The router names the pin as 'Pin CELL/PIN does not have access point' (run r19's first try).
+    foreach {line inst_name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} {
             continue

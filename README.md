@@ -89,10 +89,6 @@ Open, and listed here because no check fails on them:
   hold the route lock for about 27 and 22 minutes (run r19); the second one
   routes 4 nets for two hold buffers, and each patch route sweeps the whole
   block at 28 to 29 GB.
-- The final ECO's script (`eco.tcl`) retries a stopped detailed route on a
-  message pattern that the router no longer prints; the ECO'd base's script
-  matches the current message. It was not changed here, because a change
-  reruns the base's ECO that run r19 starts from.
 - The bench's wait check judges a pair only when every earlier draw of its
   frame has been taken, so a long wait behind earlier pairs that still wait
   for loads is caught only once those are taken. The bench's take check
