@@ -32,13 +32,13 @@ exactly, so each drops into the same place in the floorplan.
        (design review, R-3)
    * - ``base_eco``
      - Oldest allocation, with the hit mask of the ECO
-     - r19
-     - Signed off in the project's checkout (run r19); one clean ``make
-       signoff`` for release 1.2 has not run yet
+     - r20 (release 1.2)
+     - Signed off (SIGNOFF PASS with the release bars); built by run r19
+       first, with the same database
    * - ``final``
      - Least recently used
-     - r18 (release 1.1)
-     - Signed off (SIGNOFF PASS with the release bars)
+     - r20 (release 1.2)
+     - Signed off (SIGNOFF PASS with the release bars), as in release 1.1
 
 The ECO'd base is release 1.1's routed base with 146 cells added and none
 moved or removed (run r19). Its victim select keeps the slots that the pair

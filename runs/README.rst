@@ -210,3 +210,13 @@ area without macros, fill and decap.
      - 0
      - 10,383.6 (sign-off)
      - R-3 fixed by a registered hit mask: 146 cells added (48 registers, 48 mask gates, 30 hit taps, 20 hold buffers), none moved or removed, 1,034 nets rerouted (sign-off) in two patch routes; SIGNOFF PASS without the release bars; the GDS is streamed one leg a path, after 9 path ends fell short of the database (`r19 <r19-base-eco.rst>`_)
+   * - r20
+     - ECO'd base and final, commit ``28450cc``
+     - base, ECO and final to GDS, views, release sign-off, from a clean checkout
+     - +13.2 ECO'd base, +20.2 final (sign-off)
+     - 0.0
+     - +1.9 ECO'd base, +3.9 final (FF, both modes)
+     - 0
+     - 0
+     - 10,383.6 ECO'd base, 11,462.0 final (sign-off)
+     - release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` built the base, its ECO and the final and signed off the ECO'd base and the final in 13,048 s; figures equal to runs r19 and r18; memory in use reached 46.7 of 47.2 GB while an ECO session waited for the route lock beside the other ECO's patch route (`r20 <r20-release.rst>`_)

@@ -24,32 +24,29 @@ power grid.
 
 ## Releases
 
-Release 1.1 is commit `d14148d` (run r18, [runs/r18-release.rst](runs/r18-release.rst)):
-one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signed off its
-base and final revisions. Its base can hang in R-3's case and is replaced.
-
-Release 1.2 delivers the ECO'd base and the final. Run r19
-([runs/r19-base-eco.rst](runs/r19-base-eco.rst)) built the ECO on release 1.1's
-routed base and signed it off in the project's checkout, from commit
-`22c8436`, without the release bars:
+Release 1.2 is commit `28450cc` (run r20, [runs/r20-release.rst](runs/r20-release.rst)):
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder built the base, its functional ECO and the final in 3 h 37 min
+and signed off the two delivered revisions, every own check passing:
 
 ```
-SIGNOFF PASS gerenuk_pps-base_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+SIGNOFF PASS gerenuk_pps-base_eco: 31 passed; not applicable: antenna, rebuilt, levels
+SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-One clean `make signoff SIGNOFF_FLAGS=--release` of all three builds has
-not run yet, so release 1.2 is not declared.
+Release 1.1 (commit `d14148d`, run r18) delivered the base without the ECO;
+that base can hang a frame in R-3's case and is replaced by release 1.2's.
 
 ## Targets and results
 
-The ECO'd base's figures are run r19's, and the final's are release 1.1's
-(run r18, equal to run r16's, which `runs/signoff.csv` records). Timing is the
-sign-off command's (`signoff run --release`), in both modes at SS (0.63 V,
-100 C), TT and FF. Figures of paths at the SRAM pins, and the power and drop,
+Figures are run r20's, equal to those that `runs/signoff.csv` records (run
+r19 for the ECO'd base, run r16 for the final). Timing is the sign-off
+command's (`signoff run --release`), in both modes at SS (0.63 V, 100 C), TT
+and FF. Figures of paths at the SRAM pins, and the power and drop,
 rest on the SRAM models' typical views and assumed power, so they are
 estimates.
 
-| Target | Specification | Base after the ECO (run r19, `22c8436`) | Final revision (run r18, `d14148d`) |
+| Target | Specification | Base after the ECO (run r20, `28450cc`) | Final revision (run r20, `28450cc`) |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +13.2 ps SS, +217.5 ps TT, +321.1 ps FF (sign-off), after 26 SLVT swaps in the ECO | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO |
 | Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.5 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off) |
@@ -59,7 +56,7 @@ estimates.
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
 | Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) |
-| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 146 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r18) |
+| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 146 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r20) |
 | Utilization | 51% base, about 55% final, at placement | 51.8% placed (the base's placement), 54.7% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`) |
 | SLVT share | at most 35% of cells | 0.2% of 79,905 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) |
@@ -78,17 +75,16 @@ setup +7.3 ps at SS, 79,759 cells, 9,401 scan flops (run r18).
 
 Open, and listed here because no check fails on them:
 
-- Release 1.2 is not declared: one clean `make signoff
-  SIGNOFF_FLAGS=--release` that builds the base, its ECO and the final has
-  not run. Run r19 signed off the ECO'd base from run r18's routed base in
-  the project's checkout, without the release bars, because the figures of
-  a new revision are first recorded in a run of its own.
-- `make signoff` fitted six hours on run r18's machine (4 h 32 min) but not
-  on a slower one of the same kind (run r17, about 6 h 32 min). The ECO'd
-  base adds about an hour to the base's build, of which its two patch routes
-  hold the route lock for about 27 and 22 minutes (run r19); the second one
-  routes 4 nets for two hold buffers, and each patch route sweeps the whole
-  block at 28 to 29 GB.
+- Memory of `make signoff`: in run r20 the final ECO's patch route ran
+  while the ECO'd base's session, after its first patch route, held 17.1 GB
+  waiting for the lock for its second, and 46.7 of the machine's 47.2 GB
+  were in use (the run passed; a swap file enabled during the run stayed
+  unused). Release 1.2's scripts release the lock after each patch route.
+- `make signoff` took 3 h 37 min in run r20 and 4 h 32 min on run r18's
+  machine; a slower machine of the same kind would have needed about
+  6 h 32 min for release 1.1 (run r17). The ECO'd base's second patch route
+  routes 4 nets for two hold buffers, yet sweeps the whole block (15 to 22
+  minutes at 28 to 29 GB, runs r19 and r20).
 - The bench's wait check judges a pair only when every earlier draw of its
   frame has been taken, so a long wait behind earlier pairs that still wait
   for loads is caught only once those are taken. The bench's take check
@@ -105,7 +101,7 @@ Open, and listed here because no check fails on them:
   master and no program load from a frame start to 4 cycles after it, which
   is argued in `tests/proofs/README.rst` but not proved on the whole block.
   The sign-off's draw put no mutant on the ECO's patch; `make eco-mutants`
-  runs six of its own there, and the bench catches all six (run r19).
+  runs six of its own there, and the bench catches all six (runs r19 and r20).
 - DRC ran the kit's deck on 65 of the die's 325 windows and left the markers
   in 15 rules that stock blocks break too unjudged; LVS traced the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck, with the
@@ -124,7 +120,7 @@ It runs four parts side by side: `signoff run signoff/gerenuk_pps.toml
 mutants (`make proofs`), and the base revision's flow through global
 placement with its constraint checks in both modes, then `signoff run
 --early` on the placed database and the project's floorplan, scan and SLVT
-checks. `.ci/run` calls it; on a clean clone of `22c8436` it passed in 585 s
+checks. `.ci/run` calls it; on a clean clone of `28450cc` it passed in 516 s
 with an empty HOME.
 
 ## Sign-off
