@@ -83,7 +83,8 @@ frozen-start-db:
 
 # Build the delivered revisions, then sign off both
 # The ECO'd base and the final build side by side, and the detailed routes and the ECOs' patch routes
-# (28 to 30 GB each) take turns through the route lock. The ECO'd base builds the base first, as its
+# (28 to 30 GB each) take turns through the route lock, which an ECO session keeps to its end, since
+# a session that has routed holds up to 27 GB (run r20). The ECO'd base builds the base first, as its
 # start. The base itself is not delivered since release 1.2, because it can hang in review finding R-3,
 # so its own sign-off is left out. The checks and views start only when both builds have ended, because
 # in run r14 the base's checks and views beside the final's detailed route ran out of the machine's

@@ -220,3 +220,13 @@ area without macros, fill and decap.
      - 0
      - 10,383.6 ECO'd base, 11,462.0 final (sign-off)
      - release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` built the base, its ECO and the final and signed off the ECO'd base and the final in 13,048 s; figures equal to runs r19 and r18; memory in use reached 46.7 of 47.2 GB while an ECO session waited for the route lock beside the other ECO's patch route (`r20 <r20-release.rst>`_)
+   * - r21
+     - ECO sessions keep the route lock to their end
+     - build phase of ``make signoff`` from run r20's detailed routes
+     - as run r20 (same databases)
+     - as run r20
+     - as run r20
+     - 0
+     - 0
+     - as run r20
+     - the memory in use peaked at 34,129 MB, against 47,854 MB in run r20; every database equal to run r20's (`r21 <r21-route-lock.rst>`_)

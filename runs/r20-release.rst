@@ -352,6 +352,7 @@ the base's views (892 s in all, 2.2 GB), then compared the abstracts::
 What this run leaves open
 -------------------------
 
-* The memory of the build phase: 46.7 of 47.2 GB, as above (README, Open).
+* The memory of the build phase: 46.7 of 47.2 GB, as above. The ECO sessions
+  now keep the route lock to their end (run r21).
 * The second patch route of the ECO'd base, for 4 nets, took 14 min 50 s and
   swept the whole block, as in run r19.

@@ -649,6 +649,7 @@ set route_args [concat [list -output_drc $drc_report] $route_args]
 # routes beside this one. The router can stop with DRT-1231 on a pin of an untouched net whose old
 # wire now blocks its access, and each such stop destroys the wires on that pin's cell and routes
 # again.
+set ::route_lock {}
 proc eco_route {changed round} {
     global route_args
     set block [ord::get_db_block]
@@ -659,14 +660,16 @@ proc eco_route {changed round} {
     }
     global_route -end_incremental
 
-    set route_lock {}
-    if {[env_var_exists_and_non_empty PPS_ROUTE_LOCK]} {
+    # The lock is kept from the first patch route to the session's end: after a route this session
+    # holds about 17 GB, and in run r20, waiting for the lock for round 2 beside the final ECO's patch
+    # route, it left 0.5 GB of the machine's 47.2 GB free.
+    if {$::route_lock eq {} && [env_var_exists_and_non_empty PPS_ROUTE_LOCK]} {
         puts "ECO: waiting for the route lock"
-        set route_lock [open |[list flock $::env(PPS_ROUTE_LOCK) sh -c {echo locked; exec cat}] r+]
-        if {[gets $route_lock line] < 0 || $line ne "locked"} {
+        set ::route_lock [open |[list flock $::env(PPS_ROUTE_LOCK) sh -c {echo locked; exec cat}] r+]
+        if {[gets $::route_lock line] < 0 || $line ne "locked"} {
             error "ECO: the route lock $::env(PPS_ROUTE_LOCK) was not taken"
         }
-        puts "ECO: route lock taken"
+        puts "ECO: route lock taken, until the session ends"
     }
 
     set_thread_count $::env(ECO_ROUTE_THREADS)
@@ -710,10 +713,6 @@ proc eco_route {changed round} {
         incr tries
     }
     set_thread_count $::env(NUM_CORES)
-    if {$route_lock ne {}} {
-        close $route_lock
-        puts "ECO: route lock released"
-    }
     check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
     if {![design_is_routed]} {
         error "ECO left unrouted nets"

@@ -487,8 +487,8 @@ set route_args [concat [list -output_drc $drc_report] $route_args]
 # Take the route lock
 # A detailed route of this block takes 28 to 30 GB, so the patch route waits for the routing step and
 # ECO of the other revision through the lock that the routing step holds (make signoff builds both
-# revisions side by side). flock holds it while its cat reads from this session; closing the pipe, or
-# the session's end, releases it.
+# revisions side by side). flock holds it while its cat reads from this session, and the session's end
+# releases it: after routing the session holds up to 27 GB, too much to leave beside another route.
 set route_lock {}
 if {[env_var_exists_and_non_empty PPS_ROUTE_LOCK]} {
     puts "ECO: waiting for the route lock"
@@ -544,10 +544,6 @@ while {[check_antennas] && $tries < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     incr tries
 }
 set_thread_count $::env(NUM_CORES)
-if {$route_lock ne {}} {
-    close $route_lock
-    puts "ECO: route lock released"
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 if {![design_is_routed]} {
     error "ECO left unrouted nets"

@@ -79,7 +79,10 @@ Open, and listed here because no check fails on them:
   while the ECO'd base's session, after its first patch route, held 17.1 GB
   waiting for the lock for its second, and 46.7 of the machine's 47.2 GB
   were in use (the run passed; a swap file enabled during the run stayed
-  unused). Release 1.2's scripts release the lock after each patch route.
+  unused). Since release 1.2 an ECO session keeps the route lock until it
+  ends: the build phase with that change (run r21) peaked at 33.3 GB with
+  every database equal to run r20's, but it has not run in a whole `make
+  signoff`.
 - `make signoff` took 3 h 37 min in run r20 and 4 h 32 min on run r18's
   machine; a slower machine of the same kind would have needed about
   6 h 32 min for release 1.1 (run r17). The ECO'd base's second patch route
@@ -133,7 +136,7 @@ It builds the base through placement, clock trees, routing, the timing ECO,
 fill and GDS as the ECO's start, applies the functional ECO
 (`flow/gerenuk_pps/base_eco.tcl`) and builds the final beside them. The
 detailed routes and the ECOs' patch routes take 28 to 30 GB each and turn
-through one lock. Once the builds have ended, it judges the ECO'd base and the
+through one lock, which an ECO session keeps until it ends. Once the builds have ended, it judges the ECO'd base and the
 final: `signoff run signoff/gerenuk_pps.toml -D variant=REVISION`, then the
 project's own checks on the routed database: the scan shift through every
 chain (`scripts/scan_flush`), the four-state reset simulation
