@@ -16,8 +16,9 @@ on its own (README, Sign-off).
 One thing was done to the machine during the run: at 19:42, two minutes
 after the memory log had shown 46.7 of 47.2 GB in use (see Memory), a
 16 GB swap file was enabled. The swap in use, sampled every 5 s from then to
-the run's end, stayed at 0 MB, so the run did not rely on it, but without it
-the run had no margin left in that phase.
+the run's end (and through run r21), stayed at 0 MB, so the run did not rely
+on it, but without it the run had no margin left in that phase. It was
+switched off and removed after run r21.
 
 Verdicts
 --------

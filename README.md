@@ -79,7 +79,7 @@ Open, and listed here because no check fails on them:
   while the ECO'd base's session, after its first patch route, held 17.1 GB
   waiting for the lock for its second, and 46.7 of the machine's 47.2 GB
   were in use (the run passed; a swap file enabled during the run stayed
-  unused). Since release 1.2 an ECO session keeps the route lock until it
+  unused). After release 1.2, an ECO session keeps the route lock until it
   ends: the build phase with that change (run r21) peaked at 33.3 GB with
   every database equal to run r20's, but it has not run in a whole `make
   signoff`.
@@ -123,8 +123,8 @@ It runs four parts side by side: `signoff run signoff/gerenuk_pps.toml
 mutants (`make proofs`), and the base revision's flow through global
 placement with its constraint checks in both modes, then `signoff run
 --early` on the placed database and the project's floorplan, scan and SLVT
-checks. `.ci/run` calls it; on a clean clone of `28450cc` it passed in 516 s
-with an empty HOME.
+checks. `.ci/run` calls it; on clean clones of `28450cc` and `1149259` it passed
+in 516 s and 621 s with an empty HOME.
 
 ## Sign-off
 
