@@ -12,8 +12,8 @@ REPORTS := $(WORK)/reports/asap7/gerenuk_pps/$(VARIANT)
 LOGS := $(WORK)/logs/asap7/gerenuk_pps/$(VARIANT)
 SDC_STUB := $(WORK)/sdc/$(VARIANT)/gerenuk_pps.func.sdc
 
-ifeq ($(filter $(VARIANT),base base_eco final),)
-$(error VARIANT must be base, base_eco or final)
+ifeq ($(filter $(VARIANT),base base_eco final final_950),)
+$(error VARIANT must be base, base_eco, final or final_950)
 endif
 
 # Keep DFFHQx4 and every RVT cell out of the netlist
@@ -171,18 +171,28 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(CI_DB) --out build/ci/early
 	$(MAKE) --no-print-directory ci-checks
 
+# Place the 950 MHz grade and judge its constraints at its clock
+# The grade's netlist is the final's, so this holds the grade's constraints, not its function, at every
+# landing. It judges the placed database, as for the base, because the synthesized netlist has no scan
+# chains yet, so the false path to scan_out matches nothing there.
+ci-early-final_950:
+	$(MAKE) --no-print-directory VARIANT=final_950 global_place
+	signoff run $(SIGNOFF_CONFIG) -D variant=final_950 --early build/flow/results/asap7/gerenuk_pps/final_950/3_3_place_gp.odb \
+	  --out build/ci/early-final_950
+
 # Judge the function, the proofs, the constraints and the floorplan at every landing
-# The four parts run side by side on about 15 cores: 5 for each revision's function, 4 for the layout
-# and up to 4 proofs at once, which wait on the layout's single-threaded steps.
+# The five parts run side by side on about 15 cores: 5 for each revision's function, 4 for the layout
+# and up to 4 proofs at once, which wait on the layout's single-threaded steps, and the grade's
+# placement, 4 more.
 SIGNOFF_CONFIG := signoff/gerenuk_pps.toml
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j4 ci-function-base_eco ci-function-final proofs ci-layout; \
+	$(MAKE) --no-print-directory -k -j5 ci-function-base_eco ci-function-final proofs ci-layout ci-early-final_950; \
 	status=$$?; \
 	echo "ci: ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-.PHONY: ci ci-checks ci-layout proofs eco-mutants
+.PHONY: ci ci-checks ci-layout ci-early-final_950 proofs eco-mutants
 
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/signoff.mk

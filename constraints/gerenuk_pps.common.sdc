@@ -72,8 +72,9 @@ set_input_delay {*}$config_clock -min 0 [get_ports cfg_rst_n]
 # Bound the asynchronous resets
 # Both resets are asynchronous at the pins and enter two-flop synchronizers of their own clock.
 # Their paths to the first stage are bounded rather than timed, and a hold check has no meaning there.
-# The bound includes the 1200 ps outside the block and leaves one clk period inside.
-set_max_delay -ignore_clock_latency 2376 -from [get_ports {rst_n cfg_rst_n}]
+# The bound includes the 1200 ps outside the block and leaves one functional clk period inside, in
+# both modes.
+set_max_delay -ignore_clock_latency [expr {1200 + $core_period}] -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Scan ports, west edge

@@ -1,8 +1,11 @@
 # Gerenuk-PPS functional mode
 
 # Define core and configuration clocks
-create_clock -name clk -period 1176 [get_ports clk]
-create_clock -name cfg_clk -period 2352 -waveform {0 1176} [get_ports cfg_clk]
+# clk runs at the variant's period (1176 ps for the base and final, 1052 ps for the 950 MHz grade), and
+# cfg_clk at half its rate, rising with every other clk edge.
+source [file join [file dirname [info script]] gerenuk_pps.period.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports cfg_clk]
 
 # Hold scan shift off
 # Functional operation keeps scan_en low, so every flop takes D and every clock gate follows its enable.

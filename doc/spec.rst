@@ -1217,6 +1217,156 @@ estimates, because of the 48 rank counts. In the base outline it placed at
 from registers to the list within one cycle, and the directory's one-cycle
 loop sees the list through the same ports as in the base revision.
 
+950 MHz grade
+-------------
+
+Release 1.3 adds a speed grade of the final revision for the SoC's faster bin:
+variant ``final_950``, signed off as ``gerenuk_pps-final_950``. It is the
+final's RTL as released (``PPS_FINAL``), built from synthesis at a shorter
+core clock in the floorplan that is frozen on the base. The function, the
+testbench and its model are those of release 1.2, unchanged; the bench runs at
+the grade's clock with ``+period_ns=1.052``.
+
+.. list-table:: Targets of the grade
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - ``clk``
+     - 1.052 ns (950.6 MHz) at SS, 0.63 V, 100 C, in ``func``; the goal
+       ``period_ns`` at most 1.052 in ``signoff/gerenuk_pps.final_950.toml``
+   * - ``cfg_clk``
+     - 2.104 ns, divided by two from ``clk``, synchronous
+   * - Scan shift
+     - 10 ns, as for the other revisions
+   * - Port budgets, uncertainty, derates
+     - unchanged in ns: north 600 ps, south 470 ps, east 530 ps, west
+       1.2 ns; 35 ps setup and 8 ps hold; 5%
+   * - Floorplan
+     - the base's outline, pins, pin order, ports, macros and taps, held by
+       the sign-off's frozen check against the base's routed database, as
+       for the final
+   * - Bounds
+     - SLVT at most 35% of cells; idle power at most 15% of full load at
+       950 MHz; static drop within 3% per rail; signal layers M1 to M7
+
+The period comes from one place a variant. ``design-final_950.json`` gives
+``clk`` 1.052 ns; the flow takes ``PPS_CLK_PERIOD_NS`` from the variant's
+design description (``flow/gerenuk_pps/config.mk``), which also sets
+synthesis's clock, and the sign-off takes it from the variant's configuration
+(``[vars] clk_period_ns``). ``constraints/gerenuk_pps.period.sdc`` reads it
+for both modes, and stops without it. Every bound that is written in periods
+follows it: ``cfg_clk`` is twice the period, and the reset bound is 1200 ps
+outside plus one period inside (2252 ps at 1.052 ns). No constraint file is
+copied for the grade.
+
+.. list-table:: Budgets at SS in func
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Budget
+     - Left at 1.176 ns
+     - Left at 1.052 ns
+   * - North, ``m_axi_``
+     - 600 ps
+     - 541 ps
+     - 417 ps
+   * - South, ``fp0_`` to ``fp3_``
+     - 470 ps
+     - 671 ps
+     - 547 ps
+   * - East, ``ren_``
+     - 530 ps
+     - 611 ps
+     - 487 ps
+   * - West, ``s_axil_`` and ``irq`` on ``cfg_clk``
+     - 1.2 ns
+     - 1117 ps
+     - 869 ps
+   * - Register to register, logic left (estimate, as in Timing budgets)
+     - period
+     - about 1000 ps
+     - about 880 ps
+
+Timed under these constraints, the final's routed database of release 1.2
+(run r22) misses setup at 455 endpoints, by 104.0 ps at worst, in seven
+classes:
+
+.. list-table:: Path classes at 1.052 ns on the final's routed database (run r22)
+   :header-rows: 1
+   :widths: 22 48 12 18
+
+   * - Class
+     - Launch to endpoint
+     - Endpoints
+     - Worst (ps)
+   * - Fetch-port inputs
+     - ``fpN_req_slot`` and ``fpN_req_valid`` to the port queue's
+       ``head_bank``, ``bank_q``, ``slot_q`` and ``line_q``
+     - 53
+     - -104.0
+   * - Renderer inputs
+     - ``ren_ready`` to the release unit's ``skid_draw_q``, ``ren_draw``,
+       ``ren_vslot`` and ``ren_fslot``
+     - 95
+     - -98.8
+   * - Directory loop
+     - ``alloc_slot`` to ``handle``, ``miss_count``, ``stage_entry_q`` and
+       the other loop registers; ``handle`` to ``rel_draw``; ``rel_valid`` to
+       ``unreferenced_q``
+     - 188
+     - -92.1
+   * - Rank select
+     - ``valid_q`` to ``u_victim.cand_slot`` and ``list_valid_q``
+     - 22
+     - -89.6
+   * - LRU order
+     - ``alloc_slot`` to ``u_victim.prior_q``
+     - 48
+     - -88.7
+   * - Bank address
+     - the port queue's ``slot_q`` to the bank's ``addr_q``
+     - 23
+     - -62.7
+   * - Fetch
+     - ``fetch.head_row_q`` to ``ar_block_q``; ``alloc_valid_q`` to
+       ``queue_word_q``
+     - 26
+     - -18.8
+
+None of them can take a register stage:
+
+* The directory loop must close in one cycle, because the next pair must see
+  this cycle's allocations (Residency directory).
+* The rank select already uses the final's one cycle of lag: the list of
+  cycle ``c`` holds the slots that were eligible in cycle ``c-1`` (Final
+  revision), and the bench's victim check holds every miss to those rules, so
+  a second stage would change which slot a miss takes. The LRU order's
+  ``prior_q`` records a pair's uses at the end of the cycle after its lookup,
+  from the registered hit and allocation vectors, and a stage there would
+  make the list rank by an order one cycle old.
+* A fetch-port read takes exactly 5 cycles at the interface, and the bench
+  checks that count in its workload and fetch runs, so the bank map cannot
+  take a register behind the pins.
+* A draw is taken in the cycle in which ``ren_ready`` is high, and the
+  output holds until then (Gerenuk-PPS interface, Renderer), so ``ren_ready``
+  selects hold or load at the output and skid registers in its own cycle; a
+  register on it would take every draw a cycle late.
+* The bank address and fetch classes start at registers that already follow
+  the port queues and the fetch sequencer's cycle counts.
+
+So the grade closes physically: placement, Vt assignment of the failing
+classes first (an SLVT swap cuts a cell's delay by about 18 to 20% at SS,
+within the 35% share), sizing and buffering, and the clock arrival at the
+port registers. The port budgets count from the mean clock arrival over all
+registers, while each register on a port path may lie within 5% of the period
+(52.6 ps) of the mean of those registers; in run r22 the fetch ports' queue
+registers were clocked 65 ps before the budget's reference register and 40 ps
+before the port registers' mean, so a later clock there is worth most of that
+class's miss.
+
 RTL freeze
 ----------
 

@@ -151,13 +151,15 @@ views: final
 	@grep -h "^CLOCK .* registers " $(VIEWS)/gerenuk_pps_clock_tree.txt
 
 # Write the views of the revisions and compare their abstracts with the base's
-# The ECO'd base and the final must keep the base's outline, site and every pin exactly.
+# The ECO'd base, the final and its 950 MHz grade must keep the base's outline, site and every pin exactly.
 handoff:
 	$(MAKE) --no-print-directory VARIANT=base views
 	$(MAKE) --no-print-directory VARIANT=base_eco views
 	$(MAKE) --no-print-directory VARIANT=final views
+	$(MAKE) --no-print-directory VARIANT=final_950 views
 	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/base_eco/gerenuk_pps.lef
 	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/final/gerenuk_pps.lef
+	python3 $(ROOT)/scripts/compare_lef.py $(WORK)/views/base/gerenuk_pps.lef $(WORK)/views/final_950/gerenuk_pps.lef
 
 backend: views
 
@@ -182,4 +184,16 @@ victim-paths:
 	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) run RUN_SCRIPT=$(BLOCK)/victim_paths.tcl \
 	  RUN_LOG_NAME_STEM=victim_paths_$(PATHS_DB)
 
-.PHONY: picture paths victim-paths
+# Sort the setup misses of a database into the path classes of the specification's section on the grade
+# PATHS_DB is a stage of this variant or the path of another .odb, which is timed at this variant's clock.
+CLASSES_SLACK ?= 0
+CLASSES_NAME ?= $(notdir $(basename $(PATHS_DB)))
+CLASSES_OUT := $(REPORTS)/classes_$(CLASSES_NAME)
+classes:
+	@mkdir -p $(REPORTS)
+	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) PPS_CLASSES_SLACK=$(CLASSES_SLACK) PPS_CLASSES_OUT=$(CLASSES_OUT).tsv \
+	  run RUN_SCRIPT=$(BLOCK)/path_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASSES_NAME)
+	python3 $(ROOT)/scripts/path_classes.py $(CLASSES_OUT).tsv > $(CLASSES_OUT).txt
+	@cat $(CLASSES_OUT).txt
+
+.PHONY: picture paths victim-paths classes

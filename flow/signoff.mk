@@ -17,9 +17,9 @@ SIGNOFF_FLAGS ?= $(if $(shell grep -s '^gerenuk_pps-$(VARIANT),' $(ROOT)/runs/si
 
 # Utilization windows, in percent
 # The specification's figure is a starting utilization (51% base, about 55% final), so it is held on the
-# placed database, 2 points under to 3 over, as in CI. The routed database adds the clock trees and hold
-# buffers; there only the regions are held, to at most 80% each.
-ifeq ($(VARIANT),final)
+# placed database, 2 points under to 3 over, as in CI; the 950 MHz grade is held as the final. The routed
+# database adds the clock trees and hold buffers; there only the regions are held, to at most 80% each.
+ifneq ($(filter final final_950,$(VARIANT)),)
 PLACED_UTILIZATION := 53 58
 else
 PLACED_UTILIZATION := 49 54
@@ -66,12 +66,15 @@ endef
 
 .PHONY: signoff signoff-revision build-base build-base_eco build-final views-base views-base_eco views-final \
 	judge-base judge-base_eco judge-final signoff-command signoff-own signoff-summary frozen-start frozen-start-db \
-	checks-base checks-base_eco checks-final views-only-base views-only-base_eco views-only-final
+	checks-base checks-base_eco checks-final views-only-base views-only-base_eco views-only-final \
+	build-final_950 views-final_950 judge-final_950 checks-final_950 views-only-final_950
 
 # Reduce the base revision's routed block to its macros and taps
-# The final revision's frozen check compares its outline, pins and these cells with this start.
+# The frozen checks of the final revision and of its 950 MHz grade compare their outline, pins and these
+# cells with this start, which each keeps in its own results.
 BASE_RESULTS := $(WORK)/results/asap7/gerenuk_pps/base
-FROZEN_START := $(WORK)/results/asap7/gerenuk_pps/final/frozen_start.odb
+FROZEN_VARIANT ?= final
+FROZEN_START = $(WORK)/results/asap7/gerenuk_pps/$(FROZEN_VARIANT)/frozen_start.odb
 frozen-start: build-base
 	@$(MAKE) --no-print-directory frozen-start-db
 
@@ -107,7 +110,7 @@ signoff:
 
 # Build one revision through its GDS
 # The marker tells the checks that this build ended without an error.
-build-base build-final: build-%:
+build-base build-final build-final_950: build-%:
 	@rm -f $(WORK)/stamps/$*/built
 	$(MAKE) --no-print-directory VARIANT=$* place
 	$(MAKE) --no-print-directory VARIANT=$* final
@@ -121,14 +124,15 @@ build-base_eco: build-base
 	$(MAKE) --no-print-directory VARIANT=base_eco final
 	@touch $(WORK)/stamps/base_eco/built
 
-views-base views-base_eco views-final: views-%: build-%
+views-base views-base_eco views-final views-final_950: views-%: build-%
 	$(MAKE) --no-print-directory VARIANT=$* views
 
 judge-base: build-base
 judge-base_eco: build-base_eco
 judge-final: build-final build-base
+judge-final_950: build-final_950 build-base
 
-judge-base judge-base_eco judge-final: judge-%:
+judge-base judge-base_eco judge-final judge-final_950: judge-%:
 	@$(MAKE) --no-print-directory checks-$*
 
 # Judge or write the views of a revision that is built
@@ -148,14 +152,14 @@ checks-base_eco:
 	@$(MAKE) --no-print-directory -k -j3 VARIANT=base_eco signoff-command signoff-own eco-mutants; \
 	status=$$?; $(MAKE) --no-print-directory VARIANT=base_eco signoff-summary && exit $$status
 
-checks-final:
-	$(call require_built,final)
+checks-final checks-final_950: checks-%:
+	$(call require_built,$*)
 	$(call require_built,base)
-	@$(MAKE) --no-print-directory frozen-start-db
-	@$(MAKE) --no-print-directory -j2 VARIANT=final signoff-command signoff-own
-	@$(MAKE) --no-print-directory VARIANT=final signoff-summary
+	@$(MAKE) --no-print-directory FROZEN_VARIANT=$* frozen-start-db
+	@$(MAKE) --no-print-directory -j2 VARIANT=$* signoff-command signoff-own
+	@$(MAKE) --no-print-directory VARIANT=$* signoff-summary
 
-views-only-base views-only-base_eco views-only-final: views-only-%:
+views-only-base views-only-base_eco views-only-final views-only-final_950: views-only-%:
 	$(call require_built,$*)
 	$(MAKE) --no-print-directory VARIANT=$* views
 

@@ -230,3 +230,13 @@ area without macros, fill and decap.
      - 0
      - as run r20
      - the memory in use peaked at 34,129 MB, against 47,854 MB in run r20; every database equal to run r20's (`r21 <r21-route-lock.rst>`_)
+   * - r22
+     - final as released (run r20), timed at the 950 MHz grade's clock
+     - timing only, of run r20's routed final under the constraints at 1.052 ns
+     - -104.0 (1.052 ns, extracted)
+     - -25,025
+     - not timed
+     - as run r20
+     - as run r20
+     - as run r20
+     - seven path classes, 455 endpoints: fetch-port inputs, renderer inputs, directory loop, rank select, LRU order, bank address, fetch; the grade's synthesis gives the final's netlist (`r22 <r22-grade-first-timing.rst>`_)

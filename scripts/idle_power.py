@@ -96,8 +96,12 @@ def prepare(design_path, work, netlist, models):
                                + [f"+incdir+{path}" for path in includes]
                                + [f"+define+{name}" for name in bench.get("defines", [])]
                                + packages + bench_files) + "\n")
+    # The bench takes its clock from +period_ns, which comes last, as in the sign-off's runs
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if not clocks:
+        fail(f"no clock clk in {design_path}")
     with open(f"{work}/plusargs", "w") as handle:
-        handle.write(" ".join(bench.get("plusargs", [])) + "\n")
+        handle.write(" ".join(bench.get("plusargs", []) + [f"+period_ns={clocks[0]['period_ns']}"]) + "\n")
     print(f"idle_power: bench {bench['top']} from {len(bench_files)} files, {len(cells)} cell kinds")
 
 

@@ -16,8 +16,7 @@ DATA_PORTS = [
     "s_axil_rdata",
 ]
 
-# Clocks and resets that the bench drives
-CLOCK_PERIOD_PS = 1176
+# Resets and samples of the bench, which runs clk at the design description's period
 RESET_CYCLES = 16
 CHECK_CYCLES = 8
 
@@ -51,7 +50,7 @@ def read_ports(path):
 
 
 # Write a bench that holds both resets and then samples every control output
-def write_bench(ports_path, bench_path):
+def write_bench(ports_path, bench_path, period_ps):
     module, ports = read_ports(ports_path)
     names = {name for _, _, _, name in ports}
     for required in ("clk", "cfg_clk", "rst_n", "cfg_rst_n"):
@@ -60,7 +59,7 @@ def write_bench(ports_path, bench_path):
     for pattern in DATA_PORTS:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in names):
             fail(f"data bus {pattern} named in the exclusions is not a port of {module}")
-    half = CLOCK_PERIOD_PS // 2
+    half = period_ps // 2
     lines = [
         "`timescale 1ps/1ps",
         "module reset_xcheck_bench;",
@@ -108,7 +107,7 @@ def write_bench(ports_path, bench_path):
         f"    #{half};",
         f"    forever begin",
         f"      cfg_clk = ~cfg_clk;",
-        f"      #{CLOCK_PERIOD_PS};",
+        f"      #{period_ps};",
         f"    end",
         f"  end",
         "",
@@ -196,9 +195,9 @@ def read_log(log_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "bench":
-        write_bench(sys.argv[2], sys.argv[3])
+    if len(sys.argv) == 5 and sys.argv[1] == "bench" and sys.argv[4].isdigit() and int(sys.argv[4]) > 1:
+        write_bench(sys.argv[2], sys.argv[3], int(sys.argv[4]))
     elif len(sys.argv) == 3 and sys.argv[1] == "log":
         sys.exit(read_log(sys.argv[2]))
     else:
-        fail("usage: reset_xcheck.py bench PORTS BENCH | log LOG")
+        fail("usage: reset_xcheck.py bench PORTS BENCH PERIOD_PS | log LOG")

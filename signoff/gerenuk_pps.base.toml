@@ -1,6 +1,11 @@
 # Gerenuk-PPS sign-off, base revision
 design = "design.json"
 
+# the core clock's period, which the constraints read, and the bench run that gives power
+[vars]
+clk_period_ns = "1.176"
+power_workload = "test=workload"
+
 # deliberate faults that the project's own checks must catch
 [[fault]]
 patch = "tests/cases/faults/reset_xcheck_bvalid.patch"

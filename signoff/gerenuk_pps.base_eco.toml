@@ -1,6 +1,11 @@
 # Gerenuk-PPS sign-off, base revision after its functional ECO
 design = "design-base_eco.json"
 
+# the core clock's period, which the constraints read, and the bench run that gives power
+[vars]
+clk_period_ns = "1.176"
+power_workload = "test=workload"
+
 # the base's routed database, changed only by the ECO's cells
 [frozen]
 start = "build/flow/results/asap7/gerenuk_pps/base/6_final.odb"

@@ -12,14 +12,16 @@ synth = "build/flow/results/asap7/gerenuk_pps/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/gerenuk_pps/$variant/6_final.odb"
 gds = "build/flow/results/asap7/gerenuk_pps/$variant/6_final.gds"
 
-# modes
+# modes; the constraints take the core clock's period from the revision's configuration
 [[mode]]
 name = "func"
 sdc = ["constraints/gerenuk_pps.func.sdc"]
+vars = { PPS_CLK_PERIOD_NS = "$clk_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gerenuk_pps.shift.sdc"]
+vars = { PPS_CLK_PERIOD_NS = "$clk_period_ns" }
 
 # macros, simulated by the project's plain models
 [[macro]]
@@ -71,8 +73,8 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, and address bits 1:0 are ignored"
 
-# power from the sustained full-load window of the workload run
+# power from the sustained full-load window of the workload run, at the revision's clock
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"

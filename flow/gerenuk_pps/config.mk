@@ -11,14 +11,19 @@ export DESIGN_NICKNAME = gerenuk_pps
 export PLATFORM = asap7
 
 # Read the RTL in the order of the revision's design description
-# The final revision's define selects its victim select in the directory.
-ifeq ($(FLOW_VARIANT),final)
-export PPS_DESIGN = $(PPS_ROOT)/design-final.json
+# The final revision's define selects its victim select in the directory. The 950 MHz grade is the
+# final's RTL, built at its own clock.
+ifneq ($(filter final final_950,$(FLOW_VARIANT)),)
+export PPS_DESIGN = $(PPS_ROOT)/design-$(FLOW_VARIANT).json
 export VERILOG_DEFINES = -DPPS_FINAL
 else
 export PPS_DESIGN = $(PPS_ROOT)/design.json
 endif
 export VERILOG_FILES = $(addprefix $(PPS_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PPS_DESIGN)))
+
+# Take the core clock's period from the design description
+# The constraints read it from PPS_CLK_PERIOD_NS, and synthesis maps at it.
+export PPS_CLK_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $(PPS_DESIGN))
 
 # Read the mode constraints through a stub that keeps their own folder
 export SDC_FILE = $(WORK_HOME)/sdc/$(FLOW_VARIANT)/gerenuk_pps.func.sdc

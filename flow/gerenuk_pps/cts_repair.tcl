@@ -34,23 +34,10 @@ repair_design_helper
 detailed_placement
 
 # Read the constraints against the built tree
-# The port budgets now count from the mean clock arrival at the registers. OpenSTA crashes on a load
-# on a supply port once its timing graph exists, and the constraints load every port, so the supply
-# ports are left out while they are read here.
+# The port budgets now count from the mean clock arrival at the registers. The supply ports are left
+# out of the loads while they are read here, since the timing graph exists.
 set ::clock_tree_built 1
-rename ::set_load ::clock_stock_set_load
-proc ::set_load {args} {
-    set signals {}
-    foreach port [lindex $args end] {
-        if {[get_property $port direction] ni {power ground}} {
-            lappend signals $port
-        }
-    }
-    ::clock_stock_set_load {*}[lrange $args 0 end-1] $signals
-}
-read_sdc $::env(PPS_SDC_FUNC)
-rename ::set_load {}
-rename ::clock_stock_set_load ::set_load
+clock_read_sdc $::env(PPS_SDC_FUNC)
 estimate_parasitics -placement
 clock_timing_report cts_built
 

@@ -17,4 +17,4 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c 'print(round($(PPS_CLK_PERIOD_NS) * 1000))')

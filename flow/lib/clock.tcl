@@ -199,6 +199,25 @@ proc clock_crossing_pins {clock other} {
     return $found
 }
 
+# Read constraints with the supply ports left out of their loads
+# OpenSTA crashes on a load on a supply port once its timing graph exists, and the constraints load
+# every port.
+proc clock_read_sdc {sdc} {
+    rename ::set_load ::clock_stock_set_load
+    proc ::set_load {args} {
+        set signals {}
+        foreach port [lindex $args end] {
+            if {[get_property $port direction] ni {power ground}} {
+                lappend signals $port
+            }
+        }
+        ::clock_stock_set_load {*}[lrange $args 0 end-1] $signals
+    }
+    read_sdc $sdc
+    rename ::set_load {}
+    rename ::clock_stock_set_load ::set_load
+}
+
 # Bring every arrival up to date after the netlist changed
 proc clock_arrivals_update {} {
     sta::worst_slack_cmd max
@@ -414,3 +433,4 @@ proc clock_leaves_balance {clock tree_buffer delay_buffer margin} {
     }
     return $added
 }
+
