@@ -46,7 +46,7 @@ BLOCK := $(ROOT)/flow/gerenuk_pps
 SYNTH_INPUTS := $(RTL) $(ROOT)/flow/config.mk $(BLOCK)/config.mk $(BLOCK)/synth.mk
 FLOORPLAN_INPUTS := $(addprefix $(BLOCK)/,floorplan.mk floorplan.tcl pdn.tcl) $(LIBRARY)
 GLOBAL_PLACE_INPUTS := $(addprefix $(BLOCK)/,place.mk scan.tcl) $(LIBRARY) $(CONSTRAINTS)
-PLACE_INPUTS := $(addprefix $(BLOCK)/,resize.tcl place_report.tcl) $(ROOT)/flow/lib/picture.py
+PLACE_INPUTS := $(addprefix $(BLOCK)/,resize.tcl place_report.tcl) $(addprefix $(ROOT)/flow/lib/,picture.py layout_files.py)
 
 # Run a stage when its inputs differ from its stamp
 # A stamp holds the hash of the stage's input files, its settings and the stamp of the stage before,

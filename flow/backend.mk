@@ -196,4 +196,9 @@ classes:
 	python3 $(ROOT)/scripts/path_classes.py $(CLASSES_OUT).tsv > $(CLASSES_OUT).txt
 	@cat $(CLASSES_OUT).txt
 
-.PHONY: picture paths victim-paths classes
+# Draw the floorplan from the placement: outline, regions, fences, macros and the pins of each edge
+floorplan-picture:
+	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd lefs="$(PICTURE_LEFS)" -rd image=$(REPORTS)/floorplan.png \
+	  -r $(ROOT)/flow/lib/floorplan_picture.py
+
+.PHONY: picture paths victim-paths classes floorplan-picture

@@ -240,3 +240,13 @@ area without macros, fill and decap.
      - as run r20
      - as run r20
      - seven path classes, 455 endpoints: fetch-port inputs, renderer inputs, directory loop, rank select, LRU order, bank address, fetch; the grade's synthesis gives the final's netlist (`r22 <r22-grade-first-timing.rst>`_)
+   * - r23
+     - 950 MHz grade, attempt 1: the final's flow unchanged, commit ``9a8efbf``
+     - synthesis to global route at 1.052 ns
+     - -20.9 (global route)
+     - -166.9
+     - +11.2 SS, +10.0 FF
+     - 0
+     - not run
+     - 11,512.3
+     - not routed: every miss left is port 3's request cone, placed up to 180 um from its pins; the repairs closed the other classes (`r23 <r23-grade-stock-flow.rst>`_)

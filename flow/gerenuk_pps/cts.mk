@@ -26,3 +26,10 @@ export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(PPS_BLOCK)/clock.tcl
 export POST_CTS_TCL = $(PPS_BLOCK)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock the registers of late inputs later in the 950 MHz grade
+# The limit is the specification's port-register skew, 5% of the period (52.6 ps at 1.052 ns). The
+# revisions at 850 MHz keep the balanced tree, as released.
+ifeq ($(FLOW_VARIANT),final_950)
+export PPS_PORT_SKEW_PS = $(shell python3 -c 'print(round(0.05 * $(PPS_CLK_PERIOD_NS) * 1000, 1))')
+endif

@@ -41,6 +41,18 @@ clock_read_sdc $::env(PPS_SDC_FUNC)
 estimate_parasitics -placement
 clock_timing_report cts_built
 
+# Clock the registers of late inputs later, within the port-register skew limit
+# Only the 950 MHz grade sets PPS_PORT_SKEW_PS, 5% of its period. In run r22 the fetch ports' queue
+# registers were clocked 65 ps before the port budgets' reference register. A margin of 15 ps is kept
+# under the limit and on the paths that the moved registers start, for the routes to come.
+if {[env_var_exists_and_non_empty PPS_PORT_SKEW_PS]} {
+    clock_port_inputs_delay clk BUFx4_ASAP7_75t_L $::env(PPS_PORT_SKEW_PS) 15
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    clock_timing_report cts_port_clock
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

@@ -99,6 +99,44 @@ for {set chain 1} {$chain < 16} {incr chain} {
 set west_pins [concat [pin_ports {s_axil_* irq}] {scan_in[0] scan_out[0] cfg_rst_n cfg_clk clk rst_n scan_en}]
 pin_place_row $west_pins west M4 [expr {$margin + 0.15 * $core_height}] [expr {$margin + 0.85 * $core_height}]
 
+# Fence each fetch port's input cone at its request pins
+# Only the 950 MHz grade sets PPS_PORT_REGIONS. Its bank map (run r22) misses by up to 104 ps, and in
+# run r23 the placer took port 3's cone 180 um from its pins into the west strip. Each port's cells
+# from its request pins to its queue registers, less those that another port also reaches, get an
+# exclusive fence across the south band, from 3 um west of the port's first request pin, wide enough
+# for the cone at about 40%.
+if {[env_var_equals PPS_PORT_REGIONS 1]} {
+    source $::env(PPS_FLOW)/lib/cells.tcl
+    source $::env(PPS_FLOW)/lib/regions.tcl
+    set cones [dict create]
+    set owners [dict create]
+    foreach port $ports {
+        set cone [regions_input_cone ${port}_req_*]
+        dict set cones $port $cone
+        foreach inst $cone {
+            dict lappend owners [$inst getName] $port
+        }
+    }
+    foreach port $ports {
+        set own {}
+        foreach inst [dict get $cones $port] {
+            if {[llength [dict get $owners [$inst getName]]] == 1} {
+                lappend own $inst
+            }
+        }
+        set pins_x [lmap bterm [$block getBTerms] {
+            if {![string match ${port}_req_* [$bterm getName]]} continue
+            ord::dbu_to_microns [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+        }]
+        set area [regions_area $own]
+        set width [expr {0.216 * ceil(max(6.0, $area / 0.4 / $south_band) / 0.216)}]
+        set west [expr {0.216 * round(max($margin, [tcl::mathfunc::min {*}$pins_x] - 3.0) / 0.216)}]
+        set box [list $west $margin [expr {$west + $width}] [expr {$margin + $south_band}]]
+        regions_fence ${port}_queue $own $box
+        puts [format "Fence %s_queue: %d cells, %.1f um2, box %s" $port [llength $own] $area $box]
+    }
+}
+
 # Give every tie load its own tie cell
 repair_tie_fanout -separation $::env(TIE_SEPARATION) \
     [get_lib_pins */[lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]]

@@ -17,18 +17,15 @@ if {[file extension $stage] eq ".odb"} {
 read_db $odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Read the extraction of a routed database, else estimate from its stage
+# Read the extraction of a routed database, else estimate from the placement
 set spef [file rootname $odb].spef
 if {[file exists $spef]} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set parasitics "extracted ([file tail $spef])"
-} elseif {[string match 3_* [file tail $odb]]} {
+} else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
-} else {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from global routes"
 }
 
 # Read the functional constraints, with the clock tree's arrivals once it is built

@@ -434,3 +434,137 @@ proc clock_leaves_balance {clock tree_buffer delay_buffer margin} {
     return $added
 }
 
+# List the clock pins of the registers on port paths of a clock
+# Returns {captures launches}: registers that timed paths from inputs end at, and registers that timed
+# paths to outputs start from. Case analysis and false paths leave out scan and the resets.
+proc clock_port_registers {clock} {
+    set captures {}
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_property $path_end endpoint]
+        if {![get_property $end is_port]} {
+            lappend captures [clock_pin_of $end]
+        }
+    }
+    set launches {}
+    foreach path_end [find_timing_paths -from [get_clocks $clock] -to [all_outputs] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        if {![get_property $start is_port]} {
+            lappend launches [clock_pin_of $start]
+        }
+    }
+    return [list [lsort -unique [lsearch -all -inline -not -exact $captures ""]] \
+        [lsort -unique [lsearch -all -inline -not -exact $launches ""]]]
+}
+
+# Give the worst setup slack of the paths that start at a register clock pin, in ps, or a large number
+proc clock_launch_slack {clock_pin} {
+    set worst 1e6
+    foreach path_end [find_timing_paths -from [get_pins $clock_pin] -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+# Clock the registers that inputs reach too late later, within the port-register skew limit
+# The port budgets count from the mean clock arrival at the registers, and each register on a port
+# path may be clocked up to a limit after the mean of those registers (5% of the period). A register
+# whose input path misses setup moves onto a leaf of its own behind delay buffers, by at most what its
+# input path needs, what the limit leaves above the mean less a margin, and the setup slack of the paths
+# that it starts less the margin. Registers of one leaf that move by as many stages share one chain.
+# Returns the number of registers moved.
+proc clock_port_inputs_delay {clock delay_buffer limit margin} {
+    clock_arrivals_update
+    lassign [clock_port_registers $clock] captures launches
+    set port_pins [lsort -unique [concat $captures $launches]]
+    if {![llength $port_pins]} {
+        puts "Clock $clock: no port registers"
+        return 0
+    }
+    set mean [clock_mean_arrival $port_pins]
+    set ceiling [expr {$mean + $limit - $margin}]
+
+    # Take each capture register's worst input slack
+    set needs [dict create]
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+        set end [get_property $path_end endpoint]
+        if {[get_property $end is_port]} {
+            continue
+        }
+        set pin [clock_pin_of $end]
+        set need [expr {$margin - [get_property $path_end slack]}]
+        if {$pin ne "" && (![dict exists $needs $pin] || [dict get $needs $pin] < $need)} {
+            dict set needs $pin $need
+        }
+    }
+
+    # Allow each the least of its need, the room under the ceiling and its launch slack
+    set allowed [dict create]
+    dict for {pin need} $needs {
+        set room [expr {$ceiling - [clock_mean_arrival [list $pin]]}]
+        set give [expr {[clock_launch_slack $pin] - $margin}]
+        set shift [expr {min($need, $room, $give)}]
+        if {$shift > 0} {
+            dict set allowed $pin $shift
+        }
+    }
+    puts [format "Clock %s: %d port registers, mean %.1f ps, ceiling %.1f ps; %d capture late inputs, %d may move" \
+        $clock [llength $port_pins] $mean $ceiling [dict size $needs] [dict size $allowed]]
+    if {![dict size $allowed]} {
+        return 0
+    }
+
+    # Add stages in two passes: one stage where a register may move a stage's worth, then the rest at
+    # the measured delay of a stage
+    set step 0.0
+    set moved [dict create]
+    set stage 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set groups [dict create]
+        dict for {pin shift} $allowed {
+            set done [expr {[dict exists $moved $pin] ? [dict get $moved $pin] : 0}]
+            set count [expr {$step > 0 ? int(floor($shift / $step)) - $done : ($shift >= 20.0)}]
+            if {$count <= 0} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            dict lappend groups [list [$net getName] $count] $pin
+        }
+        if {![dict size $groups]} {
+            break
+        }
+        set before [dict create]
+        dict for {key pins} $groups {
+            lassign $key net count
+            dict set before $key [clock_mean_arrival $pins]
+            for {set index 0} {$index < $count} {incr index} {
+                incr stage
+                set name "${clock}_port_delay_$stage"
+                insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name $name -net_name $name
+            }
+            foreach pin $pins {
+                dict incr moved $pin $count
+            }
+        }
+        estimate_parasitics -placement
+        clock_arrivals_update
+        set steps {}
+        dict for {key pins} $groups {
+            lassign $key net count
+            lappend steps [expr {([clock_mean_arrival $pins] - [dict get $before $key]) / $count}]
+        }
+        set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+        if {$step <= 0} {
+            error "a clock delay stage on $clock added no delay"
+        }
+        puts [format "Clock %s: pass %d, %d leaves, %d stages so far, %.1f ps a stage" $clock $pass \
+            [dict size $groups] $stage $step]
+    }
+    set mean [clock_mean_arrival $port_pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $port_pins {clock_mean_arrival [list $pin]}]]
+    puts [format "Clock %s: %d registers moved by %d stages; port registers mean %.1f ps, latest %.1f ps (%.1f after)" \
+        $clock [dict size $moved] $stage $mean $latest [expr {$latest - $mean}]]
+    return [dict size $moved]
+}

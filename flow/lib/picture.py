@@ -1,22 +1,15 @@
 # Placement picture from a DEF
+import os
 import re
+import sys
 import pya
 
-# Read cell sizes from the LEFs
-sizes = {}
-for lef in lefs.split():
-    macro = None
-    for line in open(lef):
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import def_read, lef_sizes, save_picture  # noqa: E402
 
-# Read the die, the placed instances and the block pins from the DEF
-text = open(def_file).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+# Read cell sizes from the LEFs, then the die, the placed instances and the block pins from the DEF
+sizes = lef_sizes(lefs)
+text, units, die = def_read(def_file)
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"- \S+ (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components)
 pins = text[text.index("\nPINS"):text.index("END PINS")]
@@ -43,14 +36,5 @@ for x0, y0, x1, y1, x, y in pin_boxes:
 # Colour the layers and save the picture
 styles = {"DIE": (0x000000, 0xffffff, 1), "CELLS": (0x8fb3d9, 0xb7cde3, 0),
           "MACROS": (0x1f3a5f, 0x3d6a99, 0), "PINS": (0xc0392b, 0xc0392b, 0)}
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.max_hier()
-for layer in view.each_layer():
-    name = layer.source.split(" ")[0]
-    layer.frame_color, layer.fill_color, layer.dither_pattern = styles[name]
-view.zoom_fit()
-view.save_image(image, 1600, 840)
+save_picture(layout, styles, image, 1600, 840)
 print("Saved", image, "with", len(placed), "instances")
