@@ -733,3 +733,81 @@ specification and the interface.
      - low
      - Reworded as proposed.
      - text
+
+950 MHz grade
+-------------
+
+Release 1.3 adds a speed grade of the final revision at 1.052 ns (Gerenuk-PPS
+specification, 950 MHz grade). Before any grade run, a reading took the
+statement of work, the plan of the grade, the released block and its run
+records, and worked the grade's budgets through the constraints and the
+testbench. The findings below are in the project's own words; S-1 and S-2
+were then measured on the released final's routed database (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The plan names two classes that fail at 1.052 ns, the directory loop
+       and the fetch-port inputs, from reports that list three endpoints a
+       class. The final's rank select (``valid_q`` to
+       ``u_victim.cand_slot`` and ``list_valid_q``, +34.4 and +46.0 ps at
+       850 MHz) fails too, and it cannot take a register stage, because the
+       final's one cycle of lag is already used.
+     - medium
+     - The grade's classes and endpoint counts come from a timing report of
+       the released final's routed database at 1.052 ns, not from the plan:
+       ``make classes`` (``flow/gerenuk_pps/path_classes.tcl`` and
+       ``scripts/path_classes.py``). Run r22 found seven classes and 455
+       endpoints, among them the rank select (22, -89.6 ps), the LRU order
+       (48, -88.7 ps) and the renderer inputs (95, -98.8 ps), which the
+       plan did not name either. Each is written into the specification
+       with the reason why it cannot take a stage.
+     - run r22's report; the grade's sign-off timing
+   * - S-2
+     - ``fp3_req_slot[3]`` to ``head_bank[5]`` has +13.6 ps at 850 MHz with
+       470 ps outside and 35 ps uncertainty, so it uses 657 ps inside; at
+       1.052 ns 547 ps is left, 110 ps (16.8%) less. A full SLVT swap gives
+       about that and no more, since the capture flop's setup and the wire
+       do not shrink. A retiming stage behind the pins would make a
+       fetch-port read take 6 cycles, which the interface and the locked
+       bench reject.
+     - high
+     - Every cycle count stays. Run r23 found the cause of most of the
+       miss in placement: the placer spread port 3's request cone up to
+       180 um from its pins. Each port's request cone gets an exclusive
+       fence at its request pins in the grade (``flow/lib/regions.tcl``),
+       and after the tree the registers that late inputs reach are clocked
+       later, within the port-register skew limit of 5% of the period less
+       15 ps (``clock_port_inputs_delay``). Vt and sizing come from the
+       repairs and the ECO.
+     - the grade's sign-off timing (in2reg) and port skew; the locked bench
+       at 1.052 ns (``bench_fetch_latency_cycles`` 5)
+   * - S-3
+     - The bench takes its clock from ``+period_ns``, 1.176 ns unless told
+       otherwise, and the sign-off configuration's power workload named no
+       period. The sign-off compares the workload's clock with the mode's,
+       and the idle-power check and the drop would see 850 MHz activity.
+     - medium
+     - ``design-final_950.json`` gives ``clk`` 1.052 ns, so the sign-off's
+       bench runs get ``+period_ns=1.052``; the grade's configuration names
+       ``test=workload +period_ns=1.052`` as its power workload; and the
+       project's idle-power and reset checks run the bench at the design
+       description's clock.
+     - the grade's sign-off power check; ``scripts/idle_power`` on the
+       grade
+   * - S-4
+     - The interface's throughput assumption allows 110 cycles of L2 round
+       trip: 129.4 ns at 850 MHz but 115.7 ns at 950 MHz. An L2 with a fixed
+       120 ns round trip meets the released interface's figure and gives
+       1.93 draws a cycle in the grade.
+     - low
+     - Gerenuk-PPS interface and the integration notes give the limit in ns
+       for both clocks.
+     - text

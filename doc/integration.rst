@@ -194,15 +194,24 @@ are estimates.
 Clocks
 ------
 
-``clk`` is the core clock at 1.176 ns (850.3 MHz). ``cfg_clk`` is divided from
-it at the SoC clock generator, at 2.352 ns, and must rise with every other
-rising edge of ``clk``. The two are synchronous, and the paths between them
+``clk`` is the core clock at 1.176 ns (850.3 MHz), and at 1.052 ns
+(950.6 MHz) in the 950 MHz grade, ``final_950``. ``cfg_clk`` is divided from
+it at the SoC clock generator, at 2.352 ns (2.104 ns in the grade), and must
+rise with every other rising edge of ``clk``. The two are synchronous, and the paths between them
 are timed without synchronizers. The constraints allow 20 ps between the
 rising edges of the two clocks at the block's pins, and add that 20 ps to the
 uncertainty of every path between them (55 ps for setup and 28 ps for hold,
 against 35 ps and 8 ps within one clock), so you must deliver the two edges
 within 20 ps of each other at the pins. In ``shift`` both clocks run at 10 ns
-and rise together.
+and rise together. The constraints take the core period from
+``PPS_CLK_PERIOD_NS`` (``constraints/gerenuk_pps.period.sdc``): set it to
+the revision's period, 1.176 or 1.052, when you read them at the top; the
+written constraints of ``make views`` carry the numbers.
+
+The draw-list reads sustain two draws a cycle for an L2 round trip of up to
+110 cycles (Gerenuk-PPS interface, L2 read master): 129.4 ns at 850 MHz and
+115.7 ns in the 950 MHz grade. Place the block so that the L2's round trip
+stays within the grade's figure where the grade is used.
 
 Each clock enters on the west edge and is buffered to a root near the core
 center, with clock gates near the root. The two trees are balanced to each

@@ -20,11 +20,12 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 850 MHz (1.176 ns).
+     - Core clock, 850 MHz (1.176 ns); 950 MHz (1.052 ns) in the 950 MHz grade.
    * - ``cfg_clk``
      - in
-     - Configuration clock, 425 MHz. It must rise with every other rising edge
-       of ``clk``.
+     - Configuration clock, half the rate of ``clk``: 425 MHz (2.352 ns), or
+       475 MHz (2.104 ns) in the 950 MHz grade. It must rise with every other
+       rising edge of ``clk``.
    * - ``rst_n``
      - in
      - Core reset, active low. Asynchronous to ``clk`` at the pin.
@@ -165,8 +166,10 @@ Draw-list reads
 Throughput assumption
    The draw-list reads sustain one beat (two draws) a cycle as long as the L2
    round trip, from ``arvalid`` and ``arready`` to the last beat, stays within
-   110 cycles. A longer round trip lowers the rate in proportion. The
-   testbench's L2 model uses a round trip of 40 cycles.
+   110 cycles: 129.4 ns at 850 MHz, and 115.7 ns in the 950 MHz grade. A
+   longer round trip lowers the rate in proportion; an L2 with a fixed
+   round trip of 120 ns, for example, gives 1.93 draws a cycle in the grade.
+   The testbench's L2 model uses a round trip of 40 cycles.
 
 Errors
    A beat with a response other than OKAY sets IRQ_STATUS.READ_ERROR. The

@@ -84,15 +84,16 @@ frozen-start-db:
 	PPS_FROZEN_IN=$(BASE_RESULTS)/6_final.odb PPS_FROZEN_OUT=$(FROZEN_START) \
 	  openroad -no_init -exit $(BLOCK)/frozen_start.tcl
 
-# Build the delivered revisions, then sign off both
-# The ECO'd base and the final build side by side, and the detailed routes and the ECOs' patch routes
-# (28 to 30 GB each) take turns through the route lock, which an ECO session keeps to its end, since
-# a session that has routed holds up to 27 GB (run r20). The ECO'd base builds the base first, as its
-# start. The base itself is not delivered since release 1.2, because it can hang in review finding R-3,
-# so its own sign-off is left out. The checks and views start only when both builds have ended, because
-# in run r14 the base's checks and views beside the final's detailed route ran out of the machine's
-# 47 GB. A revision whose build failed is not judged, and the run fails. The memory in use is sampled
-# throughout.
+# Build the delivered revisions, then sign off all three
+# The ECO'd base, the final and its 950 MHz grade build side by side, and the detailed routes and the
+# ECOs' patch routes (28 to 30 GB each) take turns through the route lock, which an ECO session keeps to
+# its end, since a session that has routed holds up to 27 GB (run r20). The ECO'd base builds the base
+# first, as its start. The base itself is not delivered since release 1.2, because it can hang in
+# review finding R-3, so its own sign-off is left out. The checks and views start only when the builds
+# have ended, because in run r14 the base's checks and views beside the final's detailed route ran out
+# of the machine's 47 GB; the ECO'd base's and the final's run together, as in run r20 (40 GB at
+# most), and the grade's after them. A revision whose build failed is not judged, and the run fails.
+# The memory in use is sampled throughout.
 MEMORY_LOG := build/signoff/memory.log
 SIGNOFF_JOBS ?= 5
 signoff:
@@ -100,10 +101,11 @@ signoff:
 	{ scripts/memory_log $(MEMORY_LOG) & sampler=$$!; \
 	  trap 'kill $$sampler 2>/dev/null' EXIT; trap 'exit 1' INT TERM HUP; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -k -j2 build-base_eco build-final; \
+	  $(MAKE) --no-print-directory -k -j3 build-base_eco build-final build-final_950; \
 	  echo "signoff: builds ended after $$(( $$(date +%s) - start )) s"; \
 	  $(MAKE) --no-print-directory -k -j4 checks-base_eco checks-final views-only-base_eco views-only-final; \
 	  status=$$?; \
+	  $(MAKE) --no-print-directory -k -j2 checks-final_950 views-only-final_950 || status=1; \
 	  echo "signoff: checks ended after $$(( $$(date +%s) - start )) s"; \
 	  scripts/memory_log --peak $(MEMORY_LOG); \
 	  exit $$status; }

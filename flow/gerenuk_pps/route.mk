@@ -32,3 +32,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Insert decap before detailed routing
 # Decap cells that go in after routing can break spacing to the wires around them.
 export PRE_DETAIL_ROUTE_TCL = $(PPS_BLOCK)/route_decap.tcl
+
+# Skip the repairs at global route in the 950 MHz grade
+# In run r24 the stock hold repair on the global routes stalled at -20.7 ps for over 900 iterations,
+# inserting a buffer in each without a gain, at the scan input of a port queue register. The clock
+# trees' repair had left setup at -3.8 ps and hold met, so the grade goes to detailed routing from
+# there, and its ECO repairs setup and hold on the extracted routes.
+ifeq ($(FLOW_VARIANT),final_950)
+export SKIP_INCREMENTAL_REPAIR = 1
+export PPS_GRT_REPAIR = 0
+endif
