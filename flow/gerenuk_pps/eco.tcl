@@ -231,7 +231,16 @@ if {[llength $slew_pins]} {
             puts "ECO: slew at $pin, driver [$inst getName] ($master) has no SLVT twin"
             continue
         }
-        replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] [lindex $cells 0]
+        # The database keeps the brackets of a flattened register's name escaped already, and other
+        # names may have them plain
+        set cell [get_cells -quiet [$inst getName]]
+        if {$cell eq ""} {
+            set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$inst getName]]]
+        }
+        if {$cell eq ""} {
+            error "ECO: no timing instance for [$inst getName]"
+        }
+        replace_cell $cell [lindex $cells 0]
         puts "ECO: slew at $pin, driver [$inst getName] swapped from $master to SLVT"
         incr swapped
     }
