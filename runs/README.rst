@@ -250,3 +250,13 @@ area without macros, fill and decap.
      - not run
      - 11,512.3
      - not routed: every miss left is port 3's request cone, placed up to 180 um from its pins; the repairs closed the other classes (`r23 <r23-grade-stock-flow.rst>`_)
+   * - r24
+     - 950 MHz grade, attempt 2: fenced request cones and later port clocks, commits ``5e41b93`` to ``edc0235``
+     - synthesis to GDS at 1.052 ns, without the repairs at global route
+     - +3.5 (after the ECO, its report)
+     - 0.0
+     - +12.2 SS, -0.1 FF
+     - 0
+     - 246 after the ECO's patch route
+     - 11,634.2
+     - not signed off: the fences and port clocks closed the fetch-port inputs and the ECO's 928 SLVT swaps closed setup, but hold at FF and the patch route's wiring did not close (`r24 <r24-grade-fences-port-clocks.rst>`_)

@@ -17,10 +17,15 @@ the base after a functional ECO (`base_eco`), which adds a 48-bit hit mask to
 its victim select on the signed-off routed database, because release 1.1's
 base can hang a frame under legal port traffic (design review, R-3). The
 final revision takes the least recently used slot (`pps_victim_lru`, selected
-by the define `PPS_FINAL`). Both keep the base's outline, pins, macros and
-power grid.
+by the define `PPS_FINAL`). Release 1.3 adds a 950 MHz speed grade of the
+final (`final_950`, 1.052 ns), built from the same RTL in the same floorplan.
+All keep the base's outline, pins, macros and power grid.
 
-![ECO'd base (run r19), with the ECO's cells marked in red](doc/pictures/base_eco_routed.png)
+![Floorplan of the 950 MHz grade (run r24): store banks and lookahead register files in dark blue; placement regions of the reports, south band in yellow, west strip in green, north band in blue, east region in lilac; fences of the four fetch ports' request cones in orange; pins of the L2 master on the north edge in red, fetch ports on the south edge in green, renderer on the east edge in purple, configuration, clocks, resets and scan on the west edge in black](doc/pictures/floorplan.png)
+
+`make VARIANT=final_950 floorplan-picture` draws it from the placement; the
+850 MHz revisions have the same outline, macros, regions and pins, without
+the fences.
 
 ## Releases
 
@@ -75,19 +80,30 @@ setup +7.3 ps at SS, 79,759 cells, 9,401 scan flops (run r18).
 
 Open, and listed here because no check fails on them:
 
-- Memory of `make signoff`: in run r20 the final ECO's patch route ran
-  while the ECO'd base's session, after its first patch route, held 17.1 GB
-  waiting for the lock for its second, and 46.7 of the machine's 47.2 GB
-  were in use (the run passed; a swap file enabled during the run stayed
-  unused). After release 1.2, an ECO session keeps the route lock until it
-  ends: the build phase with that change (run r21) peaked at 33.3 GB with
-  every database equal to run r20's, but it has not run in a whole `make
-  signoff`.
+- Release 1.3 is not declared: the three-revision `make signoff` (the
+  ECO'd base, the final and the 950 MHz grade from one clean checkout) has
+  not run. Its routes and patch routes turn through one lock, and the grade
+  adds its own detailed route (41 min in run r24) and ECO with a patch route
+  (about an hour there) to release 1.2's run of 3 h 37 min (run r20), so the
+  run may come close to the six hours that the statement allows. The
+  route-lock change of run r21 has not yet run in a whole `make signoff`
+  either.
+- The 850 MHz revisions have not been rebuilt since the grade's changes to
+  the shared flow: the period variable in the constraints, the shared
+  reader of constraints in `cts_repair.tcl`, the switch in
+  `route_global.tcl` and the instance lookup of `eco.tcl`'s slew branch.
+  Each leaves their steps as they were, so their databases should equal
+  run r20's, but no run has shown it.
+- The grade skips the repairs at global route, because the stock hold
+  repair there stalled at one scan input of a port queue register (run
+  r24); the cause was not found. Its ECO then closes setup by SLVT swaps and
+  hold by RVT swaps and hold buffers on the extracted routes.
 - `make signoff` took 3 h 37 min in run r20 and 4 h 32 min on run r18's
   machine; a slower machine of the same kind would have needed about
   6 h 32 min for release 1.1 (run r17). The ECO'd base's second patch route
   routes 4 nets for two hold buffers, yet sweeps the whole block (15 to 22
-  minutes at 28 to 29 GB, runs r19 and r20).
+  minutes at 28 to 29 GB, runs r19 and r20); the grade's patch route of
+  423 nets does the same, and its first try stopped at DRT-1231 (run r24).
 - The bench's wait check judges a pair only when every earlier draw of its
   frame has been taken, so a long wait behind earlier pairs that still wait
   for loads is caught only once those are taken. The bench's take check
@@ -116,15 +132,16 @@ Open, and listed here because no check fails on them:
 make ci
 ```
 
-It runs four parts side by side: `signoff run signoff/gerenuk_pps.toml
---only lock,design,bench,coverage,mutants` for the two delivered revisions
+It runs five parts side by side: `signoff run signoff/gerenuk_pps.toml
+--only lock,design,bench,coverage,mutants` for the two 850 MHz revisions
 (`-D variant=base_eco`, on the patched copy that `make eco-rtl` writes, and
 `-D variant=final`, 5 cores each), the equivalence proofs of the surviving
-mutants (`make proofs`), and the base revision's flow through global
-placement with its constraint checks in both modes, then `signoff run
---early` on the placed database and the project's floorplan, scan and SLVT
-checks. `.ci/run` calls it; on clean clones of `28450cc` and `1149259` it passed
-in 516 s and 621 s with an empty HOME.
+mutants (`make proofs`), the base revision's flow through global placement
+with its constraint checks in both modes, then `signoff run --early` on the
+placed database and the project's floorplan, scan and SLVT checks, and the
+950 MHz grade's flow through global placement with `signoff run --early` on
+it at 1.052 ns. `.ci/run` calls it; on a clean clone of `9a8efbf` it passed
+in 1,013 s with an empty HOME, beside two flow runs on the machine.
 
 ## Sign-off
 
@@ -134,24 +151,29 @@ make signoff
 
 It builds the base through placement, clock trees, routing, the timing ECO,
 fill and GDS as the ECO's start, applies the functional ECO
-(`flow/gerenuk_pps/base_eco.tcl`) and builds the final beside them. The
-detailed routes and the ECOs' patch routes take 28 to 30 GB each and turn
-through one lock, which an ECO session keeps until it ends. Once the builds have ended, it judges the ECO'd base and the
-final: `signoff run signoff/gerenuk_pps.toml -D variant=REVISION`, then the
-project's own checks on the routed database: the scan shift through every
-chain (`scripts/scan_flush`), the four-state reset simulation
-(`scripts/reset_xcheck`), the idle-power ratio (`scripts/idle_power`), the
-SLVT share (`scripts/slvt_share.tcl`), and the floorplan, pin, region-density
-and chain rules (`scripts/check_floorplan.tcl`). Beside the checks, `make
-views` writes each revision's hand-off views, and `make handoff` compares the
-abstracts of the base, the ECO'd base and the final. The base's own sign-off
-is left out since release 1.2, because the base is no longer delivered; `make
-signoff-revision VARIANT=base` still runs it, and its bench fails in
-`+test=directory` on R-3's scenario by design. It fails on any miss that
-`signoff/pending` does not list. The memory in use is sampled every 15 s into
-`build/signoff/memory.log`, and every stage, check and sign-off command
-records its wall time and peak memory. The integration notes are in
-`doc/integration.rst`, and the history of every run in [runs/](runs/README.rst).
+(`flow/gerenuk_pps/base_eco.tcl`), and builds the final and the 950 MHz
+grade beside them. The detailed routes and the ECOs' patch routes take 28 to
+30 GB each and turn through one lock, which an ECO session keeps until it
+ends. Once the builds have ended, it judges the ECO'd base and the final side
+by side, then the grade: `signoff run signoff/gerenuk_pps.toml -D
+variant=REVISION`, then the project's own checks on the routed database: the
+scan shift through every chain (`scripts/scan_flush`), the four-state reset
+simulation (`scripts/reset_xcheck`), the idle-power ratio at the revision's
+clock (`scripts/idle_power`), the SLVT share (`scripts/slvt_share.tcl`), and
+the floorplan, pin, region-density and chain rules
+(`scripts/check_floorplan.tcl`). Beside the checks, `make views` writes each
+revision's hand-off views, and `make handoff` compares the abstracts of the
+ECO'd base, the final and the grade with the base's. The three-revision `make
+signoff` has not run yet; release 1.2's two-revision run took 3 h 37 min
+(run r20). The base's own sign-off is left out since release 1.2, because the
+base is no longer delivered; `make signoff-revision VARIANT=base` still runs
+it, and its bench fails in `+test=directory` on R-3's scenario by design. It
+fails on any miss that `signoff/pending` does not list. The memory in use is
+sampled every 15 s into `build/signoff/memory.log`, and every stage, check and
+sign-off command records its wall time and peak memory. `make VARIANT=final_950
+classes PATHS_DB=STAGE` sorts a database's setup misses into the grade's
+path classes. The integration notes are in `doc/integration.rst`, and the
+history of every run in [runs/](runs/README.rst).
 
 ## Tools
 
