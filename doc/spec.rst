@@ -1367,6 +1367,21 @@ registers were clocked 65 ps before the budget's reference register and 40 ps
 before the port registers' mean, so a later clock there is worth most of that
 class's miss.
 
+Two attempts have run. With the final's flow unchanged (run r23), the
+repairs at the clock trees closed every class but port 3's fetch-port
+inputs, whose request cone the placer spread up to 180 um from its pins. The
+second attempt (run r24) fences each port's request cone at its request pins
+(``PPS_PORT_REGIONS``, ``flow/lib/regions.tcl``) and clocks the registers
+that late inputs reach up to 52.6 ps less 15 ps after the port registers'
+mean (``PPS_PORT_SKEW_PS``, ``clock_port_inputs_delay``). It closed the
+fetch-port inputs at placement, reached -3.8 ps after the clock trees' repair
+and, after detailed routing and the ECO's SLVT swaps, +2.4 ps in sign-off
+with every class closed. Its sign-off failed on one hold endpoint at FF
+(0.09 ps), one slew pin (3.9 ps over), the port-register skew of the routed
+tree (64.5 ps on 8 of 991 registers) and the clock-pin slew at TT (60.7 ps on
+4 pins), and its ECO's patch route left 246 router violations, so the grade
+is not signed off (README, Open).
+
 RTL freeze
 ----------
 

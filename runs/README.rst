@@ -253,10 +253,10 @@ area without macros, fill and decap.
    * - r24
      - 950 MHz grade, attempt 2: fenced request cones and later port clocks, commits ``5e41b93`` to ``edc0235``
      - synthesis to GDS at 1.052 ns, without the repairs at global route
-     - +3.5 (after the ECO, its report)
+     - +2.4 (sign-off)
      - 0.0
-     - +12.2 SS, -0.1 FF
+     - +12.2 SS, -0.1 FF (sign-off)
      - 0
      - 246 after the ECO's patch route
      - 11,634.2
-     - not signed off: the fences and port clocks closed the fetch-port inputs and the ECO's 928 SLVT swaps closed setup, but hold at FF and the patch route's wiring did not close (`r24 <r24-grade-fences-port-clocks.rst>`_)
+     - not signed off (SIGNOFF FAIL: slack, clocks, electrical): the fences and port clocks closed the fetch-port inputs and the ECO's 981 SLVT swaps closed setup (+2.4 ps at SS in sign-off); one hold endpoint at FF (-0.09 ps), one slew pin, the port-register skew (64.5 ps) and the clock-pin slew at TT (60.7 ps) fail, and the patch route left 246 router violations (`r24 <r24-grade-fences-port-clocks.rst>`_)

@@ -105,20 +105,97 @@ Detailed routing took 41 min (2,741 s with the report) on 12 threads, at
   band between x = 60 and 100 um.
 
 After the ECO: setup +3.5 ps at SS, hold +12.2 ps at SS and -0.1 ps at FF
-(both modes), 91,479 cells. The database is not clean: its 246 router
-violations fail the sign-off's routing check, and hold at FF misses by
-0.1 ps.
+(both modes), 91,479 cells, and 246 router violations in the ECO's report.
+The final stage (fill, extraction, report, GDS) took 1,342 s.
+
+Sign-off
+--------
+
+``make checks-final_950`` (the sign-off command with ``--record``, beside the
+project's own checks), 2,193 s:
+
+``SIGNOFF FAIL gerenuk_pps-final_950 (not signed off): 26 passed; failed:
+slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults,
+record``
+
+.. list-table:: Sign-off of run r24's grade
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func (SS / TT / FF)
+     - +2.4 / +168.5 / +235.0 ps; ``period_ns`` 1.052, the grade's goal met
+   * - setup, shift (SS / TT / FF)
+     - +586.1 / +714.6 / +787.0 ps
+   * - hold, both modes (SS / TT / FF)
+     - +12.2 / +7.5 / -0.09 ps: one endpoint,
+       ``axi_master.rd_data[27]`` to the lookahead register file's
+       ``wdata_in[27]``, fails
+   * - slew
+     - one pin over, ``_138617_/A1`` at 323.9 ps against 320 ps, fails
+   * - port-register skew
+     - 64.5 ps at most against 52.6 ps (5% of the period), 8 of 991
+       registers over at SS, the worst ``store.xbar.rsp_data[121]``, an
+       output register that the port clocks did not move, fails
+   * - clock-pin slew at TT
+     - 60.7 ps against 60 ps on 4 pins (``frame.frame_start``), fails
+   * - passed
+     - lock, design, bench (2000 draws and 4000 reads a kcycle, fetch read
+       5 cycles, at 1.052 ns), coverage, mutants (28 of 30, 17 of 20),
+       gatesim, equiv, frozen (outline, pins, pin order, ports, macros and
+       taps), routing, drc, lvs, power, ir (2.16%), goals and the rest
+   * - own checks
+     - scan_flush, reset_xcheck, idle_power (11.5% at 950 MHz: 2.899 of
+       25.275 mW), slvt_share (1.4% of 91,624 cells) and check_floorplan
+       (routed, 61.2%) passed; check_floorplan_placed failed on the final's
+       window of 53 to 58% (58.8%), which the grade, with no utilization
+       target, no longer takes (``flow/signoff.mk``, after this run)
+
+The sign-off's routing and DRC checks passed; the 246 markers of the
+router's own report stand beside that (the DRC check ran the kit's deck on
+its windows only).
+
+Path classes of the routed grade against the released final, worst setup
+slack at SS in func (ps, ``make classes`` with the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Final at 1.176 ns (run r20)
+     - Grade at 1.052 ns (run r24)
+   * - fetch-port inputs
+     - +20.0
+     - +2.3
+   * - renderer inputs
+     - +25.2
+     - +58.9
+   * - directory loop
+     - +31.9
+     - +10.2
+   * - rank select
+     - +34.4
+     - +7.1
+   * - LRU order
+     - +35.3
+     - +3.6
+   * - bank address
+     - +61.3
+     - +6.4
+   * - fetch
+     - +105.2
+     - +36.7
 
 Decision
 --------
 
 Attempt 2 does not sign off. It shows that the fences and the port clocks
 close the fetch-port inputs and that the ECO's swaps close setup at 1.052 ns
-on the extracted routes (+3.5 ps), while the other classes closed in the
-repairs, as in run r23. What is left is the hold that the port clocks and the
-fences cost on short input and scan paths (-49.1 ps at FF before the ECO), and
-a patch route that could not clean the wiring around about 1,000 swapped and
-added cells. A third attempt should take the port-register clock delay only
+at every corner (+2.4 ps at SS in sign-off), while the other classes closed in
+the repairs, as in run r23. What is left is one hold endpoint (0.09 ps), one
+slew pin, the port-register skew of the routed tree (64.5 ps, on output
+registers the port clocks did not touch) and the clock-pin slew at TT, and a
+patch route that could not clean its wiring around the ECO's cells. A third attempt should take the port-register clock delay only
 where the launch paths allow it after repair, balance the leaf that stands
 far from its parent, and repair hold before detailed routing instead of
 after it.

@@ -42,35 +42,45 @@ SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, lev
 Release 1.1 (commit `d14148d`, run r18) delivered the base without the ECO;
 that base can hang a frame in R-3's case and is replaced by release 1.2's.
 
+Release 1.3, which adds the 950 MHz grade, is not declared. The grade is
+built and routed at 1.052 ns (run r24), but it is not signed off: after its
+ECO, setup holds with +3.5 ps, while hold at FF misses by 0.1 ps and the
+ECO's patch route left 246 router violations. The three-revision `make
+signoff` has not run (see Open).
+
 ## Targets and results
 
-Figures are run r20's, equal to those that `runs/signoff.csv` records (run
-r19 for the ECO'd base, run r16 for the final). Timing is the sign-off
+Figures of the two 850 MHz revisions are run r20's, equal to those that
+`runs/signoff.csv` records (run r19 for the ECO'd base, run r16 for the
+final); the grade's are run r24's sign-off of its routed database, which
+failed on hold at FF, one slew pin and the clock checks (port-register skew
+64.5 ps against 52.6 on 8 of 991 registers, clock-pin slew 60.7 ps at TT on
+4 pins). Timing is the sign-off
 command's (`signoff run --release`), in both modes at SS (0.63 V, 100 C), TT
 and FF. Figures of paths at the SRAM pins, and the power and drop,
 rest on the SRAM models' typical views and assumed power, so they are
 estimates.
 
-| Target | Specification | Base after the ECO (run r20, `28450cc`) | Final revision (run r20, `28450cc`) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +13.2 ps SS, +217.5 ps TT, +321.1 ps FF (sign-off), after 26 SLVT swaps in the ECO | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO |
-| Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.5 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off) |
-| Scan shift clock | 10 ns | setup +683.2 ps SS, +818.4 ps TT, +897.7 ps FF (sign-off) | setup +679.8 ps SS, +816.4 ps TT, +896.3 ps FF (sign-off) |
-| Input slew at SS | 320 ps | met; worst 310.7 ps, a margin of 9.3 ps, as in the base (sign-off) | met; worst 297.7 ps, a margin of 22.3 ps (sign-off) |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,905 routed, the base's 79,759 and the ECO's 146 (sign-off) | 85,127 after synthesis, 13.8% over the base (the statement of work's estimate: about 8%); 89,833 routed (sign-off) |
-| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) |
-| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
-| Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) |
-| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 146 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r20) |
-| Utilization | 51% base, about 55% final, at placement | 51.8% placed (the base's placement), 54.7% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`) |
-| SLVT share | at most 35% of cells | 0.2% of 79,905 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) |
-| Static IR drop, estimate | 3% per rail | 1.60% at most (sign-off) | 1.60% at most (sign-off) |
-| Idle power, estimate | at most 15% of full load | 12.3%: 2.660 of 21.595 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) |
-| Scan | full scan, func and shift | 16 chains, 9,449 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
-| Coverage | 90% of lines and branches | 100% and 100%, nothing uncovered (sign-off) | 100% and 100% (sign-off) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23, 91, 102 and 110, as in the base; the six mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 |
-| Progress of a waiting pair | (interface: at most 16 cycles with enough candidates) | at most 1 cycle in every bench run; R-3's scenario 0 cycles (release 1.1's base: 1,916, hung) | at most 1 cycle in every bench run; R-3's scenario 0 cycles |
+| Target | Specification | Base after the ECO (run r20, `28450cc`) | Final revision (run r20, `28450cc`) | 950 MHz grade (run r24, `edc0235`; not signed off) |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +13.2 ps SS, +217.5 ps TT, +321.1 ps FF (sign-off), after 26 SLVT swaps in the ECO | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO | 1.052 ns, the grade's goal: setup +2.4 ps SS, +168.5 ps TT, +235.0 ps FF (sign-off, `period_ns` 1.052), after 981 SLVT swaps in the ECO |
+| Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.5 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off) | +12.2 ps SS, +7.5 ps TT, -0.1 ps FF, both modes: one SRAM data input of the lookahead buffer misses by 0.09 ps (sign-off, failed) |
+| Scan shift clock | 10 ns | setup +683.2 ps SS, +818.4 ps TT, +897.7 ps FF (sign-off) | setup +679.8 ps SS, +816.4 ps TT, +896.3 ps FF (sign-off) | setup +586.1 ps SS, +714.6 ps TT, +787.0 ps FF (sign-off) |
+| Input slew at SS | 320 ps | met; worst 310.7 ps, a margin of 9.3 ps, as in the base (sign-off) | met; worst 297.7 ps, a margin of 22.3 ps (sign-off) | one pin over: 323.9 ps at `_138617_/A1` (sign-off, failed) |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,905 routed, the base's 79,759 and the ECO's 146 (sign-off) | 85,127 after synthesis, 13.8% over the base (the statement of work's estimate: about 8%); 89,833 routed (sign-off) | 85,127 after synthesis, the final's netlist; 91,624 routed (sign-off) |
+| Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) | 2000 per kcycle at 1.052 ns (bench) |
+| Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
+| Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) | 5 cycles (bench) |
+| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 146 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r20) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstract not written yet |
+| Utilization | 51% base, about 55% final, at placement | 51.8% placed (the base's placement), 54.7% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`) | 58.8% placed, 61.2% routed (`scripts/check_floorplan.tcl`); reported only |
+| SLVT share | at most 35% of cells | 0.2% of 79,905 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) | 1.4% of 91,624 cells (`scripts/slvt_share.tcl`) |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) | M2 to M7; the ECO's patch route left 246 router violations, which the sign-off's routing and DRC checks (65 windows) did not flag |
+| Static IR drop, estimate | 3% per rail | 1.60% at most (sign-off) | 1.60% at most (sign-off) | 2.16% at most (sign-off) |
+| Idle power, estimate | at most 15% of full load | 12.3%: 2.660 of 21.595 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.5% at 950 MHz: 2.899 of 25.275 mW, all 10 gates closed at idle (`scripts/idle_power`) |
+| Scan | full scan, func and shift | 16 chains, 9,449 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
+| Coverage | 90% of lines and branches | 100% and 100%, nothing uncovered (sign-off) | 100% and 100% (sign-off) | as the final (same RTL; sign-off coverage passed) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23, 91, 102 and 110, as in the base; the six mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 | 28 of 30, 17 of 20 (sign-off) |
+| Progress of a waiting pair | (interface: at most 16 cycles with enough candidates) | at most 1 cycle in every bench run; R-3's scenario 0 cycles (release 1.1's base: 1,916, hung) | at most 1 cycle in every bench run; R-3's scenario 0 cycles | wait check passed in every bench run at 1.052 ns (bench) |
 
 The bench figures come from the sign-off command's bench check of each
 revision. Release 1.1's base had the ECO'd base's figures but for the ECO's:
