@@ -43,10 +43,20 @@ Release 1.1 (commit `d14148d`, run r18) delivered the base without the ECO;
 that base can hang a frame in R-3's case and is replaced by release 1.2's.
 
 Release 1.3, which adds the 950 MHz grade, is not declared. The grade is
-built and routed at 1.052 ns (run r24), but it is not signed off: after its
-ECO, setup holds with +3.5 ps, while hold at FF misses by 0.1 ps and the
-ECO's patch route left 246 router violations. The three-revision `make
-signoff` has not run (see Open).
+built and routed at 1.052 ns (run r24, [runs/r24-grade-fences-port-clocks.rst](runs/r24-grade-fences-port-clocks.rst)),
+but it is not signed off. Its sign-off gave
+
+```
+SIGNOFF FAIL gerenuk_pps-final_950 (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+with setup met at every corner (+2.4 ps at SS) and every class of the grade
+closed, but one hold endpoint at FF 0.09 ps short, one pin 3.9 ps over the
+slew limit, the port-register skew of the routed tree at 64.5 ps against
+52.6 ps, and the clock-pin slew at TT at 60.7 ps against 60 ps; the ECO's
+patch route also left 246 router violations. Two closure attempts have run
+(runs r23 and r24). The three-revision `make signoff` has not run (see
+Open).
 
 ## Targets and results
 
@@ -108,6 +118,13 @@ Open, and listed here because no check fails on them:
   repair there stalled at one scan input of a port queue register (run
   r24); the cause was not found. Its ECO then closes setup by SLVT swaps and
   hold by RVT swaps and hold buffers on the extracted routes.
+- The grade's port clocks move registers by the slacks before the clock
+  trees' repair, and only the input registers; the routed tree's port skew
+  failed on output registers that they did not touch (run r24). The leaf
+  of the port queues' registers hangs 111 um from its parent buffer.
+- `make classes` reads the extraction only where the stage's `.spef` lies
+  beside its database (the final stage's); for earlier stages it estimates
+  from the placement.
 - `make signoff` took 3 h 37 min in run r20 and 4 h 32 min on run r18's
   machine; a slower machine of the same kind would have needed about
   6 h 32 min for release 1.1 (run r17). The ECO'd base's second patch route
