@@ -109,8 +109,8 @@ Open, and listed here because no check fails on them:
   route-lock change of run r21 has not yet run in a whole `make signoff`
   either.
 - The 850 MHz revisions have not been rebuilt since the grade's changes to
-  the shared flow: the period variable in the constraints, the shared
-  reader of constraints in `cts_repair.tcl`, the switch in
+  the flow that all revisions use: the period variable in the constraints,
+  the common reader of constraints in `cts_repair.tcl`, the switch in
   `route_global.tcl` and the instance lookup of `eco.tcl`'s slew branch.
   Each leaves their steps as they were, so their databases should equal
   run r20's, but no run has shown it.
