@@ -61,12 +61,15 @@ cycles), with both clocks running.
        and the core waits for a START command.
    * - ``cfg_rst_n`` falls
      - Within 4 ``cfg_clk`` cycles, the AXI4-Lite port accepts nothing and
-       ``irq`` is low. A write or read that has not completed is lost.
+       ``irq`` is low. A read that has not completed is lost. A write whose
+       address and data have been taken may still take effect, and its
+       response is lost.
    * - ``cfg_rst_n`` rises
      - Within 8 ``cfg_clk`` cycles, the AXI4-Lite port accepts transfers.
-       Every register is at its reset value. A frame that the core was
-       running goes on with the addresses and count that it captured at its
-       start.
+       CTRL, IRQ_STATUS, IRQ_ENABLE, DRAW_BASE, DRAW_COUNT and PROG_BASE are
+       at their reset values. STATUS and the performance counters show the
+       core. A frame that the core was running goes on with the addresses
+       and count that it captured at its start.
    * - Core in reset, configuration out of reset
      - Reads are answered. Writes wait (``s_axil_awready`` and
        ``s_axil_wready`` stay low) until the core is out of reset, so that no
@@ -102,7 +105,7 @@ L2 read master (``m_axi_``, north edge)
 
 An AXI4 read master with a 128-bit data bus. ARSIZE is 16 bytes, ARBURST is
 INCR, and ARCACHE and ARPROT are fixed; the SoC ties these, so they are not
-ports.
+ports. Addresses are 40 bits and wrap past the top of the space.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +176,13 @@ Throughput assumption
 
 Errors
    A beat with a response other than OKAY sets IRQ_STATUS.READ_ERROR. The
-   block issues no read address later than 4 cycles after that beat, and it
-   takes and drops every beat that is still due. A program whose load saw an error never becomes
-   resident, so release stops at the first draw that needs it. A failed
-   draw-list beat is dropped, and so is every later draw-list beat. The frame
-   then never completes, and STATUS.STOPPED reads 1. Recover with a core
-   reset.
+   block issues no read address later than 4 cycles after that beat. It
+   takes every beat that is still due, and it drops the failed beat. After an
+   error on a program load, every later program beat is dropped. After an
+   error on a draw-list read, every program load that the block issues
+   completes, and its program becomes resident. In both cases every later
+   draw-list beat is dropped. The frame then never completes, and
+   STATUS.STOPPED reads 1. Recover with a core reset.
 
 Draw entries
 ------------
@@ -295,12 +299,15 @@ slot * 32 + line`` lives in bank ``L mod BANKS`` (8 banks at DIR_ENTRIES = 64),
 so the 32 lines of a program spread evenly over the banks.
 
 Two requests meet on a bank when they reach the head of their ports' queues in
-the same cycle with the same bank, or when a program beat is written into that
-bank in that cycle. The outcome is fixed:
+the same cycle with the same bank. A request also meets a program beat that is
+written into its bank. A program beat that arrives at the pins in cycle ``p``
+takes its bank in the arbitration of the requests taken in cycle ``p + 2``.
+The outcome is fixed:
 
 - A program write always wins the bank.
-- Among fetch ports, the bank goes round-robin: the port that won it last
-  has the lowest priority next.
+- Among fetch ports, the bank goes round-robin. Each bank keeps its own
+  order. Every grant makes its winner the lowest, and after a core reset
+  port 0 ranks first, then 1, 2 and 3.
 - The loser keeps its request and tries again in the next cycle. Nothing is
   dropped, and the port's later requests wait behind it.
 
@@ -332,6 +339,12 @@ A write to a read-only register is ignored and answered OKAY.
 
 ``irq`` is a register output on ``cfg_clk``, high while any bit of
 IRQ_STATUS is set together with its IRQ_ENABLE bit.
+
+A read shows every change in the core (an event, a command taken, the end of a
+frame or an invalidation, a counter step) made 8 or more ``clk`` cycles before
+its address is accepted, and ``irq`` follows IRQ_STATUS within 8 ``clk``
+cycles. An idle core offers a START's first draw-list read within 16 ``clk``
+cycles of the write's response, when no invalidation runs first.
 
 Registers
 ---------
@@ -372,7 +385,7 @@ Registers
      - DRAW_BASE_LO
      - RW
      - 0
-     - [31:8] draw-list address bits 31:8. Bits 7:0 read 0.
+     - [31:8] draw-list address bits 31:8.
    * - 0x014
      - DRAW_BASE_HI
      - RW
@@ -387,7 +400,7 @@ Registers
      - PROG_BASE_LO
      - RW
      - 0
-     - [31:9] program base bits 31:9. Bits 8:0 read 0.
+     - [31:9] program base bits 31:9.
    * - 0x024
      - PROG_BASE_HI
      - RW
@@ -419,6 +432,8 @@ Registers
      - build
      - [7:0] DIR_ENTRIES, [15:8] store banks.
 
+Bits that the table does not list read 0, and writes to them are ignored.
+
 The performance counters are 32 bits wide and wrap. They count in the
 ``clk`` domain and clear when a frame starts and at a core reset. Between
 frames they hold, except PERF_READS, which goes on counting the fetch-port
@@ -444,8 +459,9 @@ hits is never read again. Before any program at the current PROG_BASE is
 changed in memory, write INVALIDATE. When START is taken with a PROG_BASE that
 differs from the one that the previous frame captured, the core invalidates
 on its own. An invalidation waits until every slot's reference count is zero
-and no program load is in flight, then empties the directory. A frame that
-was posted with it starts after it. An invalidation alone does not set DONE;
+and no program load is in flight, then empties the directory. A START that is
+pending when the core takes INVALIDATE, whether written with it or before it,
+starts after the invalidation. An invalidation alone does not set DONE;
 watch STATUS.BUSY.
 
 Commands are levels. The register side holds a command until the core takes
@@ -517,11 +533,14 @@ A pair can wait while its new programs outnumber the candidates that its
 draws do not name. Once it is the next pair to be looked up and they do not,
 counting as candidates only the programs whose last credit reached the pins
 at least 16 cycles before, the pair is looked up within 16 cycles, in both
-revisions. The testbench checks this bound in every run. Release 1.1's base
-revision has no such bound: a pair that names two candidates and one new
-program can wait while a third candidate stands, and later credits need not
-end the wait (Gerenuk-PPS specification, Victim select, Waiting pair,
-release 1.1).
+revisions. At the ports, a pair is looked up 6 or more cycles after its beat
+arrives, and the load of its first new program is offered 5 or 6 cycles after
+the lookup when fewer than 16 loads are outstanding and no other read address
+waits ahead of it. The testbench checks the 16-cycle bound in every run.
+Release 1.1's base revision has no such bound: a pair that names two
+candidates and one new program can wait while a third candidate stands, and
+later credits need not end the wait (Gerenuk-PPS specification, Victim
+select, Waiting pair, release 1.1).
 
 When every draw of the frames started so far has been offered, and no credit
 has reached the pins in the last 16 cycles, the ready list holds the four

@@ -139,10 +139,10 @@ slot for each new handle, and passes the pair on to the release queue with
 its slot numbers. New slots go to the fetch sequencer in order of first use.
 The fetch sequencer loads each program as one 32-beat burst on ID 0 from
 ``PROG_BASE + handle * 512``, because the handle carries no length, and
-writes each beat into the store in the cycle in which it arrives. When the
-last beat is written, the slot becomes resident. The release unit sends a
-draw to the renderer once both of its programs are resident, and the
-renderer's completion credit for the draw drops its two references.
+writes each beat into the store. When the last beat is written, the slot
+becomes resident. The release unit sends a draw to the renderer once both of
+its programs are resident, and the renderer's completion credit for the draw
+drops its two references.
 
 .. list-table:: Path of a draw
    :header-rows: 1
@@ -592,8 +592,9 @@ up to 16 loads outstanding. The queue holds ``DIR_ENTRIES`` entries and cannot
 overflow, because a slot is queued once per allocation and cannot be
 allocated again before its load completes. Beats of ID 0 return in order, so
 the sequencer knows the slot and line of each beat. A fill write always wins
-its bank, so each beat is written into the store in the cycle in which it
-arrives. After the 32nd beat the slot is marked resident.
+its bank. A program beat that arrives at the pins in cycle ``p`` takes its
+bank in the arbitration of the fetch requests taken in cycle ``p + 2``. After
+the 32nd beat the slot is marked resident.
 
 ``m_axi_rready`` is high whenever the core is out of reset. This rule keeps
 the block free of deadlock. If a draw-list beat could wait for a directory
@@ -668,10 +669,10 @@ An invalidation empties the directory. It is started in two ways:
 
 Like START, INVALIDATE is taken only when no frame is running. An
 invalidation waits until all counts are zero and no program load is in
-flight, then clears all valid and resident bits in one cycle. A frame posted
-together with it starts after it. The driver must write INVALIDATE before it
-changes any program at the current PROG_BASE, because the block cannot see
-such a change.
+flight, then clears all valid and resident bits in one cycle. A START that
+is pending when the core takes INVALIDATE starts after the invalidation. The
+driver must write INVALIDATE before it changes any program at the current
+PROG_BASE, because the block cannot see such a change.
 
 Memories
 --------
@@ -817,8 +818,9 @@ register side, which samples every other ``clk`` edge, always sees it.
      - The running frame goes on with the values captured at its start.
        Events raised during the reset are cleared, and no new command
        arrives.
-     - All registers return to their reset values. The AXI4-Lite port accepts
-       nothing and ``irq`` is low.
+     - CTRL, IRQ_STATUS, IRQ_ENABLE, DRAW_BASE, DRAW_COUNT and PROG_BASE
+       return to their reset values, and STATUS and the performance counters
+       show the core. The AXI4-Lite port accepts nothing and ``irq`` is low.
    * - Both
      - As ``rst_n`` alone.
      - As ``cfg_rst_n`` alone.
@@ -869,10 +871,11 @@ Errors
      - What the block does
      - Status
    * - AXI4 read response other than OKAY, on either ID
-     - Issues no new reads, and takes and drops the beats still due. A
-       program whose load saw the error never becomes resident, so release
-       stops at the first draw that needs it. A failed draw-list beat and all
-       later ones are dropped.
+     - Issues no new reads and takes every beat still due. It drops the
+       failed beat and every later draw-list beat. After an error on a
+       program load, it drops every later program beat. After an error on a
+       draw-list read, every program load that it issues completes, and its
+       program becomes resident.
      - IRQ_STATUS.READ_ERROR, STATUS.STOPPED
    * - Credit beyond a slot's count, or for a slot at or beyond
        ``DIR_ENTRIES``
