@@ -510,8 +510,8 @@ program is an allocating pair.
      - Slots 0 to 3, in order.
    * - While free slots remain
      - The lowest free slot, or a higher free slot with at most three lower
-       free slots passed over.
-     - Exactly the lowest free slot.
+       free slots passed over. No loaded program is evicted.
+     - Exactly the lowest free slot. No loaded program is evicted.
    * - Order of the candidates
      - Oldest allocation first. A free slot is older than any loaded program.
        A program's age is the number of allocating pairs after the pair that

@@ -357,8 +357,24 @@ cycles of its first lookup, and the slots that it can take then reach the
 list at least every other cycle, and one a cycle when they share a group.
 The mask also covers a pair that commits, one cycle before its counts do, so
 after a pair hits a slot whose count has just reached zero, another slot can
-reach the list one cycle earlier than in release 1.1. Each case below holds
-for both releases of the base except Waiting pair.
+reach the list one cycle earlier than in release 1.1.
+
+The base revision after its ECO also keeps valid slots out of the list while
+a free slot lies outside it. A flag register is set when some free slot is
+neither in the list, nor in the pick register, nor in the registered
+allocation vector, or when the pick register holds a free slot. It loads in
+every cycle in which the select's clock runs, and it is set through a core
+reset and an invalidation, when no slot is valid. While the flag is set,
+stage 2 registers a valid group winner as the pick only if it is free, and
+otherwise leaves the pick register empty. A free slot leaves the list only
+when a miss takes it or a free pick replaces it, so once the flag is clear it
+stays clear until the next reset or invalidation, and a valid slot enters the
+list only when every free slot is in the list or taken. Because free slots
+rank oldest, a new program never takes a slot that holds a program while a
+free slot remains.
+
+Each case below also holds for the base before its ECO, except Waiting pair
+and Free slots outside the list.
 
 The base revision's RTL is frozen, and its behaviour in the following cases is
 part of its specification.
@@ -407,10 +423,22 @@ part of its specification.
        wait. After that every pick is a slot that the pair does not hit, and
        each one enters an empty list entry, because the pair's hit entries
        are emptied and it waits only while it has fewer usable entries than
-       misses. With enough candidates at its first lookup, a pair with one,
-       two, three or four new programs waits at most 5, 7, 9 or 10 cycles,
-       within the bound that Gerenuk-PPS interface gives under Program
-       slots.
+       misses. While a free slot lies outside the list, picks of valid slots
+       are refused, and the free slots still reach the list at least every
+       other cycle. The first valid pick enters the list at most four cycles
+       after the last free slot has, against two without the flag. With
+       enough candidates at its first lookup, a pair with one, two, three or
+       four new programs waits at most 5, 7, 9 or 10 cycles, and two cycles
+       more when it takes a valid slot while a free slot lay outside the
+       list. Both are within the bound that Gerenuk-PPS interface gives under
+       Program slots.
+   * - Free slots outside the list
+     - The list holds the free slots 42 to 45, and 46 and 47 are free. Picks
+       of 46 and 47 tie with the youngest entry on age and lose on slot
+       number, so they are dropped, and while one of them is kept out of
+       stage 1 group 5's winner can be a valid slot. That pick is refused,
+       because the flag is set. A pair that takes 42 and 43 is followed by
+       one that takes 44 and 45, and the next takes 46 and 47.
    * - Waiting pair, release 1.1 (erratum)
      - Release 1.1's base has no hit mask. A pair that waits for a candidate
        can keep hitting the picks that the tree delivers, which are then
@@ -1136,8 +1164,8 @@ it, ``pps_directory`` instantiates ``pps_victim_lru`` in place of
 by a define rather than a parameter, because the scope of a generate block
 would rename the base revision's registers and so change its frozen netlist.
 Release 1.2 replaces the base by the base after its ECO, which adds the hit
-mask of Victim select to the base's routed database and changes nothing
-else (see RTL freeze).
+mask and the free-slot flag of Victim select to the base's routed database
+and changes nothing else (see RTL freeze).
 
 The statement of work describes the final revision's order as an age per
 slot that every hit updates. The final keeps the order of last use as one
@@ -1156,7 +1184,8 @@ the choice among them would not be the least recently used.
      - Final revision
    * - Victim select
      - ``pps_victim``, oldest allocation
-     - ``pps_victim`` with the hit mask of ``eco/pps_victim.patch``
+     - ``pps_victim`` with the hit mask and the free-slot flag of
+       ``eco/pps_victim.patch``
      - ``pps_victim_lru``, least recently used
    * - Define, for the RTL and the testbench
      - none
@@ -1397,8 +1426,8 @@ the branch under ``PPS_FINAL`` that instantiates it, so without the define the
 base revision's logic is unchanged. The bench, the model and the flow may
 still change.
 
-The base revision's fix for review finding R-3 leaves ``rtl/`` as it is. It
-is a patch, ``eco/pps_victim.patch``, that make applies to a copy of
+The base revision's ECO, the fix for review finding R-3 and the free-slot
+flag, leaves ``rtl/`` as it is. It is a patch, ``eco/pps_victim.patch``, that make applies to a copy of
 ``pps_victim.sv``, and a scripted ECO on the base's signed-off routed
 database (``flow/gerenuk_pps/base_eco.tcl``). ``make`` still rebuilds release
 1.1's base from the frozen RTL, and that database is the ECO's start.

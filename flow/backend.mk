@@ -184,6 +184,13 @@ victim-paths:
 	$(FINAL_ORFS) PPS_PATHS_DB=$(PATHS_DB) run RUN_SCRIPT=$(BLOCK)/victim_paths.tcl \
 	  RUN_LOG_NAME_STEM=victim_paths_$(PATHS_DB)
 
+# Report the three worst paths of each class through the points of the base's functional ECO
+# VARIANT=base reads the points that the ECO joins, VARIANT=base_eco the ECO's cells. Both need the
+# hit map of the ECO'd base's build.
+eco-paths:
+	$(FINAL_ORFS) PPS_ECO_HITS=$(WORK)/results/asap7/gerenuk_pps/base_eco/eco_hits.json \
+	  run RUN_SCRIPT=$(BLOCK)/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths
+
 # Sort the setup misses of a database into the path classes of the specification's section on the grade
 # PATHS_DB is a stage of this variant or the path of another .odb, which is timed at this variant's clock.
 CLASSES_SLACK ?= 0
@@ -201,4 +208,4 @@ floorplan-picture:
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd lefs="$(PICTURE_LEFS)" -rd image=$(REPORTS)/floorplan.png \
 	  -r $(ROOT)/flow/lib/floorplan_picture.py
 
-.PHONY: picture paths victim-paths classes floorplan-picture
+.PHONY: picture paths victim-paths eco-paths classes floorplan-picture

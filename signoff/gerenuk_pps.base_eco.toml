@@ -10,18 +10,18 @@ power_workload = "test=workload"
 [frozen]
 start = "build/flow/results/asap7/gerenuk_pps/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
-reason = "the ECO adds the hit registers, mask gates and hit taps of the victim select's fix to the base's signed-off routed database, and the SoC floorplan and the neighbours' pin orders are frozen on that database"
+reason = "the ECO adds the hit registers, mask gates and hit taps of the victim select's fix, and the free-slot flag with its gates, to the base's signed-off routed database, and the SoC floorplan and the neighbours' pin orders are frozen on that database"
 
-# the ECO's counted cells: 48 hit registers, 48 mask gates, 30 hit taps (28 inverters, 2 OR gates),
-# and the 20 hold buffers that its timing counts on the new scan hops (18 before routing, 2 after);
-# fill taken out and put back is not counted
+# the ECO's counted cells: 48 hit registers, 48 mask gates, 30 hit taps (28 inverters, 2 OR gates), the
+# free-slot flag's register and 39 gates, and the 23 hold buffers that its timing counts on the new scan
+# hops (20 before routing, 3 after); fill taken out and put back is not counted
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 146
+max = 189
 
 [[goal]]
 figure = "cells_removed"

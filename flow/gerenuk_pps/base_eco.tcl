@@ -20,11 +20,19 @@ set scan_ports [get_ports {scan_en scan_in[*]}]
 
 # Name the ECO's cells so that a query finds them
 # The new registers take the names that synthesis gives them in the patched RTL, so that equivalence
-# pairs them by name. Every other new cell starts with eco_r3_.
+# pairs them by name. The cells of the hit mask and the hold buffers start with eco_r3_, those of the
+# free-slot flag with eco_free_.
 set prefix eco_r3
+set free_prefix eco_free
 proc eco_register_name {slot} {
     return "directory.u_victim.lookup_hit_q\\\[$slot\\\]\$_DFF_P_"
 }
+set free_register "directory.u_victim.free_outside_q\$_DFF_P_"
+set new_registers {}
+for {set slot 0} {$slot < 48} {incr slot} {
+    lappend new_registers [eco_register_name $slot]
+}
+lappend new_registers $free_register
 
 # Write a step's database with the time and peak memory so far
 set ::eco_start [clock seconds]
@@ -125,16 +133,44 @@ proc eco_logic_loads {net} {
     return $loads
 }
 
-# Find the blocked-slot registers
-set blocked [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^directory\.u_victim\.blocked_q\\\[([0-9]+)\\\]\$} [$inst getName] -> slot]} {
-        dict set blocked $slot $inst
+# Find the registers of a vector by their names
+proc eco_registers {vector count} {
+    set found [dict create]
+    set pattern "^[string map {. \\.} $vector]\\\\\\\[(\[0-9\]+)\\\\\\\]\\\$"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName] -> index]} {
+            dict set found $index $inst
+        }
     }
+    if {[dict size $found] != $count} {
+        error "ECO: found [dict size $found] registers of $vector, not $count"
+    }
+    return $found
 }
-if {[dict size $blocked] != 48} {
-    error "ECO: found [dict size $blocked] blocked-slot registers, not 48"
+
+proc eco_register {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "$name\\$*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "ECO: found [llength $found] registers named $name"
+    }
+    return [lindex $found 0]
 }
+
+proc eco_pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "ECO: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+# Find the blocked-slot registers
+set blocked [eco_registers directory.u_victim.blocked_q 48]
 
 # Read the hit nets that the netlist search found
 set handle [open $::env(PPS_ECO_HITS)]
@@ -233,6 +269,120 @@ for {set slot 0} {$slot < 48} {incr slot} {
     dict set targets [$mask getName] [eco_centre [[lindex $logic_loads 0] getInst]]
 }
 puts "ECO: [llength $new_cells] cells added: 48 hit registers, 48 mask gates, $taps hit taps"
+
+# Add a gate whose inputs are nets, near the given point or else the inputs' drivers
+proc eco_gate {name master_name pins {at {}}} {
+    global new_cells targets free_prefix
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [eco_master $master_name] ${free_prefix}_$name]
+    set points {}
+    dict for {pin net} $pins {
+        [$gate findITerm $pin] connect $net
+        set driver [eco_driver_inst $net]
+        if {[dict exists $targets [$driver getName]]} {
+            lappend points [dict get $targets [$driver getName]]
+        } else {
+            lappend points [eco_centre $driver]
+        }
+    }
+    set output [odb::dbNet_create $block ${free_prefix}_${name}_net]
+    [$gate findITerm Y] connect $output
+    if {$at eq {}} {
+        set x 0
+        set y 0
+        foreach point $points {
+            lassign $point px py
+            incr x $px
+            incr y $py
+        }
+        set at [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    lappend new_cells $gate
+    dict set targets [$gate getName] $at
+    return $output
+}
+
+# Join nets in AND gates of up to four inputs, a level at a time, until at most the given count remain
+proc eco_and_level {nets name} {
+    set masters {1 {} 2 AND2x2_ASAP7_75t_L 3 AND3x1_ASAP7_75t_L 4 AND4x1_ASAP7_75t_L}
+    set outputs {}
+    for {set index 0} {$index < [llength $nets]} {incr index 4} {
+        set group [lrange $nets $index [expr {$index + 3}]]
+        if {[llength $group] == 1} {
+            lappend outputs [lindex $group 0]
+            continue
+        }
+        set pins [dict create]
+        foreach pin {A B C D} net $group {
+            if {$net ne {}} {
+                dict set pins $pin $net
+            }
+        }
+        lappend outputs [eco_gate ${name}_[expr {$index / 4}] [dict get $masters [llength $group]] $pins]
+    }
+    return $outputs
+}
+
+# Add the flag of a free slot outside the list
+# A slot is free, unallocated and outside the list and the pick exactly when the next states of its
+# valid_q and blocked_q registers, read at their D pins, are both low. Both are low for every slot
+# through a reset or an invalidation, which sets the flag as the patched RTL does. OA22 gates take two
+# slots each, an AND tree joins them with the pick's own free term, and a NAND gives the flag.
+set valid_registers [eco_registers directory.valid_q 48]
+set pick_valid [eco_register directory.u_victim.pick_valid_q]
+set pick_free [dict get [eco_registers directory.u_victim.pick_key_q 9] 8]
+set terms {}
+for {set slot 0} {$slot < 48} {incr slot 2} {
+    set pins [dict create]
+    foreach pair {{A1 A2} {B1 B2}} member [list $slot [expr {$slot + 1}]] {
+        lassign $pair valid_pin blocked_pin
+        dict set pins $valid_pin [eco_pin_net [dict get $valid_registers $member] D]
+        dict set pins $blocked_pin [eco_pin_net [dict get $blocked $member] D]
+    }
+    lappend terms [eco_gate slots_$slot OA22x2_ASAP7_75t_L $pins]
+}
+lappend terms [eco_gate pick OR2x2_ASAP7_75t_L [dict create A [eco_pin_net $pick_valid QN] B [eco_pin_net $pick_free QN]]]
+set level 0
+while {[llength $terms] > 2} {
+    set terms [eco_and_level $terms level${level}]
+    incr level
+}
+set flag_next [eco_gate flag NAND2x1_ASAP7_75t_L [dict create A [lindex $terms 0] B [lindex $terms 1]]]
+
+# Add the flag register
+set flag [odb::dbInst_create $block $flop_master $free_register]
+set flag_inverted [odb::dbNet_create $block ${free_prefix}_flag_q_net]
+[$flag findITerm D] connect $flag_next
+[$flag findITerm QN] connect $flag_inverted
+lappend new_cells $flag
+
+# Refuse a valid pick while the flag is set
+# The pick is free exactly when a valid group winner is. Groups 6 and 7 hold no slot at 48 entries, and
+# synthesis named each group's key register after the wire of the final tree that it drives, so bit 8
+# of group g's key is final_key[(7 - g) * 10 + 8]. The gate goes ahead of pick_valid_q's D pin.
+set group_valid [eco_registers directory.u_victim.group_valid_q 6]
+set final_key [eco_registers directory.u_victim.final_key 54]
+set winners {}
+for {set group 0} {$group < 6} {incr group 2} {
+    set pins [dict create]
+    foreach pair {{A1 A2} {B1 B2}} member [list $group [expr {$group + 1}]] {
+        lassign $pair valid_pin free_pin
+        dict set pins $valid_pin [eco_pin_net [dict get $group_valid $member] QN]
+        dict set pins $free_pin [eco_pin_net [dict get $final_key [expr {(7 - $member) * 10 + 8}]] QN]
+    }
+    lappend winners [eco_gate groups_$group OA22x2_ASAP7_75t_L $pins]
+}
+set winner_free [eco_gate winner_free NAND3x1_ASAP7_75t_L [dict create A [lindex $winners 0] B [lindex $winners 1] \
+    C [lindex $winners 2]]]
+set pick_valid_next [eco_pin_net $pick_valid D]
+set pick_at [eco_centre $pick_valid]
+set pick_gate_next [eco_gate pick_valid OA21x2_ASAP7_75t_L \
+    [dict create A1 $winner_free A2 $flag_inverted B $pick_valid_next] $pick_at]
+[$pick_valid findITerm D] disconnect
+[$pick_valid findITerm D] connect $pick_gate_next
+lassign [dict get $targets ${free_prefix}_flag] gx gy
+dict set targets [$flag getName] [list [expr {([lindex $pick_at 0] + $gx) / 2}] [expr {([lindex $pick_at 1] + $gy) / 2}]]
+puts "ECO: [llength [lsearch -all -glob [lmap cell $new_cells {$cell getName}] ${free_prefix}_*]] gates and one register of the free-slot flag added"
 eco_save eco_1_netlist
 
 # Free the fill around each new cell's target
@@ -288,7 +438,7 @@ foreach inst $new_cells {
 puts [format "ECO: new cells legalized, at most %.1f um from their targets" [expr {$distance / $units}]]
 
 
-# Hang each hit register on the nearest leaf of the directory's gated clock
+# Hang each new register on the nearest leaf of the directory's gated clock
 set leaves {}
 foreach net [$block getNets] {
     if {[string match clknet_leaf_*directory.gclk* [$net getName]]} {
@@ -299,8 +449,8 @@ if {![llength $leaves]} {
     error "ECO: no leaf net of the directory's gated clock"
 }
 set clock_nets [dict create]
-for {set slot 0} {$slot < 48} {incr slot} {
-    set flop [$block findInst [eco_register_name $slot]]
+foreach name $new_registers {
+    set flop [$block findInst $name]
     lassign [eco_centre $flop] fx fy
     set best {}
     foreach leaf $leaves {
@@ -313,12 +463,12 @@ for {set slot 0} {$slot < 48} {incr slot} {
     [$flop findITerm CLK] connect [lindex $best 0]
     dict incr clock_nets [[lindex $best 0] getName]
 }
-puts "ECO: hit registers on [dict size $clock_nets] leaf nets of the directory's gated clock"
+puts "ECO: new registers on [dict size $clock_nets] leaf nets of the directory's gated clock"
 
 
-# Stitch each hit register into the nearest chain that has room
+# Stitch each new register into the nearest chain that has room
 # The clk chains stay within one flop of each other, as the floorplan check holds them, so each chain
-# takes its share of the 48 registers. Taken nearest first, each register follows the closest flop of
+# takes its share of the 49 registers. Taken nearest first, each register follows the closest flop of
 # a chain with room, and that flop's scan load moves to the new register's QN. A chain's last flop,
 # which drives scan_out, is never taken.
 set handle [open $::env(PPS_ECO_CHAINS_IN)]
@@ -334,7 +484,7 @@ foreach line $lines {
     }
     dict lappend members $chain [list $instance $clock]
 }
-set total 48
+set total [llength $new_registers]
 set clk_chains {}
 dict for {chain entries} $members {
     if {[lindex $entries 0 1] eq "clk"} {
@@ -353,8 +503,8 @@ foreach chain $clk_chains {
     dict set room $chain [expr {$even - $length}]
 }
 set choices {}
-for {set slot 0} {$slot < 48} {incr slot} {
-    set flop [$block findInst [eco_register_name $slot]]
+foreach name $new_registers {
+    set flop [$block findInst $name]
     lassign [eco_centre $flop] fx fy
     foreach chain $clk_chains {
         set best {}
@@ -369,15 +519,15 @@ for {set slot 0} {$slot < 48} {incr slot} {
                 set best [list $gap [lindex $entry 0]]
             }
         }
-        lappend choices [list {*}$best $slot $chain]
+        lappend choices [list {*}$best $name $chain]
     }
 }
 set placed [dict create]
 set after [dict create]
 set extra [dict create]
 foreach choice [lsort -integer -index 0 $choices] {
-    lassign $choice gap previous slot chain
-    if {[dict exists $placed $slot]} {
+    lassign $choice gap previous name chain
+    if {[dict exists $placed $name]} {
         continue
     }
     if {[dict get $room $chain] > 0} {
@@ -388,16 +538,16 @@ foreach choice [lsort -integer -index 0 $choices] {
     } else {
         continue
     }
-    dict set placed $slot [list $chain $previous $gap]
-    dict lappend after $previous $slot
+    dict set placed $name [list $chain $previous $gap]
+    dict lappend after $previous $name
 }
-if {[dict size $placed] != 48} {
-    error "ECO: only [dict size $placed] hit registers found a chain"
+if {[dict size $placed] != [llength $new_registers]} {
+    error "ECO: only [dict size $placed] new registers found a chain"
 }
 
 # Rewire the scan path behind each chosen flop
 set longest 0
-dict for {previous slots} $after {
+dict for {previous names} $after {
     set source [$block findInst $previous]
     set tail_net [[$source findITerm QN] getNet]
     set scan_loads {}
@@ -411,18 +561,18 @@ dict for {previous slots} $after {
     }
     set scan_load [lindex $scan_loads 0]
     $scan_load disconnect
-    foreach slot $slots {
-        set flop [$block findInst [eco_register_name $slot]]
+    foreach name $names {
+        set flop [$block findInst $name]
         [$flop findITerm SE] connect [[$source findITerm SE] getNet]
         [$flop findITerm SI] connect $tail_net
         set tail_net [[$flop findITerm QN] getNet]
-        set longest [expr {max($longest, [lindex [dict get $placed $slot] 2])}]
+        set longest [expr {max($longest, [lindex [dict get $placed $name] 2])}]
     }
     $scan_load connect $tail_net
 }
-puts [format "ECO: hit registers stitched behind flops at most %.1f um away" [expr {double($longest) / $units}]]
+puts [format "ECO: new registers stitched behind flops at most %.1f um away" [expr {double($longest) / $units}]]
 
-# Write the chain description with the hit registers in place
+# Write the chain description with the new registers in place
 set output {}
 set position_shift [dict create]
 foreach line $lines {
@@ -437,11 +587,11 @@ foreach line $lines {
     set position [expr {$position + [dict get $position_shift $chain]}]
     lappend output "$chain $position $instance $clock $x $y"
     if {[dict exists $after $instance]} {
-        foreach slot [dict get $after $instance] {
-            set flop [$block findInst [eco_register_name $slot]]
+        foreach name [dict get $after $instance] {
+            set flop [$block findInst $name]
             lassign [$flop getLocation] fx fy
             incr position
-            lappend output [format "%s %d %s clk %.3f %.3f" $chain $position [eco_register_name $slot] \
+            lappend output [format "%s %d %s clk %.3f %.3f" $chain $position $name \
                 [expr {double($fx) / $units}] [expr {double($fy) / $units}]]
             dict incr position_shift $chain
         }
@@ -456,15 +606,16 @@ dict for {chain count} $position_shift {
     }
 }
 # Find the pins where the new registers can miss hold
-# A hit register follows a flop of its chain that can sit on another clock gate's tree, whose clock
+# A new register follows a flop of its chain that can sit on another clock gate's tree, whose clock
 # arrives up to 50 ps earlier, and its QN then reaches the register's SI too soon (run r19's first
 # routed try: -11.5 ps at FF from a release-unit flop). The hops into and out of the new registers,
 # and their D pins, are timed with the scan ports free, as the shift mode times them.
 proc eco_hold_pins {} {
+    global new_registers
     set block [ord::get_db_block]
     set pins {}
-    for {set slot 0} {$slot < 48} {incr slot} {
-        set flop [$block findInst [eco_register_name $slot]]
+    foreach name $new_registers {
+        set flop [$block findInst $name]
         foreach pin {SI D} {
             lappend pins [get_pins "[$flop getName]/$pin"]
         }
@@ -481,7 +632,7 @@ proc eco_hold_pins {} {
 # Each gets RVT buffers by the new register, one for each ECO_HOLD_BUFFER_PS that it misses the margin
 # by, inside the space that was freed of fill. Returns the number of buffers.
 proc eco_hold_buffers {margin stage} {
-    global prefix units scan_ports
+    global prefix units scan_ports new_registers
     set block [ord::get_db_block]
     unset_case_analysis $scan_ports
     set added 0
@@ -492,7 +643,7 @@ proc eco_hold_buffers {margin stage} {
         set slack [get_property $path_end slack]
         set count [expr {int(ceil(($margin - $slack) / $::env(ECO_HOLD_BUFFER_PS)))}]
         set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {![string match *lookup_hit_q* [$load getName]]} {
+        if {[lsearch -exact $new_registers [$load getName]] < 0} {
             set load [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]]
         }
         lassign [eco_centre $load] x y
@@ -928,7 +1079,8 @@ foreach inst $new_cells {
 close $handle
 
 # Report the worst paths through the ECO's cells
-set eco_pins [get_pins -quiet -of_objects [get_cells "${prefix}_* directory.u_victim.lookup_hit_q*"]]
+set eco_pins [get_pins -quiet -of_objects [get_cells "${prefix}_* ${free_prefix}_* directory.u_victim.lookup_hit_q*
+    directory.u_victim.free_outside_q*"]]
 foreach delay {max min} {
     report_checks -path_delay $delay -through $eco_pins -group_path_count 3 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1

@@ -2,7 +2,8 @@
 
 # Report the three worst setup and hold paths of each class that the ECO touches, on the base's final
 # database or on the ECO'd base's, with the extraction of that database. On the base, the classes run
-# through the points that the ECO later joins: the blocked registers' outputs and the tapped hit nets.
+# through the points that the ECO later joins: the blocked registers' outputs, the tapped hit nets, the
+# next states of the valid and blocked registers, and the pick's valid register.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -17,7 +18,10 @@ if {[string match *base_eco* $::env(RESULTS_DIR)]} {
     set classes [list \
         mask [get_pins -quiet {eco_r3_mask_*/Y}] \
         hit_register [get_pins -quiet {directory.u_victim.lookup_hit_q*/D}] \
-        hit_register_out [get_pins -quiet {directory.u_victim.lookup_hit_q*/QN}]]
+        hit_register_out [get_pins -quiet {directory.u_victim.lookup_hit_q*/QN}] \
+        free_flag [get_pins -quiet {directory.u_victim.free_outside_q*/D}] \
+        free_flag_out [get_pins -quiet {directory.u_victim.free_outside_q*/QN}] \
+        pick_valid [get_pins -quiet {directory.u_victim.pick_valid_q*/D}]]
 } else {
     set tapped {}
     dict for {slot item} $hits {
@@ -27,7 +31,9 @@ if {[string match *base_eco* $::env(RESULTS_DIR)]} {
             lappend tapped [get_pins [string map {[ \\[ ] \\]} [$driver getName]]]
         }
     }
-    set classes [list mask $blocked_pins hit_register $tapped]
+    set classes [list mask $blocked_pins hit_register $tapped \
+        free_flag [get_pins -quiet {directory.valid_q*/D directory.u_victim.blocked_q*/D}] \
+        pick_valid [get_pins -quiet {directory.u_victim.pick_valid_q*/D}]]
 }
 
 # Report each class
