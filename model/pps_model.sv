@@ -63,10 +63,8 @@ module pps_model (
   // Cycles of port and fill history
   localparam int HISTORY = 64;
 
-  // Ready list entries, which a reset fills with slots 0 to 3, and lower free slots that a new program may
-  // pass over, three in the base through its two-stage tree and none in the final
+  // Ready list entries, which a reset fills with slots 0 to 3
   localparam int READY_LIST = 4;
-  localparam int READY_SPAN = LRU_VICTIM ? 0 : 3;
 
   // Cycles from a credit at the pins to an unreferenced slot
   localparam int FREE_LAG = 4;
@@ -614,7 +612,8 @@ module pps_model (
     entry = draw_entry(frames[0].draw_base + 40'(2 * pair * 8));
     u_victim_check.follow($sformatf("pair %0d of frame %0d (draw %04h)", pair, frame_serial, entry[15:0]),
                           positions, slots, fresh, pair_arrival.exists(pair) ? longint'(pair_arrival[pair]) : -1,
-                          longint'(pair_offer.exists(pair) ? pair_offer[pair] : cycle), load, victim_exact && !stopped);
+                          longint'(pair_offer.exists(pair) ? pair_offer[pair] : cycle), load, !stopped,
+                          victim_exact && !stopped);
   endfunction
 
   // Note a pair's beat and quiet time
@@ -925,7 +924,7 @@ module pps_model (
     if (order < READY_LIST && slot != order) begin
       fail($sformatf("draw %04h puts new program %0d after the reset in slot %0d, not in slot %0d from the ready list",
                      draw, order, slot, order));
-    end else if (below > READY_SPAN) begin
+    end else if (below > FREE_PASSED_MAX) begin
       fail($sformatf("draw %04h puts new program %0d after the reset in slot %0d with %0d lower slots never used",
                      draw, order, slot, below));
     end

@@ -1098,6 +1098,86 @@ module gerenuk_pps_tb;
     test_victim_ages();
     test_tag_bits();
     victim_waiting_pair();
+    victim_free_before_loaded();
+  endtask
+
+  // Take the last free slots with pairs of two new programs, a swept gap after the frame that filled the rest
+  task automatic victim_free_before_loaded();
+    localparam logic [23:0] FIRST = 24'h0EA000;
+    localparam logic [23:0] FRESH = 24'h0EA100;
+    localparam int LEFT_FREE = 6;
+    localparam int FILL_PAIRS = (DIR_ENTRIES - LEFT_FREE) / 2;
+    localparam int NEW_PAIRS = 5;
+    localparam int GAP_FIRST = 60;
+    localparam int GAP_LAST = 76;
+    localparam int SEEDS = 3;
+    int unsigned phases;
+    int unsigned broken;
+
+    $display("[bench] victim_free_before_loaded");
+    renderer(100, 1, 2);
+    clusters(MODE_OFF);
+    u_l2.round_trip = 20;
+    phases = 0;
+    broken = 0;
+    for (int gap = GAP_FIRST; gap <= GAP_LAST; gap++) begin
+      for (int round = 0; round < SEEDS; round++) begin
+        int unsigned misses;
+        bit free [DIR_ENTRIES];
+        string fill_text;
+        string taken_text;
+
+        // Write pairs of two new programs, the first draw naming both and the second the latter twice
+        for (int pair = 0; pair < FILL_PAIRS; pair++) begin
+          put_draw(LIST_A, 2 * pair, FIRST + 24'(2 * pair), FIRST + 24'(2 * pair + 1));
+          put_draw(LIST_A, 2 * pair + 1, FIRST + 24'(2 * pair + 1), FIRST + 24'(2 * pair + 1));
+        end
+        for (int pair = 0; pair < NEW_PAIRS; pair++) begin
+          put_draw(LIST_B, 2 * pair, FRESH + 24'(2 * pair), FRESH + 24'(2 * pair + 1));
+          put_draw(LIST_B, 2 * pair + 1, FRESH + 24'(2 * pair + 1), FRESH + 24'(2 * pair + 1));
+        end
+
+        // Fill from an empty directory with credits 1 or 2 cycles after each take
+        misses = u_model.u_victim_check.free_misses;
+        u_renderer.seed(SEEDS * gap + round);
+        start_frame(LIST_A, 2 * FILL_PAIRS, PROGRAMS_A, 1'b1);
+
+        // Write the second frame's registers now, so that only the START write follows the gap
+        // START copies the registers when it is written, so the running frame keeps its own.
+        reg_write(REG_DRAW_BASE_LO, LIST_B[31:0]);
+        reg_write(REG_DRAW_BASE_HI, {24'd0, LIST_B[39:32]});
+        reg_write(REG_DRAW_COUNT, 2 * NEW_PAIRS);
+        wait_frames(8000, "victim_free_before_loaded fill");
+        wait_credits(2000, "victim_free_before_loaded fill");
+
+        // Start the second frame a set number of cycles after the last credit
+        cycles(gap);
+        reg_write(REG_CTRL, 32'h1);
+        wait_frames(4000, "victim_free_before_loaded");
+        wait_credits(2000, "victim_free_before_loaded");
+        check_frame("victim_free_before_loaded");
+
+        // Show the slots left free by the fill and those of each pair
+        for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+          free[slot] = (program_in_slot(FIRST, 2 * FILL_PAIRS, slot) < 0);
+        end
+        fill_text = u_model.u_victim_check.runs_text(free);
+        taken_text = "";
+        for (int pair = 0; pair < NEW_PAIRS; pair++) begin
+          taken_text = {taken_text, (pair == 0) ? "" : ", ",
+                        $sformatf("%0d %0d", handle_slot(FRESH + 24'(2 * pair)), handle_slot(FRESH + 24'(2 * pair + 1)))};
+        end
+        phases++;
+        if (u_model.u_victim_check.free_misses != misses) begin
+          broken++;
+        end
+        $display("[bench] victim_free_before_loaded: gap %0d, seed %0d, free slots %s, pairs took %s, %0d free-slot faults",
+                 gap, SEEDS * gap + round, fill_text, taken_text, u_model.u_victim_check.free_misses - misses);
+      end
+    end
+    $display("[bench] victim_free_before_loaded: %0d of %0d phases gave a new program a slot against the free-slot rule",
+             broken, phases);
+    u_l2.round_trip = 40;
   endtask
 
   // Keep a pair of tile T+1 waiting on the slots of tile T, with credits at tile ends only

@@ -45,6 +45,9 @@ package pps_bench_pkg;
   localparam int LIST_BURST_BEATS = 16;
   localparam int CANDIDATE_LAG    = 16;
 
+  // Lower free slots that a new program may pass over while free slots remain
+  localparam int FREE_PASSED_MAX = LRU_VICTIM ? 0 : 3;
+
   // Fewest cycles from a draw-list beat at the pins to the lookup of its pair, and from a lookup to the
   // first offer of its draws and to the read request of its first new program
   // These follow the stages of the draw path with nothing waiting. The ports do not show the lookup

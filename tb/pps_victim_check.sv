@@ -33,6 +33,10 @@ module pps_victim_check;
   int unsigned     judged_pairs = 0;
   int unsigned     windowed = 0;
 
+  // New programs judged against the free slots, and those that broke the rule
+  int unsigned     free_judged = 0;
+  int unsigned     free_misses = 0;
+
   // Clears so far, and new programs of the pairs followed since the last one
   int unsigned     clears = 0;
   longint unsigned new_programs = 0;
@@ -98,6 +102,72 @@ module pps_victim_check;
       text = {text, (index == 0) ? "" : " ", $sformatf("%0d", slots[index])};
     end
     return text;
+  endfunction
+
+  // Show a set of slots as runs
+  function automatic string runs_text(bit member [DIR_ENTRIES]);
+    string text;
+    int    first;
+    text = "";
+    first = -1;
+    for (int slot = 0; slot <= DIR_ENTRIES; slot++) begin
+      if (slot < DIR_ENTRIES && member[slot]) begin
+        if (first < 0) begin
+          first = slot;
+        end
+      end else if (first >= 0) begin
+        text = {text, (text == "") ? "" : ", "};
+        if (slot - 1 == first) begin
+          text = {text, $sformatf("%0d", first)};
+        end else if (slot - 2 == first) begin
+          text = {text, $sformatf("%0d, %0d", first, slot - 1)};
+        end else begin
+          text = {text, $sformatf("%0d to %0d", first, slot - 1)};
+        end
+        first = -1;
+      end
+    end
+    return text;
+  endfunction
+
+  // Judge the new programs of one pair against the free slots
+  // A free slot ranks older than any valid slot, so while one remains a new program takes a free slot, with
+  // at most FREE_PASSED_MAX lower free slots passed over. The new programs take their slots in lookup order.
+  function automatic void judge_free(string pair_name, longint lowest, longint highest, int taken [$]);
+    bit free [DIR_ENTRIES];
+    bit lower [DIR_ENTRIES];
+    int left;
+    int passed;
+
+    for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+      free[slot] = (last_use[slot] < 0);
+    end
+    foreach (taken[index]) begin
+      if (taken[index] >= DIR_ENTRIES) begin
+        continue;
+      end
+
+      // Count the free slots left, and those below the slot taken
+      left = 0;
+      passed = 0;
+      for (int slot = 0; slot < DIR_ENTRIES; slot++) begin
+        lower[slot] = free[slot] && slot < taken[index];
+        left += free[slot];
+        passed += lower[slot];
+      end
+      free_judged++;
+
+      if (!free[taken[index]] && left != 0) begin
+        free_misses++;
+        fail($sformatf("free slots: %s, looked up in cycle %0d to %0d, gave loaded slot %0d to a new program while free slots remained (%s)",
+                       pair_name, lowest, highest, taken[index], runs_text(free)));
+      end else if (passed > FREE_PASSED_MAX) begin
+        free_misses++;
+        fail($sformatf("free slots: %s, looked up in cycle %0d to %0d, gave free slot %0d to a new program over more than %0d lower free slots (%s)",
+                       pair_name, lowest, highest, taken[index], FREE_PASSED_MAX, runs_text(lower)));
+      end
+      free[taken[index]] = 1'b0;
+    end
   endfunction
 
   // Judge the new programs of one pair
@@ -216,9 +286,10 @@ module pps_victim_check;
 
   // Follow one pair in lookup order
   // The slots are given per handle position in lookup order, with the new programs marked. The beat,
-  // offer and load cycles are -1 where unknown.
+  // offer and load cycles are -1 where unknown. Free slots are judged whenever the block runs, and the
+  // order of use only while the references are exact.
   function automatic void follow(string pair_name, int positions, int slot [4], bit fresh [4], longint beat,
-                                 longint offer, longint load, bit active);
+                                 longint offer, longint load, bit running, bit active);
     longint lowest;
     longint highest;
     bit     hit [DIR_ENTRIES];
@@ -256,6 +327,9 @@ module pps_victim_check;
       end
     end
 
+    if (running && taken.size() != 0) begin
+      judge_free(pair_name, lowest, highest, taken);
+    end
     if (LRU_VICTIM && active && taken.size() != 0) begin
       if (highest < lowest) begin
         fail($sformatf("victim check: %s was offered or loaded by cycle %0d, before its draw-list beat allows a lookup",
@@ -280,8 +354,10 @@ module pps_victim_check;
     end
   endfunction
 
-  // Report the count, and fail a final run that judged nothing
+  // Report the counts, and fail a final run that judged nothing
   function automatic void report();
+    $display("[bench] victim check: %0d new programs judged against the free slots, %0d broke the rule",
+             free_judged, free_misses);
     if (!LRU_VICTIM) begin
       $display("[bench] victim check: base revision, new programs not judged by least recent use");
       return;
