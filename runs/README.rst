@@ -260,3 +260,13 @@ area without macros, fill and decap.
      - 246 after the ECO's patch route
      - 11,634.2
      - not signed off (SIGNOFF FAIL: slack, clocks, electrical): the fences and port clocks closed the fetch-port inputs and the ECO's 981 SLVT swaps closed setup (+2.4 ps at SS in sign-off); one hold endpoint at FF (-0.09 ps), one slew pin, the port-register skew (64.5 ps) and the clock-pin slew at TT (60.7 ps) fail, and the patch route left 246 router violations (`r24 <r24-grade-fences-port-clocks.rst>`_)
+   * - r25
+     - base with the ECO's hit mask and free-slot flag
+     - base rebuilt to GDS, functional ECO, sign-off with the release bars
+     - +13.0 (sign-off)
+     - 0.0
+     - +14.4 SS, +1.9 FF (sign-off)
+     - 0
+     - 0
+     - 10,389.4
+     - SIGNOFF PASS gerenuk_pps-base_eco: the flag keeps loaded slots out of the ready list while a free slot remains; 189 cells added, 28 SLVT swaps; the bench's free-slot check failed 40 of 51 phases before it and none after (`r25 <r25-base-eco-free-slots.rst>`_)

@@ -13,9 +13,12 @@ files.
 
 Two revisions are delivered, and they differ only in the choice of a victim
 slot. The base revision takes the oldest allocation. Since release 1.2 it is
-the base after a functional ECO (`base_eco`), which adds a 48-bit hit mask to
-its victim select on the signed-off routed database, because release 1.1's
-base can hang a frame under legal port traffic (design review, R-3). The
+the base after a functional ECO (`base_eco`) on the signed-off routed
+database. The ECO adds a 48-bit hit mask to its victim select, because
+release 1.1's base can hang a frame under legal port traffic (design review,
+R-3), and, since run r25, a flag that keeps loaded slots out of the ready
+list while a free slot remains, so that no new program evicts a loaded one
+while free slots stand empty. The
 final revision takes the least recently used slot (`pps_victim_lru`, selected
 by the define `PPS_FINAL`). Release 1.3 adds a 950 MHz speed grade of the
 final (`final_950`, 1.052 ns), built from the same RTL in the same floorplan.
@@ -42,9 +45,23 @@ SIGNOFF PASS gerenuk_pps-final: 30 passed; not applicable: antenna, rebuilt, lev
 Release 1.1 (commit `d14148d`, run r18) delivered the base without the ECO;
 that base can hang a frame in R-3's case and is replaced by release 1.2's.
 
-Release 1.3, which adds the 950 MHz grade, is not declared. The grade is
-built and routed at 1.052 ns (run r24, [runs/r24-grade-fences-port-clocks.rst](runs/r24-grade-fences-port-clocks.rst)),
-but it is not signed off. Its sign-off gave
+Release 1.2's ECO'd base can give a new program a loaded slot while free
+slots remain, which evicts a resident program (no data is wrong and nothing
+hangs). Run r25 ([runs/r25-base-eco-free-slots.rst](runs/r25-base-eco-free-slots.rst))
+added the free-slot flag to the ECO, applied it to the base rebuilt on this
+machine, and signed the result off at commit `9bea244`:
+
+```
+SIGNOFF PASS gerenuk_pps-base_eco: 31 passed; not applicable: antenna, rebuilt, levels
+```
+
+No ECO script or patch became unused: `flow/gerenuk_pps/base_eco.tcl` and
+`eco/pps_victim.patch` now carry both the hit mask and the flag.
+
+Release 1.3, which adds the 950 MHz grade, is not declared, and the grade is
+deferred. It is built and routed at 1.052 ns (run r24, [runs/r24-grade-fences-port-clocks.rst](runs/r24-grade-fences-port-clocks.rst)),
+but it is not signed off, and its three failing checks are listed in
+`signoff/pending` with their figures. Its sign-off gave
 
 ```
 SIGNOFF FAIL gerenuk_pps-final_950 (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
@@ -60,9 +77,9 @@ Open).
 
 ## Targets and results
 
-Figures of the two 850 MHz revisions are run r20's, equal to those that
-`runs/signoff.csv` records (run r19 for the ECO'd base, run r16 for the
-final); the grade's are run r24's sign-off of its routed database, which
+Figures of the ECO'd base are run r25's, within 2% of those that
+`runs/signoff.csv` records (run r19, the sign-off's record check); the
+final's are run r20's, equal to its record (run r16); the grade's are run r24's sign-off of its routed database, which
 failed on hold at FF, one slew pin and the clock checks (port-register skew
 64.5 ps against 52.6 on 8 of 991 registers, clock-pin slew 60.7 ps at TT on
 4 pins). Timing is the sign-off
@@ -71,26 +88,27 @@ and FF. Figures of paths at the SRAM pins, and the power and drop,
 rest on the SRAM models' typical views and assumed power, so they are
 estimates.
 
-| Target | Specification | Base after the ECO (run r20, `28450cc`) | Final revision (run r20, `28450cc`) | 950 MHz grade (run r24, `edc0235`; not signed off) |
+| Target | Specification | Base after the ECO (run r25, `9bea244`) | Final revision (run r20, `28450cc`) | 950 MHz grade (run r24, `edc0235`; not signed off) |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +13.2 ps SS, +217.5 ps TT, +321.1 ps FF (sign-off), after 26 SLVT swaps in the ECO | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO | 1.052 ns, the grade's goal: setup +2.4 ps SS, +168.5 ps TT, +235.0 ps FF (sign-off, `period_ns` 1.052), after 981 SLVT swaps in the ECO |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | setup +13.0 ps SS, +217.6 ps TT, +320.8 ps FF (sign-off), after 28 SLVT swaps in the ECO | setup +20.2 ps SS, +192.2 ps TT, +273.1 ps FF (sign-off), after 161 SLVT swaps in the ECO | 1.052 ns, the grade's goal: setup +2.4 ps SS, +168.5 ps TT, +235.0 ps FF (sign-off, `period_ns` 1.052), after 981 SLVT swaps in the ECO |
 | Hold at SS, TT and FF | no violation | +14.4 ps SS, +8.5 ps TT, +1.9 ps FF, both modes (sign-off) | +17.8 ps SS, +10.2 ps TT, +3.9 ps FF, both modes (sign-off) | +12.2 ps SS, +7.5 ps TT, -0.1 ps FF, both modes: one SRAM data input of the lookahead buffer misses by 0.09 ps (sign-off, failed) |
 | Scan shift clock | 10 ns | setup +683.2 ps SS, +818.4 ps TT, +897.7 ps FF (sign-off) | setup +679.8 ps SS, +816.4 ps TT, +896.3 ps FF (sign-off) | setup +586.1 ps SS, +714.6 ps TT, +787.0 ps FF (sign-off) |
 | Input slew at SS | 320 ps | met; worst 310.7 ps, a margin of 9.3 ps, as in the base (sign-off) | met; worst 297.7 ps, a margin of 22.3 ps (sign-off) | one pin over: 323.9 ps at `_138617_/A1` (sign-off, failed) |
-| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,905 routed, the base's 79,759 and the ECO's 146 (sign-off) | 85,127 after synthesis, 13.8% over the base (the statement of work's estimate: about 8%); 89,833 routed (sign-off) | 85,127 after synthesis, the final's netlist; 91,624 routed (sign-off) |
+| Cells | about 50,000 | 74,832 after synthesis at DIR_ENTRIES = 48, the nearest setting; 79,948 routed, the base's 79,759 and the ECO's 189 (sign-off) | 85,127 after synthesis, 13.8% over the base (the statement of work's estimate: about 8%); 89,833 routed (sign-off) | 85,127 after synthesis, the final's netlist; 91,624 routed (sign-off) |
 | Sustained draws on hits | 2 a cycle | 2000 per kcycle (bench) | 2000 per kcycle (bench) | 2000 per kcycle at 1.052 ns (bench) |
 | Fetch reads, different banks | 4 a cycle | 4000 per kcycle (bench) | 4000 per kcycle (bench) | 4000 per kcycle (bench) |
 | Read latency without conflict | at most 6 cycles | 5 cycles (bench) | 5 cycles (bench) | 5 cycles (bench) |
-| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 146 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r20) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstract not written yet |
+| Outline | about 2:1, long edges north and south; every revision equal to the base | the base's database with 189 cells added and none moved or removed: frozen check of outline, pins, pin order, ports and placement (sign-off); abstract equal to the base's (`compare_lef`, r25) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstracts equal (`make handoff`, r20) | equal to the base: frozen check of outline, pins, pin order, ports, macros and taps (sign-off); abstract not written yet |
 | Utilization | 51% base, about 55% final, at placement | 51.8% placed (the base's placement), 54.7% routed (`scripts/check_floorplan.tcl`) | 57.4% placed, 60.3% routed (`scripts/check_floorplan.tcl`) | 58.8% placed, 61.2% routed (`scripts/check_floorplan.tcl`); reported only |
-| SLVT share | at most 35% of cells | 0.2% of 79,905 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) | 1.4% of 91,624 cells (`scripts/slvt_share.tcl`) |
+| SLVT share | at most 35% of cells | 0.2% of 79,948 cells (`scripts/slvt_share.tcl`) | 0.3% of 89,833 cells (`scripts/slvt_share.tcl`) | 1.4% of 91,624 cells (`scripts/slvt_share.tcl`) |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations (sign-off) | M2 to M7, 0 router violations (sign-off) | M2 to M7; the ECO's patch route left 246 router violations, which the sign-off's routing and DRC checks (65 windows) did not flag |
 | Static IR drop, estimate | 3% per rail | 1.60% at most (sign-off) | 1.60% at most (sign-off) | 2.16% at most (sign-off) |
-| Idle power, estimate | at most 15% of full load | 12.3%: 2.660 of 21.595 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.5% at 950 MHz: 2.899 of 25.275 mW, all 10 gates closed at idle (`scripts/idle_power`) |
-| Scan | full scan, func and shift | 16 chains, 9,449 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
+| Idle power, estimate | at most 15% of full load | 12.3%: 2.661 of 21.599 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.6%: 2.620 of 22.624 mW, all 10 gates closed at idle (`scripts/idle_power`) | 11.5% at 950 MHz: 2.899 of 25.275 mW, all 10 gates closed at idle (`scripts/idle_power`) |
+| Scan | full scan, func and shift | 16 chains, 9,450 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) | 16 chains, 10,043 flops, all shift through in order (`scripts/scan_flush`) |
 | Coverage | 90% of lines and branches | 100% and 100%, nothing uncovered (sign-off) | 100% and 100% (sign-off) | as the final (same RTL; sign-off coverage passed) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23, 91, 102 and 110, as in the base; the six mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 | 28 of 30, 17 of 20 (sign-off) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (sign-off); survivors 7, 23, 91, 102 and 110, as in the base; the ten mutants of the ECO's patch all caught (`make eco-mutants`) | 28 of 30, 17 of 20 (sign-off); survivors 7, 24, 91, 99 and 104 | 28 of 30, 17 of 20 (sign-off) |
 | Progress of a waiting pair | (interface: at most 16 cycles with enough candidates) | at most 1 cycle in every bench run; R-3's scenario 0 cycles (release 1.1's base: 1,916, hung) | at most 1 cycle in every bench run; R-3's scenario 0 cycles | wait check passed in every bench run at 1.052 ns (bench) |
+| New programs while free slots remain | (interface: a free slot, no loaded program evicted) | never a loaded slot in any bench run; 0 of 51 phases of `victim_free_before_loaded` (before the flag: 40 of 51 took a loaded slot) | never a loaded slot in any bench run; 0 of 51 phases | free-slot check passed in every bench run at 1.052 ns (run r25, bench only) |
 
 The bench figures come from the sign-off command's bench check of each
 revision. Release 1.1's base had the ECO'd base's figures but for the ECO's:
@@ -100,20 +118,35 @@ setup +7.3 ps at SS, 79,759 cells, 9,401 scan flops (run r18).
 
 Open, and listed here because no check fails on them:
 
-- Release 1.3 is not declared: the three-revision `make signoff` (the
-  ECO'd base, the final and the 950 MHz grade from one clean checkout) has
-  not run. Its routes and patch routes turn through one lock, and the grade
+- Release 1.3 is not declared and the grade is deferred: its sign-off
+  misses stand in `signoff/pending`, and the three-revision `make signoff`
+  (the ECO'd base, the final and the 950 MHz grade from one clean checkout)
+  has not run. Its routes and patch routes turn through one lock, and the grade
   adds its own detailed route (41 min in run r24) and ECO with a patch route
   (about an hour there) to release 1.2's run of 3 h 37 min (run r20), so the
   run may come close to the six hours that the statement allows. The
   route-lock change of run r21 has not yet run in a whole `make signoff`
   either.
-- The 850 MHz revisions have not been rebuilt since the grade's changes to
-  the flow that all revisions use: the period variable in the constraints,
-  the common reader of constraints in `cts_repair.tcl`, the switch in
+- The final has not been rebuilt since the grade's changes to the flow that
+  all revisions use: the period variable in the constraints, the common
+  reader of constraints in `cts_repair.tcl`, the switch in
   `route_global.tcl` and the instance lookup of `eco.tcl`'s slew branch.
-  Each leaves their steps as they were, so their databases should equal
-  run r20's, but no run has shown it.
+  The base was rebuilt with them in run r25 and timed as release 1.1's did
+  (the ECO's path table equals run r19's), so the final's database should
+  equal run r20's, but no run has shown it. Its column below is run r20's.
+- The free-slot flag's waiting-pair bound (specification, Victim select,
+  Waiting pair: two cycles more than without the flag) is derived, not
+  proved; the bench's wait check (16 cycles) passed in every run with a
+  longest wait of 1 cycle (run r25). Of the flag's mutants,
+  `free_flag_without_pick` is caught only by `+test=random +seed=3`.
+- The model lags two statements of the interface: after a read error on
+  the draw list it marks no program resident, although the block completes
+  the loads that it issues (Gerenuk-PPS interface, L2 read master, Errors),
+  and it allows 24 cycles for a change in the core to reach a register read
+  or `irq`, where the interface gives 8 (Configuration port). The bench's
+  error runs pass, so none of them offers a draw after such an error, and
+  the bench would not notice a register read that is late by 9 to 24
+  cycles.
 - The grade skips the repairs at global route, because the stock hold
   repair there stalled at one scan input of a port queue register (run
   r24); the cause was not found. Its ECO then closes setup by SLVT swaps and
