@@ -200,8 +200,8 @@ mutants (`make proofs`), the base revision's flow through global placement
 with its constraint checks in both modes, then `signoff run --early` on the
 placed database and the project's floorplan, scan and SLVT checks, and the
 950 MHz grade's flow through global placement with `signoff run --early` on
-it at 1.052 ns. `.ci/run` calls it; on a clean clone of `44a9e83` it passed
-in 822 s with an empty HOME.
+it at 1.052 ns. `.ci/run` calls it; on a clean clone of `ad7672a` it passed
+in 845 s with an empty HOME.
 
 ## Sign-off
 
